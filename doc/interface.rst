@@ -1,0 +1,361 @@
+Interface
+=========
+
+This page specifies what is seen at the ports and registers of ``gse_cluster``
+and of its hardened partition ``gse_engine``. The testbench and the reference
+model are written from it. Bit ranges are ``[msb:lsb]``, and multi-engine buses
+at the top carry engine ``e`` in bits ``[W*e +: W]``.
+
+Search function
+---------------
+
+A query carries a 64-bit code ``Q``, an entry node ``E`` and a 16-bit query ID.
+Nodes are 20-bit indices. Every node has a 64-bit code, and the graph memory
+returns a node's row: eight neighbor indices with their codes. A node with fewer
+than eight neighbors is padded by repeating one of them.
+
+The distance of a node with code ``C`` is ``popcount(C ^ Q)`` (0 to 64).
+
+Each query keeps a beam of 16 entries. An entry holds an index, a distance and
+an expanded flag. The beam is kept in beam order: ascending distance, and among
+equal distances the entry that entered the beam earlier comes first. An empty
+entry has index 0, distance 127 and the expanded flag set. A new query starts
+with all 16 entries empty.
+
+The first row request of a query is for ``E``. Each row returned for the query
+is one expansion, processed as follows.
+
+1. Lane ``n`` (0 to 7) holds neighbor index ``I[n]`` and code ``C[n]``.
+2. Duplicate drop. A lane whose index equals the index of a lower lane is dropped.
+3. Entry drop. A lane whose index equals ``E`` is dropped.
+4. Visited filter, in lane order, as given under `Visited filter`_. A lane that
+   the filter finds already visited is dropped (a filter hit).
+5. Beam drop. A lane whose index equals the index of a non-empty entry of the
+   beam, as it was before this expansion, is dropped.
+6. Merge. The surviving lanes are ordered by distance, and among equal distances
+   by lane number. They are merged into the beam, old entries first among equal
+   distances, and the beam keeps its first 16 entries. A survivor therefore
+   enters only if it is strictly better than the worst entry of a full beam.
+   Survivors enter with the expanded flag clear.
+7. Finish or issue. The expansion count of the query is incremented. The query
+   finishes if the count has reached the expansion limit, or if no entry with a
+   clear expanded flag is left. Otherwise the first entry in beam order whose
+   expanded flag is clear is marked expanded, and a row request for its index is
+   sent.
+
+An expansion limit of 0 acts as 1. A finished query gives one result: its query
+ID and the 16 beam entries in beam order. The result is the same whatever the
+timing, the order in which rows return and the other queries in flight, because
+each query's filter and beam are its own.
+
+Visited filter
+~~~~~~~~~~~~~~
+
+Each active query owns a 2,048-bit filter held as 32 words of 64 bits: eight
+banks of four words. Index ``x`` is hashed as below, with ``rotl`` a rotation
+within 20 bits.
+
+.. code-block:: text
+
+   y      = x ^ rotl(x, 7) ^ rotl(x, 13)
+   bank   = y[2:0]
+   word   = y[4:3]
+   bit_a  = y[10:5]
+   bit_b  = bit_a ^ {y[15:11], 1'b1}
+
+``bit_b`` always differs from ``bit_a``. In one expansion each bank serves at
+most two different words. Words are claimed in lane order by every lane,
+dropped or not: a lane whose word is already claimed in its bank shares it, a
+lane whose bank has fewer than two claimed words claims its own, and a lane
+whose bank already serves two other words is an overflow lane. An overflow
+lane is neither tested nor set, and passes the filter.
+
+Every other lane is tested. Its test sees the stored word with the bits set by
+lower tested lanes of the same row on the same word already ORed in. The lane
+is a filter hit if both ``bit_a`` and ``bit_b`` are set. Every tested lane then
+sets its two bits, whether it was dropped by a rule or not. A filter is empty
+when its query becomes active.
+
+Rows that come back for a slot with no request outstanding are dropped without
+effect and counted as stale rows.
+
+Ports of gse_cluster
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 64
+
+   * - port
+     - dir
+     - description
+   * - ``core_clk``
+     - in
+     - core clock, 909 ps
+   * - ``core_rst_n``
+     - in
+     - core domain reset, asynchronous, active low
+   * - ``csr_rst_n``
+     - in
+     - control register domain reset, asynchronous, active low
+   * - ``csr_phase``
+     - out
+     - high in the ``core_clk`` cycle that ends on a ``csr_clk`` rising edge
+   * - ``query_valid``, ``query_ready``
+     - in, out
+     - query handshake
+   * - ``query_code[63:0]``, ``query_entry[19:0]``, ``query_id[15:0]``
+     - in
+     - query payload
+   * - ``result_valid``, ``result_ready``
+     - out, in
+     - result handshake
+   * - ``result_id[15:0]``
+     - out
+     - query ID
+   * - ``result_index[319:0]``
+     - out
+     - entry ``k`` (0 is the best) in ``[20k +: 20]``
+   * - ``result_distance[111:0]``
+     - out
+     - entry ``k`` in ``[7k +: 7]``; 127 means that the entry holds no candidate
+   * - ``axil_*``
+     - 
+     - AXI4-Lite slave, 12-bit address, 32-bit data, on ``csr_clk``
+   * - ``row_req_valid[5:0]``, ``row_req_ready[5:0]``
+     - out, in
+     - row request handshake, one per engine
+   * - ``row_req_data[155:0]``
+     - out
+     - 26 bits an engine: slot tag ``[25:20]``, index ``[19:0]``
+   * - ``row_valid[5:0]``, ``row_ready[5:0]``
+     - in, out
+     - row handshake, one per engine
+   * - ``row_data[4067:0]``
+     - in
+     - 678 bits an engine: slot tag ``[677:672]``, neighbor ``n`` index
+       ``[84n+19 : 84n]`` and code ``[84n+83 : 84n+20]``
+   * - ``scan_mode``
+     - in
+     - selects ``core_clk`` for ``csr_clk``; held low in operation
+   * - ``scan_enable``
+     - in
+     - shift enable; held low in operation
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - in, out
+     - scan chains; ``scan_out`` is low until scan is inserted
+
+Every handshake follows the AXI rule: a transfer takes place at a rising edge
+of its clock at which ``valid`` and ``ready`` are both high, and a source that
+raises ``valid`` holds it and its payload until the transfer. ``ready`` may
+depend on ``valid``. The query, result and row ports are on ``core_clk``, the
+AXI4-Lite port on ``csr_clk``.
+
+Queries
+~~~~~~~
+
+A query is dispatched to an enabled engine with a free slot, in round-robin
+order. Each engine holds up to 64 queries. ``query_ready`` is low while no
+enabled engine has a free slot. Query IDs are not interpreted, and the order of
+results is free: a result may overtake a result of an earlier query.
+
+Results
+~~~~~~~
+
+Each query gives exactly one result. Under back-pressure the result path
+shares the port between engines: where engine ``e`` and the engines east of it
+both have results waiting, engine ``e`` gets one turn for every ``5 - e`` turns
+of the traffic from the east, so every engine gets a sixth of the port.
+
+Rows
+~~~~
+
+Each engine sends at most one row request for a slot until that slot's row
+has been accepted. Rows may return in any order. An engine accepts at most one
+row every two cycles, and accepting a row never waits for ``row_req_ready``: an
+engine holds every request that it cannot send. ``row_ready`` may also be low
+for a cycle while the engine loads a query or drains a result.
+
+Hop bound. When ``row_req_ready`` and ``result_ready`` are high, the row
+request that follows an accepted row of the same slot is accepted at most 12
+cycles after the row: the request transfer takes place at most 12 rising edges
+after the row transfer.
+
+Throughput. With rows available and ``row_req_ready`` and ``result_ready``
+high, an engine with 32 active queries accepts a row in every second cycle.
+
+Control registers
+-----------------
+
+The registers are on ``csr_clk``. Every access completes with response OKAY
+(``2'b00``), except an access to an address that no register decodes, which
+completes with SLVERR (``2'b10``); such a read returns 0 and such a write
+changes nothing. Address bits ``[1:0]`` are ignored. A write takes place only
+when ``axil_awvalid`` and ``axil_wvalid`` are both high, and its response comes
+in a later cycle. ``axil_wstrb`` selects the bytes written. A read and a write
+that are accepted at the same edge to the same register return the old value
+to the read. One write response and one read response can be outstanding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 10 12 38
+
+   * - address
+     - register
+     - access
+     - reset
+     - fields
+   * - ``0x000``
+     - ``CONTROL``
+     - RW
+     - ``0x3f``
+     - ``[5:0]`` engine enable; a disabled engine gets no new queries and
+       finishes those that it holds
+   * - ``0x004``
+     - ``EXPANSION_LIMIT``
+     - RW
+     - ``0x20``
+     - ``[7:0]`` expansions a query, 0 acts as 1; a finish decision uses the
+       value at that time
+   * - ``0x008``
+     - ``STATUS``
+     - RO
+     - ``0x3f``
+     - ``[5:0]`` engine idle: the engine holds no query
+   * - ``0x100 + 0x20e``
+     - ``EXPANSIONS[e]``
+     - RO
+     - 0
+     - rows of engine ``e`` that were expanded
+   * - ``0x104 + 0x20e``
+     - ``QUERIES[e]``
+     - RO
+     - 0
+     - results that left engine ``e``
+   * - ``0x108 + 0x20e``
+     - ``FILTER_HITS[e]``
+     - RO
+     - 0
+     - lanes dropped by the filter
+   * - ``0x10c + 0x20e``
+     - ``FILTER_OVERFLOWS[e]``
+     - RO
+     - 0
+     - lanes passed untested by the filter
+   * - ``0x110 + 0x20e``
+     - ``STALE_ROWS[e]``
+     - RO
+     - 0
+     - rows dropped because their slot had no request outstanding
+
+Writes to a read-only register are ignored and answered OKAY. The counters are
+32 bits wide, wrap, and are cleared by a core reset alone. A read returns the
+counter's value at the ``csr_clk`` edge that accepts the read.
+
+Clocks
+------
+
+``csr_clk`` is ``core_clk`` divided by two inside the top. It is synchronous to
+``core_clk``, and every transfer between the two domains is timed. ``csr_phase``
+shows its phase: an AXI4-Lite master on ``core_clk`` drives and samples the
+port only at the ``core_clk`` edges that end a cycle with ``csr_phase`` high.
+While the core domain is in reset ``csr_clk`` stops low, after a complete high
+phase, and ``csr_phase`` is low. The first ``core_clk`` edge after the core
+reset is released inside the top is a ``csr_clk`` rising edge.
+
+In shift mode (``scan_mode`` high) ``csr_clk`` is ``core_clk``. Leaving shift
+mode requires a core reset.
+
+Resets
+------
+
+Each reset is synchronized inside the top, assertion and release, so a reset
+takes effect two to three cycles of its clock after the pin falls and ends two
+to three cycles after it rises. From the cycle in which the synchronized reset
+is asserted, every ``valid`` and ``ready`` that the domain drives at a port is
+low, so no transfer completes on that domain's ports while its logic is in
+reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 66
+
+   * - reset
+     - minimum length
+     - effect
+   * - ``core_rst_n``
+     - 8 ``core_clk`` cycles
+     - Clears the engines, the query intake, dispatch, result collection and
+       the counters. Every query in flight is lost and every engine gets its 64
+       slots back. ``csr_clk`` stops low. ``CONTROL`` and
+       ``EXPANSION_LIMIT`` keep their values, and an AXI4-Lite access in
+       progress resumes when ``csr_clk`` runs again. The graph memory's row
+       channels must be reset with ``core_rst_n``; a row that still arrives for
+       a slot with no request outstanding is dropped and counted.
+   * - ``csr_rst_n``
+     - 4 ``csr_clk`` rising edges
+     - Returns ``CONTROL`` and ``EXPANSION_LIMIT`` to their reset values and
+       abandons any AXI4-Lite access; its response is not given. Queries in the
+       core domain go on, under the reset values from then on. Because
+       ``csr_clk`` stops during a core reset, the edges count only while
+       ``core_rst_n`` is high: with both resets asserted together,
+       ``csr_rst_n`` must stay low for 8 ``core_clk`` cycles after the core
+       reset is released.
+
+A transfer in the first cycle after a reset ends is accepted normally.
+
+Ports of gse_engine
+-------------------
+
+Each engine has 64 query slots. The engine chooses the slot of each query; the
+slot tag identifies the query on the row port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 62
+
+   * - port
+     - dir
+     - description
+   * - ``core_clk``
+     - in
+     - core clock
+   * - ``core_rst_n``
+     - in
+     - synchronized core reset from the top, active low
+   * - ``load_valid``, ``load_ready``
+     - in, out
+     - query load handshake
+   * - ``load_code[63:0]``, ``load_entry[19:0]``, ``load_id[15:0]``
+     - in
+     - query payload
+   * - ``result_valid``, ``result_ready``, ``result_id[15:0]``,
+       ``result_index[319:0]``, ``result_distance[111:0]``
+     - 
+     - as at the top, for this engine
+   * - ``row_req_valid``, ``row_req_ready``, ``row_req_data[25:0]``
+     - 
+     - as at the top, for this engine
+   * - ``row_valid``, ``row_ready``, ``row_data[677:0]``
+     - 
+     - as at the top, for this engine
+   * - ``cfg_expansion_limit[7:0]``
+     - in
+     - ``EXPANSION_LIMIT``
+   * - ``event_expansion``
+     - out
+     - high for one cycle for each expanded row
+   * - ``event_filter_hits[3:0]``, ``event_filter_overflows[3:0]``
+     - out
+     - lanes of that row dropped by the filter and passed untested, valid with
+       ``event_expansion``
+   * - ``event_stale_row``
+     - out
+     - high for one cycle for each stale row
+   * - ``scan_enable``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - 
+     - scan chains of the engine
+
+``load_ready`` is high whenever the engine's load buffer has room. The top
+sends an engine at most 64 queries more than the results that have left it, so
+every loaded query finds a slot.
