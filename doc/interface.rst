@@ -119,9 +119,21 @@ Ports of gse_cluster
    * - ``result_distance[111:0]``
      - out
      - entry ``k`` in ``[7k +: 7]``; 127 means that the entry holds no candidate
-   * - ``axil_*``
-     - 
-     - AXI4-Lite slave, 12-bit address, 32-bit data, on ``csr_clk``
+   * - ``axil_awvalid``, ``axil_awready``, ``axil_awaddr[11:0]``
+     - in, out, in
+     - AXI4-Lite write address, on ``csr_clk``
+   * - ``axil_wvalid``, ``axil_wready``, ``axil_wdata[31:0]``, ``axil_wstrb[3:0]``
+     - in, out, in, in
+     - AXI4-Lite write data
+   * - ``axil_bvalid``, ``axil_bready``, ``axil_bresp[1:0]``
+     - out, in, out
+     - AXI4-Lite write response
+   * - ``axil_arvalid``, ``axil_arready``, ``axil_araddr[11:0]``
+     - in, out, in
+     - AXI4-Lite read address
+   * - ``axil_rvalid``, ``axil_rready``, ``axil_rdata[31:0]``, ``axil_rresp[1:0]``
+     - out, in, out, out
+     - AXI4-Lite read data; the port has no ``prot`` signals
    * - ``row_req_valid[5:0]``, ``row_req_ready[5:0]``
      - out, in
      - row request handshake, one per engine
@@ -154,9 +166,11 @@ AXI4-Lite port on ``csr_clk``.
 Queries
 ~~~~~~~
 
-A query is dispatched to an enabled engine with a free slot, in round-robin
-order. Each engine holds up to 64 queries. ``query_ready`` is low while no
-enabled engine has a free slot. Query IDs are not interpreted, and the order of
+A query is dispatched to an enabled engine with a free slot, taking the
+engines in round-robin order. Which engine takes a given query also depends on
+loads still on their way to the engines, so it is not specified. Each engine
+holds up to 64 queries. ``query_ready`` is low while no enabled engine has a
+free slot. Query IDs are not interpreted, and the order of
 results is free: a result may overtake a result of an earlier query.
 
 Results
@@ -182,7 +196,10 @@ cycles after the row: the request transfer takes place at most 12 rising edges
 after the row transfer.
 
 Throughput. With rows available and ``row_req_ready`` and ``result_ready``
-high, an engine with 32 active queries accepts a row in every second cycle.
+high, an engine whose 64 slots are all taken, 32 of them by active queries,
+accepts a row in every second cycle. While an engine is filling its slots it
+may hold ``row_ready`` low in a cycle in which it would take a row, to write a
+waiting query's code into the context store.
 
 Control registers
 -----------------
@@ -222,27 +239,27 @@ to the read. One write response and one read response can be outstanding.
      - RO
      - ``0x3f``
      - ``[5:0]`` engine idle: the engine holds no query
-   * - ``0x100 + 0x20e``
+   * - ``0x100 + 0x20*e``
      - ``EXPANSIONS[e]``
      - RO
      - 0
      - rows of engine ``e`` that were expanded
-   * - ``0x104 + 0x20e``
+   * - ``0x104 + 0x20*e``
      - ``QUERIES[e]``
      - RO
      - 0
      - results that left engine ``e``
-   * - ``0x108 + 0x20e``
+   * - ``0x108 + 0x20*e``
      - ``FILTER_HITS[e]``
      - RO
      - 0
      - lanes dropped by the filter
-   * - ``0x10c + 0x20e``
+   * - ``0x10c + 0x20*e``
      - ``FILTER_OVERFLOWS[e]``
      - RO
      - 0
      - lanes passed untested by the filter
-   * - ``0x110 + 0x20e``
+   * - ``0x110 + 0x20*e``
      - ``STALE_ROWS[e]``
      - RO
      - 0
@@ -269,9 +286,13 @@ mode requires a core reset.
 Resets
 ------
 
-Each reset is synchronized inside the top, assertion and release, so a reset
-takes effect two to three cycles of its clock after the pin falls and ends two
-to three cycles after it rises. From the cycle in which the synchronized reset
+Each reset is synchronized inside the top, assertion and release, and the
+core reset is then carried east along the strip one register stage for each
+engine position. A reset therefore takes effect, and ends, three to four
+cycles of its clock after the pin changes at the top's own ports, and
+``4 + e`` to ``5 + e`` cycles after it at the row ports of engine ``e``.
+Because every stage keeps the pulse's length, the minimum lengths below clear
+every part of the cluster. From the cycle in which the synchronized reset
 is asserted, every ``valid`` and ``ready`` that the domain drives at a port is
 low, so no transfer completes on that domain's ports while its logic is in
 reset.
@@ -298,9 +319,8 @@ reset.
        abandons any AXI4-Lite access; its response is not given. Queries in the
        core domain go on, under the reset values from then on. Because
        ``csr_clk`` stops during a core reset, the edges count only while
-       ``core_rst_n`` is high: with both resets asserted together,
-       ``csr_rst_n`` must stay low for 8 ``core_clk`` cycles after the core
-       reset is released.
+       ``csr_clk`` runs: with both resets asserted together, ``csr_rst_n``
+       must stay low for 12 ``core_clk`` cycles after ``core_rst_n`` rises.
 
 A transfer in the first cycle after a reset ends is accepted normally.
 
