@@ -1,0 +1,711 @@
+module gse_engine #(
+  parameter int BEAM_DEPTH = 16
+) (
+  input  logic         core_clk,
+  input  logic         core_rst_n,
+
+  input  logic         load_valid,
+  output logic         load_ready,
+  input  logic [63:0]  load_code,
+  input  logic [19:0]  load_entry,
+  input  logic [15:0]  load_id,
+
+  output logic         result_valid,
+  input  logic         result_ready,
+  output logic [15:0]  result_id,
+  output logic [319:0] result_index,
+  output logic [111:0] result_distance,
+
+  output logic         row_req_valid,
+  input  logic         row_req_ready,
+  output logic [25:0]  row_req_data,
+
+  input  logic         row_valid,
+  output logic         row_ready,
+  input  logic [677:0] row_data,
+
+  input  logic [7:0]   cfg_expansion_limit,
+
+  output logic         event_expansion,
+  output logic [3:0]   event_filter_hits,
+  output logic [3:0]   event_filter_overflows,
+  output logic         event_stale_row,
+
+  input  logic         scan_enable,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [7:0]   scan_in,
+  // verilator lint_on UNUSEDSIGNAL
+  output logic [7:0]   scan_out
+);
+
+  localparam int BEAM_BITS = 28 * BEAM_DEPTH;
+  localparam int CONTEXT_BANKS = (BEAM_BITS + 64 + 63) / 64;
+  localparam int BEAM_BANK_BITS = 64 * (CONTEXT_BANKS - 1);
+  localparam logic [27:0] EMPTY_ENTRY = {1'b1, 7'd127, 20'd0};
+
+  // local reset register
+  logic local_reset_n;
+  logic reset;
+
+  always_ff @(posedge core_clk) begin
+    local_reset_n <= core_rst_n;
+  end
+
+  assign reset = !local_reset_n;
+
+  // context port phase
+  // Rows are accepted and beams written back in accept cycles, and contexts are read in the cycles between.
+  logic accept_cycle;
+
+  always_ff @(posedge core_clk) begin
+    if (reset) begin
+      accept_cycle <= 1'b0;
+    end else begin
+      accept_cycle <= !accept_cycle;
+    end
+  end
+
+  logic                          row_open;
+  logic                          row_transfer;
+  logic                          load_transfer;
+  logic                          result_transfer;
+  logic                          request_transfer;
+  logic                          request_valid;
+
+  logic                          stage0_valid;
+  logic [5:0]                    stage0_slot;
+  logic [7:0][19:0]              stage0_index;
+  logic [7:0][63:0]              stage0_code;
+  logic                          row_outstanding;
+  logic                          row_live;
+  logic [7:0]                    lane_drop;
+
+  logic                          stage1_valid;
+  logic                          stage1_drain;
+  logic                          stage1_empty;
+  logic [7:0]                    stage1_drop;
+
+  logic [CONTEXT_BANKS-1:0][63:0] context_read_data;
+  logic [BEAM_BANK_BITS-1:0]     beam_bank_data;
+  logic [BEAM_DEPTH-1:0][27:0]   beam_read;
+
+  logic                          stage2_valid;
+  logic                          stage2_drain;
+  logic [7:0][63:0]              stage2_difference;
+  logic [7:0][19:0]              stage2_index;
+  logic [7:0]                    stage2_drop;
+  logic [5:0]                    stage2_slot;
+  logic [BEAM_DEPTH-1:0][27:0]   stage2_beam;
+
+  logic [7:0][6:0]               lane_distance;
+  logic [7:0]                    beam_match;
+  logic                          stage3_valid;
+  logic [7:0][6:0]               stage3_distance;
+  logic [7:0]                    stage3_beam_drop;
+
+  logic [7:0]                    filter_hit;
+  logic [7:0]                    filter_overflow;
+  logic                          stage4_valid;
+  logic [7:0]                    stage4_keep;
+  logic [7:0][6:0]               stage4_distance;
+  logic [7:0][19:0]              stage4_index;
+  logic [5:0]                    stage4_slot;
+  logic [BEAM_DEPTH-1:0][27:0]   stage4_beam;
+  logic [7:0]                    stage4_filter_hits;
+  logic [7:0]                    stage4_filter_overflows;
+
+  logic [3:0]                    hit_count;
+  logic [3:0]                    overflow_count;
+  logic [7:0][6:0]               sort_distance;
+  logic                          stage5_valid;
+  logic [7:0]                    count_value;
+  logic [7:0]                    expansion_limit;
+
+  logic                          stage6_valid;
+  logic [7:0][6:0]               stage6_distance;
+  logic [7:0][19:0]              stage6_index;
+  logic [5:0]                    stage6_slot;
+  logic                          stage6_limit;
+  logic [BEAM_DEPTH-1:0][27:0]   stage6_beam;
+
+  logic [BEAM_DEPTH-1:0][27:0]   merged_beam;
+  logic                          stage7_valid;
+  logic [BEAM_DEPTH-1:0][27:0]   stage7_beam;
+
+  logic [BEAM_DEPTH-1:0]         unexpanded;
+  logic [4:0]                    next_entry;
+  logic                          finish;
+  logic                          result_room;
+  logic                          finish_to_result;
+  logic                          writeback;
+  logic                          issue;
+  logic [BEAM_DEPTH-1:0][27:0]   writeback_beam;
+  logic [BEAM_BANK_BITS-1:0]     writeback_bank_data;
+
+  logic [1:0]                    result_count;
+  logic                          result_head_valid;
+  logic                          result_push;
+  logic [15:0]                   result_push_id;
+  logic [15:0][27:0]             result_source;
+  logic [447:0]                  result_push_data;
+  logic [447:0]                  result_head;
+
+  logic                          request_push;
+  logic [25:0]                   request_push_data;
+  logic                          first_request_valid;
+  logic [5:0]                    first_request_slot;
+  logic [19:0]                   first_request_index;
+
+  logic                          load_empty;
+  logic                          load_full;
+  logic [2:0]                    load_count;
+  logic [69:0]                   load_head;
+  logic [5:0]                    load_head_slot;
+  logic [5:0]                    load_slot;
+  logic                          load_slot_write;
+  logic                          load_hold_write;
+  logic                          code_write;
+  logic [2:0]                    load_codes_left;
+  logic                          codes_below_limit;
+  logic                          load_hold_start;
+  logic                          load_hold;
+  logic                          load_window;
+
+  logic                          drain_waiting;
+  logic [5:0]                    drain_slot;
+  logic                          drain_start;
+  logic                          drain_hold;
+  logic                          drain_read;
+  logic                          drain_inflight;
+  logic [5:0]                    drain_target;
+
+  logic                          activation;
+  logic [5:0]                    activation_slot;
+  logic [19:0]                   entry_lookup;
+  logic [15:0]                   id_lookup;
+  logic                          empty_lookup;
+
+  logic                          stage0_clk;
+  logic                          stage2_clk;
+  logic                          stage3_clk;
+  logic                          stage4_clk;
+  logic                          stage6_clk;
+  logic                          stage7_clk;
+
+  logic [6:0]                    context_address;
+  logic                          code_bank_enable;
+  logic                          beam_bank_enable;
+
+  // port handshakes, all gated by the local reset
+  assign row_ready = row_open && local_reset_n;
+  assign row_transfer = row_valid && row_ready;
+  assign load_ready = !load_full && local_reset_n;
+  assign load_transfer = load_valid && load_ready;
+  assign result_valid = result_head_valid && local_reset_n;
+  assign result_transfer = result_valid && result_ready;
+  assign row_req_valid = request_valid && local_reset_n;
+  assign request_transfer = row_req_valid && row_req_ready;
+
+  // scan chains are stitched into the netlist after synthesis
+  assign scan_out = '0;
+
+  // stage 0, row registers
+  always_ff @(posedge core_clk) begin
+    if (reset) begin
+      stage0_valid <= 1'b0;
+    end else begin
+      stage0_valid <= row_transfer;
+    end
+  end
+
+  // Row data is captured whenever row_ready is high, which keeps row_valid off the wide enable.
+  // It holds until the next accept cycle, the last cycle in which stage 0 is read.
+  gse_clock_gate u_stage0_gate (
+    .clk         (core_clk),
+    .enable      (row_ready),
+    .test_enable (scan_enable),
+    .gated_clk   (stage0_clk)
+  );
+
+  always_ff @(posedge stage0_clk) begin
+    stage0_slot <= row_data[677:672];
+    for (int n = 0; n < 8; n++) begin
+      stage0_index[n] <= row_data[84*n +: 20];
+      stage0_code[n] <= row_data[84*n+20 +: 64];
+    end
+  end
+
+  // stale check, duplicate and entry drop
+  assign row_live = stage0_valid && row_outstanding;
+
+  always_comb begin
+    for (int n = 0; n < 8; n++) begin
+      lane_drop[n] = stage0_index[n] == entry_lookup;
+      for (int m = 0; m < n; m++) begin
+        lane_drop[n] = lane_drop[n] | (stage0_index[m] == stage0_index[n]);
+      end
+    end
+  end
+
+  // context port
+  assign load_head_slot = load_head[69:64];
+  assign load_slot_write = accept_cycle && !writeback && !load_empty;
+  assign load_hold_write = load_window && !load_empty;
+  assign code_write = load_slot_write || load_hold_write;
+
+  always_comb begin
+    if (accept_cycle) begin
+      context_address = {1'b0, writeback ? stage6_slot : load_head_slot};
+    end else if (stage0_valid) begin
+      context_address = {1'b0, stage0_slot};
+    end else if (drain_read) begin
+      context_address = {1'b0, drain_target};
+    end else begin
+      context_address = {1'b0, load_head_slot};
+    end
+  end
+
+  assign code_bank_enable = stage0_valid || code_write;
+  assign beam_bank_enable = stage0_valid || drain_read || writeback;
+  assign writeback_bank_data = BEAM_BANK_BITS'(writeback_beam);
+
+  gse_context_bank u_code_bank (
+    .clk        (core_clk),
+    .enable     (code_bank_enable),
+    .write      (code_write),
+    .address    (context_address),
+    .write_data (load_head[63:0]),
+    .read_data  (context_read_data[0])
+  );
+
+  for (genvar b = 1; b < CONTEXT_BANKS; b++) begin : g_beam_bank
+    gse_context_bank u_beam_bank (
+      .clk        (core_clk),
+      .enable     (beam_bank_enable),
+      .write      (writeback),
+      .address    (context_address),
+      .write_data (writeback_bank_data[64*(b-1) +: 64]),
+      .read_data  (context_read_data[b])
+    );
+  end
+
+  // stage 1, context read
+  always_ff @(posedge core_clk) begin
+    if (reset) begin
+      stage1_valid <= 1'b0;
+      stage1_drain <= 1'b0;
+      event_stale_row <= 1'b0;
+    end else begin
+      stage1_valid <= row_live;
+      stage1_drain <= drain_read;
+      event_stale_row <= stage0_valid && !row_outstanding;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    stage1_empty <= empty_lookup;
+    if (stage0_valid) begin
+      stage1_drop <= lane_drop;
+    end
+  end
+
+  // stage 2, code difference and beam
+  assign beam_bank_data = context_read_data[CONTEXT_BANKS-1:1];
+
+  always_comb begin
+    for (int k = 0; k < BEAM_DEPTH; k++) begin
+      beam_read[k] = stage1_empty ? EMPTY_ENTRY : beam_bank_data[28*k +: 28];
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (reset) begin
+      stage2_valid <= 1'b0;
+      stage2_drain <= 1'b0;
+    end else begin
+      stage2_valid <= stage1_valid;
+      stage2_drain <= stage1_drain;
+    end
+  end
+
+  // A drain read loads the lane fields too, and nothing reads them.
+  gse_clock_gate u_stage2_gate (
+    .clk         (core_clk),
+    .enable      (stage1_valid || stage1_drain),
+    .test_enable (scan_enable),
+    .gated_clk   (stage2_clk)
+  );
+
+  always_ff @(posedge stage2_clk) begin
+    stage2_beam <= beam_read;
+    for (int n = 0; n < 8; n++) begin
+      stage2_difference[n] <= context_read_data[0] ^ stage0_code[n];
+    end
+    stage2_index <= stage0_index;
+    stage2_drop <= stage1_drop;
+    stage2_slot <= stage0_slot;
+  end
+
+  // stage 3, distances and beam drop
+  for (genvar n = 0; n < 8; n++) begin : g_scorer
+    gse_scorer u_scorer (
+      .difference (stage2_difference[n]),
+      .distance   (lane_distance[n])
+    );
+  end
+
+  gse_beam_match #(
+    .BEAM_DEPTH (BEAM_DEPTH)
+  ) u_beam_match (
+    .beam       (stage2_beam),
+    .lane_index (stage2_index),
+    .match      (beam_match)
+  );
+
+  always_ff @(posedge core_clk) begin
+    if (reset) begin
+      stage3_valid <= 1'b0;
+    end else begin
+      stage3_valid <= stage2_valid;
+    end
+  end
+
+  gse_clock_gate u_stage3_gate (
+    .clk         (core_clk),
+    .enable      (stage2_valid),
+    .test_enable (scan_enable),
+    .gated_clk   (stage3_clk)
+  );
+
+  always_ff @(posedge stage3_clk) begin
+    stage3_distance <= lane_distance;
+    stage3_beam_drop <= beam_match;
+  end
+
+  // visited filter, stages 1 to 4
+  gse_filter u_filter (
+    .clk          (core_clk),
+    .reset        (reset),
+    .test_enable  (scan_enable),
+    .row_valid    (stage0_valid),
+    .row_index    (stage0_index),
+    .row_filter   (stage0_slot[4:0]),
+    .live         (stage1_valid),
+    .clear        (activation),
+    .clear_filter (activation_slot[4:0]),
+    .hit          (filter_hit),
+    .overflow     (filter_overflow)
+  );
+
+  // stage 4, survivors
+  always_ff @(posedge core_clk) begin
+    if (reset) begin
+      stage4_valid <= 1'b0;
+    end else begin
+      stage4_valid <= stage3_valid;
+    end
+  end
+
+  gse_clock_gate u_stage4_gate (
+    .clk         (core_clk),
+    .enable      (stage3_valid),
+    .test_enable (scan_enable),
+    .gated_clk   (stage4_clk)
+  );
+
+  always_ff @(posedge stage4_clk) begin
+    stage4_keep <= ~(stage2_drop | stage3_beam_drop | filter_hit);
+    stage4_distance <= stage3_distance;
+    stage4_index <= stage2_index;
+    stage4_slot <= stage2_slot;
+    stage4_beam <= stage2_beam;
+    stage4_filter_hits <= filter_hit & ~stage2_drop;
+    stage4_filter_overflows <= filter_overflow & ~stage2_drop;
+  end
+
+  // stages 5 and 6, sort with dropped lanes last at distance 127
+  always_comb begin
+    for (int n = 0; n < 8; n++) begin
+      sort_distance[n] = stage4_keep[n] ? stage4_distance[n] : 7'd127;
+    end
+  end
+
+  gse_sorter u_sorter (
+    .clk          (core_clk),
+    .test_enable  (scan_enable),
+    .load_middle  (stage4_valid),
+    .load_output  (stage5_valid),
+    .in_distance  (sort_distance),
+    .in_index     (stage4_index),
+    .out_distance (stage6_distance),
+    .out_index    (stage6_index)
+  );
+
+  always_ff @(posedge core_clk) begin
+    if (reset) begin
+      stage5_valid <= 1'b0;
+      stage6_valid <= 1'b0;
+      event_expansion <= 1'b0;
+      event_filter_hits <= '0;
+      event_filter_overflows <= '0;
+    end else begin
+      stage5_valid <= stage4_valid;
+      stage6_valid <= stage5_valid;
+      event_expansion <= stage4_valid;
+      event_filter_hits <= stage4_valid ? hit_count : 4'd0;
+      event_filter_overflows <= stage4_valid ? overflow_count : 4'd0;
+    end
+  end
+
+  always_comb begin
+    hit_count = '0;
+    overflow_count = '0;
+    for (int n = 0; n < 8; n++) begin
+      hit_count = hit_count + 4'(stage4_filter_hits[n]);
+      overflow_count = overflow_count + 4'(stage4_filter_overflows[n]);
+    end
+  end
+
+  // expansion count, limit 0 acts as 1
+  assign expansion_limit = cfg_expansion_limit == 8'd0 ? 8'd1 : cfg_expansion_limit;
+
+  gse_clock_gate u_stage6_gate (
+    .clk         (core_clk),
+    .enable      (stage5_valid),
+    .test_enable (scan_enable),
+    .gated_clk   (stage6_clk)
+  );
+
+  always_ff @(posedge stage6_clk) begin
+    stage6_beam <= stage4_beam;
+    stage6_slot <= stage4_slot;
+    stage6_limit <= {1'b0, count_value} + 9'd1 >= {1'b0, expansion_limit};
+  end
+
+  // stage 7, merge
+  gse_merge #(
+    .BEAM_DEPTH (BEAM_DEPTH)
+  ) u_merge (
+    .beam         (stage6_beam),
+    .new_distance (stage6_distance),
+    .new_index    (stage6_index),
+    .merged       (merged_beam)
+  );
+
+  always_ff @(posedge core_clk) begin
+    if (reset) begin
+      stage7_valid <= 1'b0;
+    end else begin
+      stage7_valid <= stage6_valid;
+    end
+  end
+
+  gse_clock_gate u_stage7_gate (
+    .clk         (core_clk),
+    .enable      (stage6_valid),
+    .test_enable (scan_enable),
+    .gated_clk   (stage7_clk)
+  );
+
+  always_ff @(posedge stage7_clk) begin
+    stage7_beam <= merged_beam;
+  end
+
+  // issue or finish
+  always_comb begin
+    next_entry = '0;
+    for (int k = BEAM_DEPTH - 1; k >= 0; k--) begin
+      unexpanded[k] = !stage7_beam[k][27];
+      if (unexpanded[k]) begin
+        next_entry = 5'(k);
+      end
+    end
+  end
+
+  assign finish = stage6_limit || unexpanded == '0;
+  assign result_room = {1'b0, result_count} + {2'b0, drain_inflight} < 3'd2;
+  assign finish_to_result = stage7_valid && finish && result_room;
+  assign writeback = stage7_valid && !(finish && result_room);
+  assign issue = stage7_valid && !finish;
+
+  always_comb begin
+    writeback_beam = stage7_beam;
+    if (issue) begin
+      writeback_beam[next_entry][27] = 1'b1;
+    end
+  end
+
+  // row requests
+  always_ff @(posedge core_clk) begin
+    if (reset) begin
+      first_request_valid <= 1'b0;
+    end else begin
+      first_request_valid <= activation;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (activation) begin
+      first_request_slot <= activation_slot;
+      first_request_index <= entry_lookup;
+    end
+  end
+
+  assign request_push = issue || first_request_valid;
+  assign request_push_data = issue ? {stage6_slot, stage7_beam[next_entry][19:0]} : {first_request_slot, first_request_index};
+
+  gse_request_queue u_request_queue (
+    .clk           (core_clk),
+    .reset         (reset),
+    .test_enable   (scan_enable),
+    .push          (request_push),
+    .push_data     (request_push_data),
+    .transfer      (request_transfer),
+    .request_valid (request_valid),
+    .request_data  (row_req_data)
+  );
+
+  // results from a finishing expansion in accept cycles, from a drain read in the others
+  always_comb begin
+    for (int k = 0; k < 16; k++) begin
+      result_source[k] = stage2_drain ? stage2_beam[k] : stage7_beam[k];
+    end
+    result_push_data[447:432] = result_push_id;
+    for (int k = 0; k < 16; k++) begin
+      result_push_data[112 + 20*k +: 20] = result_source[k][19:0];
+      result_push_data[7*k +: 7] = result_source[k][26:20];
+    end
+  end
+
+  assign result_push = finish_to_result || stage2_drain;
+  assign result_push_id = id_lookup;
+
+  gse_result_buffer #(
+    .WIDTH (448)
+  ) u_result_buffer (
+    .clk       (core_clk),
+    .reset       (reset),
+    .test_enable (scan_enable),
+    .push      (result_push),
+    .push_data (result_push_data),
+    .pop       (result_transfer),
+    .head_valid(result_head_valid),
+    .head_data (result_head),
+    .count     (result_count)
+  );
+
+  assign result_id = result_head[447:432];
+  assign result_index = result_head[431:112];
+  assign result_distance = result_head[111:0];
+
+  // draining
+  // A draining slot holds row_ready low for one accept cycle, and its beam is read in the free read cycle after it.
+  assign drain_start = !accept_cycle && drain_waiting && !drain_inflight && result_count != 2'd2;
+
+  always_ff @(posedge core_clk) begin
+    if (reset) begin
+      drain_hold <= 1'b0;
+      drain_read <= 1'b0;
+      drain_inflight <= 1'b0;
+    end else begin
+      drain_hold <= drain_start;
+      drain_read <= drain_hold;
+      if (drain_start) begin
+        drain_inflight <= 1'b1;
+      end else if (stage2_drain) begin
+        drain_inflight <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (drain_start) begin
+      drain_target <= drain_slot;
+    end
+  end
+
+  // query loads
+  // A code waits in the load buffer for an accept cycle without write-back. While few codes are written,
+  // a held accept cycle frees the following read cycle for one, so loads are not starved by saturating rows.
+  assign load_codes_left = load_count - 3'(load_hold_write);
+  assign load_hold_start = !accept_cycle && !drain_start && codes_below_limit && load_codes_left > (stage6_valid ? 3'd0 : 3'd1);
+
+  always_ff @(posedge core_clk) begin
+    if (reset) begin
+      load_hold <= 1'b0;
+      load_window <= 1'b0;
+      row_open <= 1'b0;
+    end else begin
+      load_hold <= load_hold_start;
+      load_window <= load_hold;
+      row_open <= !accept_cycle && !drain_start && !load_hold_start;
+    end
+  end
+
+  gse_fifo #(
+    .WIDTH        (70),
+    .ADDRESS_BITS (2)
+  ) u_load_buffer (
+    .clk       (core_clk),
+    .reset       (reset),
+    .test_enable (scan_enable),
+    .push      (load_transfer),
+    .push_data ({load_slot, load_code}),
+    .pop       (code_write),
+    .head      (load_head),
+    .empty     (load_empty),
+    .full      (load_full),
+    .count     (load_count)
+  );
+
+  // slots
+  gse_slot_table u_slot_table (
+    .clk               (core_clk),
+    .reset             (reset),
+    .test_enable       (scan_enable),
+    .load_accept       (load_transfer),
+    .load_entry        (load_entry),
+    .load_id           (load_id),
+    .load_slot         (load_slot),
+    .code_write        (code_write),
+    .code_slot         (load_head_slot),
+    .codes_below_limit (codes_below_limit),
+    .activation_enable (accept_cycle),
+    .activation        (activation),
+    .activation_slot   (activation_slot),
+    .finish            (stage7_valid && finish),
+    .finish_drain      (!result_room),
+    .finish_slot       (stage6_slot),
+    .drain_waiting     (drain_waiting),
+    .drain_slot        (drain_slot),
+    .drain_done        (stage2_drain),
+    .drain_done_slot   (drain_target),
+    .writeback         (writeback),
+    .writeback_slot    (stage6_slot),
+    .request_set       (request_push),
+    .request_slot      (request_push_data[25:20]),
+    .row_clear         (row_live),
+    .row_slot          (stage0_slot),
+    .row_outstanding   (row_outstanding),
+    .count_step        (stage5_valid),
+    .count_filter      (stage4_slot[4:0]),
+    .count_value       (count_value),
+    .entry_lookup_slot (accept_cycle ? activation_slot : stage0_slot),
+    .entry_lookup      (entry_lookup),
+    .id_lookup_slot    (accept_cycle ? stage6_slot : drain_target),
+    .id_lookup         (id_lookup),
+    .empty_lookup_slot (stage0_valid ? stage0_slot : drain_target),
+    .empty_lookup      (empty_lookup)
+  );
+
+  always_ff @(posedge core_clk) begin
+    if (local_reset_n) begin
+      assert (!(row_transfer && !accept_cycle));
+      assert (!(stage0_valid && (drain_read || load_window)));
+      assert (!(drain_read && load_window));
+      assert (!(writeback && !accept_cycle));
+      assert (!(result_push && result_count == 2'd2 && !result_transfer));
+    end
+  end
+
+endmodule
