@@ -1,0 +1,230 @@
+Verification
+============
+
+The cluster is verified by one self-checking testbench, ``gse_cluster_tb``
+(tb/), against a reference model of the search function written in Python
+(model/). The testbench instantiates ``gse_cluster`` as ``dut`` and drives it
+only at its ports. Around it sit one graph memory model for each engine, a
+query source, a result sink and an AXI4-Lite master, each in its own module.
+The model and the testbench are written from *Interface*, and the RTL is
+checked against them.
+
+The testbench is built with ``verilator --binary --timing`` and runs from the
+root of the checkout. A run is selected with ``+test=NAME``, and
+``+period_ns=P`` sets the period of ``core_clk`` (0.909 if it is not given).
+``+verbose`` prints progress every 1,000 cycles and every AXI4-Lite transfer.
+A run ends with ``BENCH PASS`` or ``BENCH FAIL``. Every run has a watchdog on
+the number of ``core_clk`` cycles.
+
+Reference model and cases
+-------------------------
+
+``model/gse_model.py`` implements the search of *Interface*, sections "Search
+function" and "Visited filter", for one query at a time, given the graph as a
+row function and a code function. For each query it returns the 16 entries in
+beam order, the number of expansions, filter hits, filter overflows and
+expansions that had at least one overflow lane. Filter hits and overflows are
+counted over the lanes that reach the filter, which are the lanes left after
+the duplicate and entry drops. ``model/make_cases.py`` writes the cases in a
+few seconds from fixed seeds::
+
+   python3 model/make_cases.py
+
+Every file is read with ``$readmemh`` and starts with a comment line that names
+the generator.
+
+=========================== ============================================================
+file                        one line holds
+=========================== ============================================================
+``queries.hex``             valid bit (bit 100), code, entry node and query ID
+``expected_<limit>.hex``    query ID, the 16 indices and distances as on the result
+                            port, then expansions, filter hits, filter overflows and
+                            expansions with overflow (16 bits each)
+``graph.hex``               valid bit (bit 244), node, its code and its eight neighbors
+=========================== ============================================================
+
+========== ========= ================== =====================================================
+case       queries   expansion limits   contents
+========== ========= ================== =====================================================
+workload   4,096     32, 3, 1           hash graph, random codes, distinct entry nodes
+directed   48        32, 1              hash graph with the rows and codes of ``graph.hex``
+========== ========= ================== =====================================================
+
+Graph
+-----
+
+The workload graph covers all 2^20 nodes and is computed, not stored, by the
+same function in the model and in the graph memory model
+(``tb/gse_bench_pkg.sv``). ``mix`` is the splitmix64 finalizer: add
+``0x9E3779B97F4A7C15``, then ``z = (z ^ z >> 30) * 0xBF58476D1CE4E5B9``,
+``z = (z ^ z >> 27) * 0x94D049BB133111EB`` and ``z ^ z >> 31``, all modulo 2^64.
+
+=============== ==============================================================
+item            value for node ``x``
+=============== ==============================================================
+code            ``mix(0x5A5A000000000000 | x)``
+degree ``d``    ``5 + (mix(0xA5A5000000000000 | x) & 3)``, so 5 to 8
+lane ``n < d``  ``mix(x << 3 | n) & 0xFFFFF``
+lane ``n >= d`` the neighbor of lane ``n - d``
+=============== ==============================================================
+
+Lanes beyond the degree repeat earlier lanes, so rows padded by repetition
+occur throughout the workload. The directed case replaces the rows and codes
+of the nodes listed in its ``graph.hex`` and keeps the hash graph elsewhere.
+Its rows are built for the cases of the design review:
+
+- three neighbors on three words of bank 5, the third closest to the query
+  (it passes untested and must be merged), which later returns both as a
+  tested lane and as an overflow lane and must not be merged again
+- lanes 0 and 1 on two words of bank 3 and node X in lanes 2 and 3 on a third
+  word of bank 3, a row with one neighbor repeated and a row padded by
+  repetition (X enters the beam once)
+- rows that lead back to the entry node
+- node 0 as a neighbor while the beam still has empty entries
+- equal distances within a row and against the beam
+
+The generator checks in the model that each of these rows does what it is
+built for before it writes the case.
+
+Checks
+------
+
+The checks are made at the ports in every run.
+
+- Every result is compared with the model by query ID, and every accepted
+  query gives exactly one result. A result for a query that a core reset
+  removed fails the run.
+- The first row request of a query is for its entry node, and the query then
+  makes exactly as many requests, and receives as many rows, as the model has
+  expansions. No later request of the query is for its entry node.
+- An engine never requests a slot again before that slot's row has been
+  accepted, and never accepts rows in two consecutive cycles.
+- Counters are read over AXI4-Lite once every query has returned and compared
+  with the model's totals for the queries of each engine. ``STALE_ROWS`` is
+  compared with the rows that arrived for a slot with no request outstanding.
+  ``STATUS`` must then read ``0x3f``.
+- No AXI4-Lite response comes without an accepted access, and none comes for
+  an access that a csr reset abandoned.
+
+Reset windows
+~~~~~~~~~~~~~
+
+The testbench changes a reset pin between two clock edges. Counting the edges
+of the domain's own clock from the change, so that edge 1 is the first one
+that sees the new level, the synchronized reset has taken effect by edge 4
+with the pin low, and it ends at edge 3 or 4 after the pin rises.
+From edge 4 of the low pin up to edge 2 after it rises, every ``valid`` and
+``ready`` that the domain drives must be low (``core_clk`` edges for the core
+ports, ``csr_clk`` rising edges, seen through ``csr_phase``, for AXI4-Lite).
+``csr_phase`` must be low in that window of a core reset. A transfer held
+through the end of a reset must complete at edge 3 or 4 after the pin rises,
+plus the latency that the same transfer has outside a reset.
+
+Workload figures
+----------------
+
+An active slot is counted from the ports alone. A query becomes active at the
+transfer of its first row request, which is for its entry node, and stays
+active until its result has been transferred. The entry nodes of the workload
+are distinct, so the first request names the query and, through its port, the
+engine. An engine's active slots are its active queries. A slot whose query
+has finished and whose result is still on its way out is counted until the
+result leaves, even if the next query of that slot has already started.
+
+The window opens at the first ``core_clk`` edge at which every engine has at
+least 32 active slots and lasts 20,000 edges. The workload then prints:
+
+================================== ============================================================
+figure                             definition
+================================== ============================================================
+``expansions_per_kcycle``          rows accepted by all engines in the window, times 1000 / 20,000
+``hop_max_cycles``                 largest number of edges from a row transfer to the next
+                                   request transfer of the same slot, both in the window
+``filter_overflow_pct``            filter overflows over eight lanes an expansion, whole run
+``expansions_with_overflow_pct``   expansions with at least one overflow lane, whole run
+``cycles``                         ``core_clk`` cycles of the whole run
+================================== ============================================================
+
+The run fails if ``expansions_per_kcycle`` is below 3000, if
+``hop_max_cycles`` is above 12, or if the window has not opened by cycle
+10,000. In this run every graph memory answers after 20 to 28 cycles, in random
+order, so the round trip stays below 64 cycles with a hop of up to 12 cycles,
+and ``row_req_ready`` and ``result_ready`` are always high. The workload also
+prints, for each engine, the cycles of the window in which it could have taken
+a row and had none offered, and those in which a row was offered and not
+taken.
+
+Runs
+----
+
+============= ========================================================================
+run           what it does and checks
+============= ========================================================================
+workload      sustained workload and its figures, counters at the end
+directed      the directed case with random memory latency (1 to 40 cycles), rows
+              out of order, ``row_req_ready`` and ``result_ready`` low 30% of the
+              time; then expansion limit 1, one query at a time, with a stale row
+              sent to the slot that has just finished (and to an unused slot every
+              fourth query); then expansion limit 0, which must act as 1
+drain         ``result_ready`` held low for 1,000 cycles once every engine has 32
+              active slots; every query must return within 6,000 cycles of its
+              acceptance
+fairness      expansion limit 1 and ``result_ready`` high one cycle in four with
+              every engine busy; each engine's share of results 300 to 2,700 must
+              lie within 10% of one sixth
+deadlock      ``row_req_ready`` held low for 400 cycles with every engine's slots
+              outstanding; every row that the memories hold must be accepted
+registers     reset values, access types and SLVERR on unmapped addresses (reads
+              return 0, writes change nothing), byte strobes, ignored address
+              bits, a read and a write of one register at the same edge, engine
+              enable (disabled engines get no queries and finish theirs, no query
+              is accepted with every engine disabled)
+core_reset    core reset in mid-traffic with a register read under way and a
+              query held through the release; a register read started during the
+              reset; rows outstanding at a core reset that arrive afterwards as
+              stale rows; the reset pin falling in each cycle of a handshake on the
+              query, row request, row and result ports
+csr_reset     csr reset in mid-traffic with a read under way (abandoned, and
+              ``CONTROL`` and ``EXPANSION_LIMIT`` back to their reset values while
+              queries go on); the reset pin falling in each cycle of a write, a
+              read, a write response and a read response; a write and a read held
+              through the release
+reset_length  both resets at their minimum lengths from the start state, each
+              alone and both together in mid-traffic, and a core or csr reset of
+              minimum length started in each of eight cycles of an
+              ``EXPANSION_LIMIT`` write and of a counter read (the write must take
+              effect in the engines after a core reset and be undone by a csr
+              reset; the read returns the old count or 0)
+============= ========================================================================
+
+The bound of the drain run follows from the workload: a query may wait for its
+partner slot for up to 32 expansions of at most 64 cycles, take as many itself,
+wait the 1,000 cycles of back-pressure and then one cycle for each of up to 384
+results ahead of it, which gives 5,480 cycles.
+
+Results
+-------
+
+Measured with Verilator 5.046 on the RTL of this checkout. The times are wall
+clock for the simulation alone, without the build.
+
+============= ======== ========== ==================================================
+run           result   time (s)   figures and notes
+============= ======== ========== ==================================================
+workload      fail     3.3        ``expansions_per_kcycle`` 2974.15 (goal 3000),
+                                  ``hop_max_cycles`` 9, ``filter_overflow_pct``
+                                  1.78, ``expansions_with_overflow_pct`` 13.00
+directed      pass     0.7
+drain         pass     1.6        longest query 3,508 cycles (bound 6,000)
+fairness      pass     1.7        every engine 0.1667 of the results
+deadlock      pass     1.5        171 rows accepted while requests were held
+registers     fail     0.5        a query is accepted with every engine disabled
+core_reset    fail     0.6        engine ``e`` keeps its row ports active up to
+                                  edge ``4 + e`` after the core reset pin falls,
+                                  and its release is late in the same way
+csr_reset     pass     0.8
+reset_length  fail     2.5        as core_reset
+============= ======== ========== ==================================================
+
+The failing runs stop after 20 errors, so their times will grow once the RTL
+passes them. Gate-level runs, coverage and mutants were not run here.
