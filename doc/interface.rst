@@ -265,7 +265,11 @@ to the read. One write response and one read response can be outstanding.
      - 0
      - rows dropped because their slot had no request outstanding
 
-Writes to a read-only register are ignored and answered OKAY. The counters are
+Register bits outside the fields read as 0, and writes to them are ignored.
+Writes to a read-only register are ignored and answered OKAY.
+``FILTER_HITS`` and ``FILTER_OVERFLOWS`` count only lanes that the duplicate
+and entry drops have left. An AXI4-Lite master in the ``csr_clk`` domain
+abandons an access in progress when ``csr_rst_n`` is asserted. The counters are
 32 bits wide, wrap, and are cleared by a core reset alone. A read returns the
 counter's value at the ``csr_clk`` edge that accepts the read.
 

@@ -49,13 +49,16 @@ module gse_cluster (
   logic [Engines-1:1] delayed_reset_n;
   logic [Engines-1:0] position_reset_n;
   logic               csr_clk;
+  logic               csr_sync_reset_n;
   logic               csr_reset_n;
 
   logic               intake_valid;
   logic [99:0]        intake_query;
   logic               dispatch_valid;
   logic [2:0]         dispatch_engine;
-  logic [Engines-1:0] buffer_return;
+  logic               one_slot_free;
+  logic               two_slots_free;
+  logic [Engines-1:0] load_return;
   logic [Engines-1:0] slot_return;
   logic [Engines-1:0] engine_idle;
   logic [Engines-1:0] engine_enable;
@@ -70,7 +73,7 @@ module gse_cluster (
   logic [63:0]        load_code [Engines];
   logic [19:0]        load_entry [Engines];
   logic [15:0]        load_id [Engines];
-  logic [Engines-1:0] load_taken;
+  logic [Engines-1:0] engine_load_return;
 
   logic [Engines-1:0] engine_result_valid;
   logic [Engines-1:0] engine_result_ready;
@@ -123,22 +126,29 @@ module gse_cluster (
   gse_reset_sync u_csr_reset_sync (
     .clk           (csr_clk),
     .async_reset_n (csr_rst_n),
-    .reset_n       (csr_reset_n)
+    .reset_n       (csr_sync_reset_n)
   );
+
+  // registered once more, as the core reset is, for the same port latency
+  always_ff @(posedge csr_clk) begin
+    csr_reset_n <= csr_sync_reset_n;
+  end
 
   // query intake and dispatch
   gse_query_intake u_query_intake (
-    .clk         (core_clk),
-    .reset_n     (core_reset_n),
-    .scan_enable (scan_enable),
-    .query_valid (query_valid),
-    .query_ready (query_ready),
-    .query_code  (query_code),
-    .query_entry (query_entry),
-    .query_id    (query_id),
-    .head_valid  (intake_valid),
-    .head_query  (intake_query),
-    .pop         (dispatch_valid)
+    .clk            (core_clk),
+    .reset_n        (core_reset_n),
+    .scan_enable    (scan_enable),
+    .query_valid    (query_valid),
+    .query_ready    (query_ready),
+    .query_code     (query_code),
+    .query_entry    (query_entry),
+    .query_id       (query_id),
+    .head_valid     (intake_valid),
+    .head_query     (intake_query),
+    .pop            (dispatch_valid),
+    .one_slot_free  (one_slot_free),
+    .two_slots_free (two_slots_free)
   );
 
   gse_dispatch #(
@@ -150,7 +160,9 @@ module gse_cluster (
     .query_valid     (intake_valid),
     .dispatch_valid  (dispatch_valid),
     .dispatch_engine (dispatch_engine),
-    .buffer_return   (buffer_return),
+    .one_slot_free   (one_slot_free),
+    .two_slots_free  (two_slots_free),
+    .load_return     (load_return),
     .slot_return     (slot_return),
     .engine_idle     (engine_idle)
   );
@@ -234,7 +246,7 @@ module gse_cluster (
       .load_code   (load_code[p]),
       .load_entry  (load_entry[p]),
       .load_id     (load_id[p]),
-      .load_taken  (load_taken[p])
+      .load_return (engine_load_return[p])
     );
 
     gse_result_stage #(
@@ -274,30 +286,30 @@ module gse_cluster (
       .west_read              (read_chain[p])
     );
 
-    // Buffer and slot returns go back west one position a cycle. Each return
+    // Load and slot returns go back west one position a cycle. Each return
     // register is cleared by the reset of its own position, which sweeps
     // east and so meets every return still on its way.
     if (p == 0) begin : g_return
-      logic buffer_pipe;
+      logic load_pipe;
       logic slot_pipe;
 
       always_ff @(posedge core_clk) begin
-        buffer_pipe <= load_taken[0] && position_reset_n[0];
+        load_pipe <= engine_load_return[0] && position_reset_n[0];
         slot_pipe <= engine_taken[0] && position_reset_n[0];
       end
 
-      assign buffer_return[0] = buffer_pipe;
+      assign load_return[0] = load_pipe;
       assign slot_return[0] = slot_pipe;
     end else begin : g_return
-      logic [p:0] buffer_pipe;
+      logic [p:0] load_pipe;
       logic [p:0] slot_pipe;
 
       always_ff @(posedge core_clk) begin
-        buffer_pipe <= {load_taken[p], buffer_pipe[p:1]} & position_reset_n[p:0];
+        load_pipe <= {engine_load_return[p], load_pipe[p:1]} & position_reset_n[p:0];
         slot_pipe <= {engine_taken[p], slot_pipe[p:1]} & position_reset_n[p:0];
       end
 
-      assign buffer_return[p] = buffer_pipe[0];
+      assign load_return[p] = load_pipe[0];
       assign slot_return[p] = slot_pipe[0];
     end
 

@@ -1,7 +1,6 @@
 module gse_dispatch #(
   parameter int ENGINES = 6,
-  parameter int SLOTS = 64,
-  parameter int BUFFER_DEPTH = 1
+  parameter int SLOTS = 64
 ) (
   input  logic               clk,
   input  logic               reset_n,
@@ -9,29 +8,38 @@ module gse_dispatch #(
   input  logic               query_valid,
   output logic               dispatch_valid,
   output logic [2:0]         dispatch_engine,
-  input  logic [ENGINES-1:0] buffer_return,
+  output logic               one_slot_free,
+  output logic               two_slots_free,
+  input  logic [ENGINES-1:0] load_return,
   input  logic [ENGINES-1:0] slot_return,
   output logic [ENGINES-1:0] engine_idle
 );
 
   localparam int CreditWidth = $clog2(SLOTS + 1);
-  localparam int SpaceWidth = $clog2(BUFFER_DEPTH + 1);
 
   logic [CreditWidth-1:0] slot_credit [ENGINES];
-  logic [SpaceWidth-1:0]  buffer_space [ENGINES];
+  logic [CreditWidth-1:0] next_credit [ENGINES];
+  logic [ENGINES-1:0]     slot_free;
+  logic [ENGINES-1:0]     slot_spare;
+  logic [ENGINES-1:0]     load_free;
   logic [2:0]             last_engine;
   logic [ENGINES-1:0]     candidate;
   logic [2:0]             next_engine;
   logic                   next_found;
   logic [ENGINES-1:0]     dispatch_select;
+  logic [ENGINES-1:0]     open_engine;
+  logic                   open_seen;
+  logic                   open_pair;
 
   function automatic logic [2:0] wrap(input logic [3:0] index);
     return (index >= 4'(ENGINES)) ? 3'(index - 4'(ENGINES)) : 3'(index);
   endfunction
 
+  // An engine is a candidate only if it has a free slot and no load on the
+  // way, so a busy load buffer never holds up the queries for other engines.
   always_comb begin
     for (int e = 0; e < ENGINES; e++) begin
-      candidate[e] = engine_enable[e] && (slot_credit[e] != '0);
+      candidate[e] = engine_enable[e] && slot_free[e] && load_free[e];
     end
   end
 
@@ -47,10 +55,7 @@ module gse_dispatch #(
     end
   end
 
-  // the bus never stalls, so an engine is served only while its load buffer
-  // has an entry that no query in flight has claimed; otherwise the queue
-  // waits for that engine to keep the round-robin order
-  assign dispatch_valid = query_valid && next_found && (buffer_space[next_engine] != '0);
+  assign dispatch_valid = query_valid && next_found;
   assign dispatch_engine = next_engine;
 
   always_comb begin
@@ -67,18 +72,49 @@ module gse_dispatch #(
     end
   end
 
-  // slot credits and buffer entries
+  // slot credits, with flags for one and for two free slots
+  always_comb begin
+    for (int e = 0; e < ENGINES; e++) begin
+      next_credit[e] = slot_credit[e] - CreditWidth'(dispatch_select[e]) + CreditWidth'(slot_return[e]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int e = 0; e < ENGINES; e++) begin
       if (!reset_n) begin
         slot_credit[e] <= CreditWidth'(SLOTS);
-        buffer_space[e] <= SpaceWidth'(BUFFER_DEPTH);
+        slot_free[e] <= 1'b1;
+        slot_spare[e] <= 1'b1;
       end else begin
-        slot_credit[e] <= slot_credit[e] - CreditWidth'(dispatch_select[e]) + CreditWidth'(slot_return[e]);
-        buffer_space[e] <= buffer_space[e] - SpaceWidth'(dispatch_select[e]) + SpaceWidth'(buffer_return[e]);
+        slot_credit[e] <= next_credit[e];
+        slot_free[e] <= next_credit[e] != '0;
+        slot_spare[e] <= next_credit[e] > CreditWidth'(1);
       end
     end
   end
+
+  // one load on the way to each engine, until the engine shows room again
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      load_free <= '1;
+    end else begin
+      load_free <= (load_free & ~dispatch_select) | load_return;
+    end
+  end
+
+  // free slots of the enabled engines, for the intake
+  always_comb begin
+    open_engine = engine_enable & slot_free;
+    open_seen = 1'b0;
+    open_pair = 1'b0;
+    for (int e = 0; e < ENGINES; e++) begin
+      open_pair = open_pair || (open_seen && open_engine[e]);
+      open_seen = open_seen || open_engine[e];
+    end
+  end
+
+  assign one_slot_free = open_seen;
+  assign two_slots_free = open_pair || ((engine_enable & slot_spare) != '0);
 
   always_comb begin
     for (int e = 0; e < ENGINES; e++) begin

@@ -15,24 +15,25 @@ module gse_dispatch_stage #(
   output logic [63:0] load_code,
   output logic [19:0] load_entry,
   output logic [15:0] load_id,
-  output logic        load_taken
+  output logic        load_return
 );
 
   logic        bus_valid;
+  logic        bus_local;
   logic [2:0]  bus_engine;
   logic [99:0] bus_query;
   logic        bus_clk;
-  logic        push;
-  logic        head_valid;
-  logic        head_clk;
-  logic [99:0] head_query;
+  logic        load_taken;
+  logic        load_waiting;
 
-  // bus register
+  // bus register, with the engine match decoded before it
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       bus_valid <= 1'b0;
+      bus_local <= 1'b0;
     end else begin
-      bus_valid <= west_valid;
+      bus_valid <= west_valid && (west_engine != 3'(POSITION));
+      bus_local <= west_valid && (west_engine == 3'(POSITION));
     end
   end
 
@@ -48,36 +49,34 @@ module gse_dispatch_stage #(
     bus_query <= west_query;
   end
 
-  assign push = bus_valid && (bus_engine == 3'(POSITION));
-  assign east_valid = bus_valid && (bus_engine != 3'(POSITION));
+  assign east_valid = bus_valid;
   assign east_engine = bus_engine;
   assign east_query = bus_query;
 
-  // one-entry load buffer, always empty at a push because dispatch counts it
-  assign load_valid = head_valid && reset_n;
+  // load straight from the bus register
+  // The dispatch sends a load only after the engine showed room following
+  // the previous one, so load_ready is high whenever load_valid is.
+  assign load_valid = bus_local && reset_n;
   assign load_taken = load_valid && load_ready;
+  assign load_code = bus_query[63:0];
+  assign load_entry = bus_query[83:64];
+  assign load_id = bus_query[99:84];
+
+  // room for the next load, from the first load_ready after a load arrived
+  assign load_return = load_waiting && load_ready;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      head_valid <= 1'b0;
+      load_waiting <= 1'b0;
     end else begin
-      head_valid <= push || (head_valid && !load_taken);
+      load_waiting <= load_taken || (load_waiting && !load_ready);
     end
   end
 
-  gse_clock_gate u_head_gate (
-    .clk         (clk),
-    .enable      (push),
-    .test_enable (scan_enable),
-    .gated_clk   (head_clk)
-  );
-
-  always_ff @(posedge head_clk) begin
-    head_query <= bus_query;
+  always_ff @(posedge clk) begin
+    if (reset_n) begin
+      assert (!(load_valid && !load_ready));
+    end
   end
-
-  assign load_code = head_query[63:0];
-  assign load_entry = head_query[83:64];
-  assign load_id = head_query[99:84];
 
 endmodule

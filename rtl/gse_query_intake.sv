@@ -9,12 +9,15 @@ module gse_query_intake (
   input  logic [15:0] query_id,
   output logic        head_valid,
   output logic [99:0] head_query,
-  input  logic        pop
+  input  logic        pop,
+  input  logic        one_slot_free,
+  input  logic        two_slots_free
 );
 
   logic        tail_valid;
   logic [99:0] tail_query;
   logic [99:0] port_query;
+  logic        slot_room;
   logic        push;
   logic        head_load;
   logic        tail_load;
@@ -23,8 +26,11 @@ module gse_query_intake (
 
   assign port_query = {query_id, query_entry, query_code};
 
-  // two entries, so that query_ready comes from a flop at full rate
-  assign query_ready = !tail_valid && reset_n;
+  // A query in the intake has been accepted, so it must find a slot: the
+  // enabled engines need one free slot more than the intake holds. Two
+  // entries keep the full rate without a path from pop to query_ready.
+  assign slot_room = head_valid ? two_slots_free : one_slot_free;
+  assign query_ready = !tail_valid && slot_room && reset_n;
   assign push = query_valid && query_ready;
   assign head_load = (!head_valid && push) || (pop && (tail_valid || push));
   assign tail_load = push && head_valid && !pop;
