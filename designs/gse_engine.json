@@ -12,6 +12,7 @@
     "rtl/gse_merge.sv",
     "rtl/gse_request_queue.sv",
     "rtl/gse_result_buffer.sv",
+    "rtl/gse_first_one.sv",
     "rtl/gse_slot_table.sv",
     "rtl/gse_engine.sv"
   ],

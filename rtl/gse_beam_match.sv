@@ -6,16 +6,18 @@ module gse_beam_match #(
   output logic [7:0]                  match
 );
 
+  logic [27:0]           entry [BEAM_DEPTH];
   logic [BEAM_DEPTH-1:0] occupied;
 
   always_comb begin
     for (int i = 0; i < BEAM_DEPTH; i++) begin
-      occupied[i] = beam[i][26:20] != 7'd127;
+      entry[i] = beam[i];
+      occupied[i] = entry[i][26:20] != 7'd127;
     end
     for (int n = 0; n < 8; n++) begin
       match[n] = 1'b0;
       for (int i = 0; i < BEAM_DEPTH; i++) begin
-        match[n] = match[n] | (occupied[i] && beam[i][19:0] == lane_index[n]);
+        match[n] = match[n] | (occupied[i] && entry[i][19:0] == lane_index[n]);
       end
     end
   end

@@ -15,6 +15,7 @@ module gse_slot_table (
   input  logic        activation_enable,
   output logic        activation,
   output logic [5:0]  activation_slot,
+  output logic [5:0]  activation_pick,
 
   input  logic        finish,
   input  logic        finish_drain,
@@ -34,9 +35,11 @@ module gse_slot_table (
   input  logic [5:0]  row_slot,
   output logic        row_outstanding,
 
-  input  logic        count_step,
   input  logic [4:0]  count_filter,
   output logic [7:0]  count_value,
+  input  logic        count_step,
+  input  logic [4:0]  count_step_filter,
+  input  logic [7:0]  count_step_value,
 
   input  logic [5:0]  entry_lookup_slot,
   output logic [19:0] entry_lookup,
@@ -69,17 +72,6 @@ module gse_slot_table (
   logic [63:0]        just_set;
   logic [7:0]         count [32];
 
-  function automatic logic [5:0] lowest(input logic [63:0] candidates);
-    logic [5:0] position;
-    position = '0;
-    for (int s = 63; s >= 0; s--) begin
-      if (candidates[s]) begin
-        position = 6'(s);
-      end
-    end
-    return position;
-  endfunction
-
   always_comb begin
     for (int s = 0; s < 64; s++) begin
       free[s] = state[s] == FREE;
@@ -90,34 +82,78 @@ module gse_slot_table (
   end
 
   // slot choice, a free slot with a free partner first
+  logic       pair_found;
+  logic [5:0] pair_slot;
+  logic       free_found;
+  logic [5:0] free_slot;
+
   assign pair_free = free & {free[31:0], free[63:32]};
-  assign load_slot = |pair_free ? lowest(pair_free) : lowest(free);
+
+  gse_first_one #(
+    .WIDTH      (64),
+    .INDEX_BITS (6)
+  ) u_pair_pick (
+    .bits  (pair_free),
+    .found (pair_found),
+    .index (pair_slot)
+  );
+
+  gse_first_one #(
+    .WIDTH      (64),
+    .INDEX_BITS (6)
+  ) u_free_pick (
+    .bits  (free),
+    .found (free_found),
+    .index (free_slot)
+  );
+
+  assign load_slot = pair_found ? pair_slot : free_slot;
 
   // activation
   // A waiting slot takes over its filter once the partner slot is not active. The candidate is picked
   // one cycle early, which is safe because no slot becomes active in that cycle.
+  logic       candidate_found;
+  logic [5:0] candidate_pick;
   logic       candidate_valid;
   logic [5:0] candidate_slot;
 
   assign ready_to_activate = waiting & ~{active[31:0], active[63:32]};
 
+  gse_first_one #(
+    .WIDTH      (64),
+    .INDEX_BITS (6)
+  ) u_activation_pick (
+    .bits  (ready_to_activate),
+    .found (candidate_found),
+    .index (candidate_pick)
+  );
+
   always_ff @(posedge clk) begin
     if (reset) begin
       candidate_valid <= 1'b0;
     end else begin
-      candidate_valid <= !activation_enable && |ready_to_activate;
+      candidate_valid <= !activation_enable && candidate_found;
     end
   end
 
   always_ff @(posedge clk) begin
-    candidate_slot <= lowest(ready_to_activate);
+    candidate_slot <= candidate_pick;
   end
+
+  assign activation_pick = candidate_pick;
 
   assign activation = activation_enable && candidate_valid;
   assign activation_slot = candidate_slot;
 
-  assign drain_waiting = |draining;
-  assign drain_slot = lowest(draining);
+  // next draining slot to read out
+  gse_first_one #(
+    .WIDTH      (64),
+    .INDEX_BITS (6)
+  ) u_drain_pick (
+    .bits  (draining),
+    .found (drain_waiting),
+    .index (drain_slot)
+  );
 
   assign codes_below_limit = written_count < 7'd48;
 
@@ -207,7 +243,7 @@ module gse_slot_table (
 
   always_ff @(posedge clk) begin
     if (count_step) begin
-      count[count_filter] <= count_value + 8'd1;
+      count[count_step_filter] <= count_step_value;
     end
     if (activation) begin
       count[activation_slot[4:0]] <= '0;
@@ -221,12 +257,12 @@ module gse_slot_table (
 
   always_ff @(posedge clk) begin
     if (!reset) begin
-      assert (!(load_accept && !free[load_slot]));
+      assert (!(load_accept && !free_found));
       assert (!(activation && !ready_to_activate[activation_slot]));
       assert (!(code_write && state[code_slot] != LOADING));
       assert (!(finish && state[finish_slot] != ACTIVE));
       assert (!(drain_done && state[drain_done_slot] != DRAINING));
-      assert (!(count_step && activation && count_filter == activation_slot[4:0]));
+      assert (!(count_step && activation && count_step_filter == activation_slot[4:0]));
       assert (!(request_set && outstanding[request_slot]));
     end
   end
