@@ -1,0 +1,267 @@
+Top implementation
+==================
+
+``gse_cluster`` is hardened with OpenROAD-flow-scripts as one flat block in
+which the six engines are hardened macros, read from the engine's abstract
+(LEF and Liberty). The top's own logic lies in a strip along the south edge,
+apart from the row ports' buffers in a band along the north edge. The scripts are in
+``flow/gse_cluster/`` and the constraints in ``constraints/``.
+
+Constraints
+-----------
+
+The flow reads ``constraints/gse_cluster.sdc``. Sign-off reads
+``gse_cluster.func.sdc``, which is the flow's file with ``scan_enable`` held
+low, and ``gse_cluster.shift.sdc``. Times are in ps and loads in fF.
+
+Clocks
+~~~~~~
+
+========= ========= ================================================================
+clock     period    source
+========= ========= ================================================================
+core_clk  909 ps    port ``core_clk``; 10,000 ps in shift mode
+csr_clk   1,818 ps  the output of the clock gate in ``gse_clock_divider``, found by
+                    query (instance ``*u_csr_clock_gate*``, an ``ICG`` cell)
+========= ========= ================================================================
+
+The divider's phase flip-flop enables the gate in every second cycle, so the
+gate passes every second ``core_clk`` pulse. ``csr_clk`` is therefore declared
+with ``-edges {1 2 5}`` of ``core_clk``: it rises with ``core_clk``, falls
+454.5 ps later, and repeats every 1,818 ps. The gate has timing arcs only from
+its clock pin, so the clock's latency is traced through the gate and not
+through the phase flip-flop. In shift mode ``scan_mode`` is 1, the gate's test
+enable passes every pulse, and ``csr_clk`` is no clock of its own.
+
+Both clocks have 27 ps of setup and 10 ps of hold uncertainty. Cell and net
+delays are derated by 5% early and late.
+
+Ports
+~~~~~
+
+Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output drives 5 fF.
+Budgets count from the mean clock arrival at the registers
+(``at_mean_arrival``), and every ``-min`` is 0.
+
+=========================================== ========= ========== ======== =====================================
+ports                                       clock     input      output   reason
+=========================================== ========= ========== ======== =====================================
+``row_*`` (row and row request)             core_clk  455        410      graph memory
+``query_*``                                 core_clk  365        365      query source
+``result_*``                                core_clk  365        365      result sink
+``axil_*``                                  csr_clk   640        640      AXI4-Lite master
+``csr_phase``                               core_clk             365      read by the AXI4-Lite master's
+                                                                          core_clk logic beside the query
+                                                                          and result ports
+``scan_enable`` (flow only)                 core_clk  0                   changes only between shift and
+                                                                          capture
+``scan_in*``, ``scan_out*``                 core_clk  0          0        read by the chip only while
+                                                                          shifting
+``scan_in*``, ``scan_out*`` (shift mode)    core_clk  4,000      4,000    40% of the shift period
+other ports (shift mode)                    core_clk  4,000      4,000    held by the tester while shifting
+=========================================== ========= ========== ======== =====================================
+
+Exceptions
+~~~~~~~~~~
+
+================================================ ============ ==========================================================
+exception                                        modes        reason
+================================================ ============ ==========================================================
+``set_case_analysis 0 scan_mode``                flow, func   functional clocking: the gate passes every second pulse
+``set_case_analysis 0 scan_enable``              func         held low in operation
+``set_case_analysis 1`` on both                  shift        shift clocking and scan inputs selected
+``set_max_delay 909 -ignore_clock_latency``      all          ``core_rst_n`` and ``csr_rst_n`` are asynchronous and
+from the reset pins, ``set_false_path -hold``                 reach only the first flip-flop of their synchronizers;
+                                                              the bound keeps that wire within one ``core_clk`` period
+================================================ ============ ==========================================================
+
+``scan_enable`` is left free in the flow so that hold is repaired on the
+shift paths.
+
+Floorplan
+---------
+
+The engines stand in one row along the north edge, engine 0 at the west end,
+all at R0, over the strip. The geometry follows from the engine's LEF size and
+four settings in ``config.mk`` (``STRIP_ROWS``, ``NORTH_ROWS``,
+``ENGINE_CHANNEL``, ``ENGINE_WEST_GAP``), computed by ``outline.py``. ``engines.tcl`` finds the
+instances of master ``gse_engine``, orders them by the index in
+``u_engine_N``, and places engine ``N`` at ``x0 + N * pitch``.
+
+Engine origins lie on multiples of 0.432 um, the common multiple of the
+0.054 um site and the 0.048 um M5 track pitch, so each engine is on the
+placement grid and its M5 pins are on the top's M5 tracks. Rows start at the
+core's south edge, and the engines sit a whole number of rows above it.
+
+========================= ====================== ====================================================
+size                      value                  derivation
+========================= ====================== ====================================================
+engine                    105 x H um             the abstract's SIZE; H is 185.04 in the plan
+channel between engines   11.64 um               pitch 116.64 um, the largest multiple of 0.432 um
+                                                 within 105 + 12 um
+core margin               0.864 um x, 1.08 um y  two placement grid steps, four rows
+strip                     41.85 um (155 rows)    west pins, below; engines from 42.93 um up
+north band                2.7 um (10 rows)       the row ports' buffers, below
+die width                 690.336 um             2 x 0.864 + 5 x 116.64 + 105, to 0.432 um
+die height                46.71 + H um           1.08 + 41.85 + H (to a whole row) + 2.7 + 1.08;
+                                                 231.93 um at the plan's H
+========================= ====================== ====================================================
+
+The row halo of 6 um on each side of an engine covers the whole channel, so
+the channels hold no rows. Above and below an engine the halo is 0.54 um.
+
+Every port gets a buffer, and the buffers of the row ports must sit between
+the port and the engine pin. The north band above the engines holds them: 708
+``BUFx2`` cells an engine take 229 um of row, which is about 27% of the 840 um
+that eight usable rows give over an engine's width. All other top cells lie in
+the strip.
+
+The strip height is set by the west pins. They are 679 signals and
+``core_clk``, at one pin on every second track of M4 (0.096 um) and of M6
+(0.128 um). That takes 680 / (1/0.096 + 1/0.128) = 37.3 um at least. From the
+core's south edge to 0.5 um below the engines there are 752 such slots.
+
+Pins
+----
+
+``pins.tcl`` places every port. The north edge carries each engine's row
+ports. For every row pin of an engine (``row_valid``, ``row_ready``,
+``row_data[b]``, ``row_req_valid``, ``row_req_ready``, ``row_req_data[b]``)
+the top port of engine ``e`` (bit ``678e + b`` of ``row_data``,
+``26e + b`` of ``row_req_data``, bit ``e`` of the single ones) is placed on
+the die's north edge at the x of the engine pin, on the same layer (M5). Port,
+buffer and engine pin line up, so each row bit runs straight down through the
+north band, and the graph memory's bit order is the engine's. There are 708 such pins an engine, 4,248 in all.
+
+The west edge carries, from south to north, ``core_clk`` on the lowest M6
+slot, then ``core_rst_n``, ``csr_rst_n``, the scan ports, ``csr_phase``, the
+AXI4-Lite port, the query port and the result port, each bus in ascending bit
+order, on the sorted M4 and M6 slots. The script stops with an error if any
+port is left without a place or the slots run out.
+
+Power grid
+----------
+
+========== ================================== ======================= ================================
+layer      width, pitch (um)                  where                   joins
+========== ================================== ======================= ================================
+M1, M2     0.018 rails, 0.54                  strip, north band       M2 to M5
+M5         0.12, 5.4 a pair                   strip, north band       stacked to M8, and M6
+M6         0.288, one pair                    north band              M7 in the channels
+M7         0.544, 5.4 a pair                  over each engine        engine M6 pins, M8
+M7         0.544, one pair a channel          channels, strip, band   M6, M8
+M8         1.6, 10.8 a pair                   whole die               M9
+M9         1.6, 10.8 a pair                   whole die               bumps
+========== ================================== ======================= ================================
+
+The strip has no M6 straps. M6 stays free for the west pins and the clock
+trunk, and the M5 straps reach the M8 mesh through stacked vias. Over each
+engine a macro grid of M7 straps crosses the engine's horizontal M6 supply
+pins. The north band is too low for an M8 pair, so one M6 pair runs along it
+and meets the M7 pair in the middle of each channel, which rises to the M8
+mesh. The channel and band positions are found from the placed engines. The
+M6 to M7 and M5 to M8 connections use a cut pitch of 0.078 um, since the
+default V6 arrays break the 45 nm cut spacing, and the M8 to M9 connection
+uses 0.114 um for the same reason on V8. The platform has no resistance for M8
+and M9, so the final report's power analysis reads the extraction rules'
+values from ``layer_rc.tcl``.
+
+Bump model
+~~~~~~~~~~
+
+The cluster is fed from the chip's bumps above it, modelled as feed points on
+the M9 straps. Each rail has bumps on a 50 um square pitch with 16 um pads, and
+the VSS array is offset from the VDD array by 25 um in x and y. The VDD pads
+are centred at (25 + 50i, 25 + 50j) um and the VSS pads at
+(50 + 50i, 50 + 50j) um, every pad lying wholly on the die, which gives 56
+VDD and 52 VSS bumps on a die 232 um tall. A bump's feed points are the
+crossings of its pad's centre line with the M9 straps of its rail under the
+pad. With straps of each rail every 10.8 um, every pad covers one or two of
+them.
+
+Each bump of a rail serves 2,500 um². At about 1.6 W/mm², the density at
+which the kit's experience was taken, that is 4 mW, or 5.7 mA at 0.7 V, a
+bump. There a 50 um pitch with one feed point a bump read 2.7% of drop, and feed
+points on the straps under a 16 um pad read 1.3%. The pitch of 50 um with
+points under the pad is therefore expected to stay within the top's 2% share
+of the 3% limit. The drop is measured once the engine's own power is known.
+
+Clock trunk
+-----------
+
+The clock tree is built at a later stage. The plan below fixes what the strip
+must leave room for.
+
+``core_clk`` enters on M6 at the southwest corner. Each engine's clock pin is
+at the middle of its south edge, at x = 0.864 + 116.64e + 52.5 um and
+y = 42.93 um, so the taps lie from 53.4 um (engine 0) to 636.6 um (engine 5)
+east of the pin. The trunk runs east along the strip on M6 with a
+double-width, double-spacing rule to the middle of the engine row (344.9 um),
+and splits into a west and an east branch to the taps of engines 1 and 4
+(175 um each way). Each branch feeds its own tap and the taps of its
+neighbours 116.6 um to either side, and the taps of engines 1 and 4 take the
+delay of those 116.6 um in buffers. Every engine tap then sees about 680 um of buffered
+trunk, which at 0.45 ps/um in LVT at the slow corner with derate is about
+305 ps, and leaves 25 ps of the 330 ps budget for the tap buffer. The strip's
+registers hang on the trunk by their own subtrees, delayed to match the
+engines' registers, which lie up to 250 ps inside the engines.
+
+Running the flow
+----------------
+
+The make fragment ``flow/gse_cluster/rules.mk`` has the targets
+``cluster-synth``, ``cluster-floorplan`` and ``cluster-place``. The work
+folder is ``build/flow_top``. Each stage keeps a stamp, the hashes of its
+inputs made by ``flow/common/stamp.py``, and runs again only when a hash
+changes, whatever the files' times. The engine's views are taken from
+``build/flow_engine`` unless ``ENGINE_LEF`` and ``ENGINE_LIB`` name others.
+
+Placement ends with a report of the strip's use, the slack at placement and
+the legality of every cell, and ``picture.tcl`` draws the floorplan and the
+placed top into ``build/flow_top``.
+
+Runs
+----
+
+Figures that rest on the stand-in abstract are estimates: its timing arcs
+(60 ps setup, 180 ps clock to output at every pin) and its supply pins are
+assumed, and it has no power.
+
+================ ============================== ============ ============ ======== ======== ========== ==========
+run              engine view                    die (um)     strip cells  strip    band     setup WNS  hold WNS
+                                                                          use      use      (ps)       (ps)
+================ ============================== ============ ============ ======== ======== ========== ==========
+top-standin      stand-in, 105 x 185.04         690 x 232    22,579       10.2%    20.8%    +127.2     +2.0
+top-engine-place engine's placed layout,        690 x 306    22,962       10.3%    20.8%    +129.6     +1.8
+                 105 x 259.2, stand-in timing
+================ ============================== ============ ============ ======== ======== ========== ==========
+
+Run top-standin synthesized the top RTL to 21,084 cells, six of them the
+engines, with 5,069 flip-flops and 2,785 um² of cells. That is above the
+locked plan of 20,000 cells and within the 30,000 allowed at synthesis. Global
+placement ended at a density overflow of 0.098 after 1,908 iterations; the
+congestion estimate left 1,230 tiles (0.25%) over capacity, the highest
+weighted congestion being 1.00. Detailed placement left no violation, every
+top cell lies in the strip or the north band, and the engines stayed at their
+places at R0. Slack is from ideal clocks and estimated parasitics. The
+worst setup path is ``query_ready``; no slew, capacitance or fanout limit is
+broken. The run took 11 minutes on three threads, 5 of them in global
+placement.
+
+Run top-engine-place took the LEF of the engine's first placed layout, which
+is 259.2 um tall instead of 185, with the stand-in's timing. The floorplan
+scripts followed it without change: the die grew to 690 x 306 um, the grid
+joined every engine, and every row port lines up with its engine pin. Global
+placement ended at an overflow of 0.0996 after 3,034 iterations, with 1,819
+tiles (0.28%) over capacity in the congestion estimate. Its worst setup path
+is ``scan_out[0]``.
+
+In an earlier run without the north band, the row ports' buffers landed in
+the strip, 190 um from their ports, and the row paths missed by 75 ps; the
+band removed those misses. The ``scan_out`` ports, fed straight from engine 5,
+missed a 365 ps budget by 150 ps and now have the whole cycle, since the chip
+reads them only while shifting.
+
+Not run yet: clock tree, routing, and the IR-drop analysis, which needs the
+engine's power. The engine's own abstract and Liberty were not available, so
+no top timing here includes the engine's real port timing.

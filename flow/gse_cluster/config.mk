@@ -1,0 +1,61 @@
+CLUSTER_FLOW := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+REPO_ROOT := $(abspath $(CLUSTER_FLOW)/../..)
+
+export DESIGN_NAME = gse_cluster
+export DESIGN_NICKNAME = gse_cluster
+export PLATFORM = asap7
+
+# engine abstract
+ENGINE_VIEWS ?= $(REPO_ROOT)/build/flow_engine/results/asap7/gse_engine/base
+export ENGINE_LEF ?= $(ENGINE_VIEWS)/gse_engine.lef
+export ENGINE_LIB ?= $(ENGINE_VIEWS)/gse_engine_slow.lib
+export ADDITIONAL_LEFS = $(ENGINE_LEF)
+export ADDITIONAL_LIBS = $(ENGINE_LIB)
+
+# synthesis
+# the engine's own source stays out, so that it comes in as the Liberty view's
+# black box; from source, slang gives the black box the engine's local
+# parameters, which yosys refuses
+CLUSTER_RTL ?= $(filter-out %/gse_engine.sv,$(wildcard $(REPO_ROOT)/rtl/*.sv $(REPO_ROOT)/rtl/macros/*.sv))
+export VERILOG_FILES = $(CLUSTER_RTL)
+export SDC_FILE = $(REPO_ROOT)/constraints/gse_cluster.sdc
+export SYNTH_HDL_FRONTEND = slang
+export CORNER = WC
+export ASAP7_USE_VT = LVT SLVT RVT
+export ADDER_MAP_FILE =
+
+# outline
+export STRIP_ROWS = 155
+export NORTH_ROWS = 10
+export ENGINE_CHANNEL = 12.0
+export ENGINE_WEST_GAP = 0
+OUTLINE := $(shell python3 $(CLUSTER_FLOW)/outline.py $(ENGINE_LEF) $(STRIP_ROWS) $(NORTH_ROWS) $(ENGINE_CHANNEL) $(ENGINE_WEST_GAP))
+ifeq ($(words $(OUTLINE)),11)
+export DIE_AREA = $(wordlist 1,4,$(OUTLINE))
+export CORE_AREA = $(wordlist 5,8,$(OUTLINE))
+export ENGINE_X0 = $(word 9,$(OUTLINE))
+export ENGINE_PITCH = $(word 10,$(OUTLINE))
+export ENGINE_Y = $(word 11,$(OUTLINE))
+else
+$(error no outline: the engine abstract $(ENGINE_LEF) is missing or has no SIZE)
+endif
+
+# engines and pins
+export MACRO_PLACEMENT_TCL = $(CLUSTER_FLOW)/engines.tcl
+export POST_MACRO_PLACE_TCL = $(CLUSTER_FLOW)/pins.tcl
+# the row halo covers the whole channel, so the top's cells stay in the strip
+export MACRO_ROWS_HALO_X = 6.0
+export MACRO_ROWS_HALO_Y = 0.54
+
+# power grid
+export PDN_TCL = $(CLUSTER_FLOW)/pdn.tcl
+export PRE_FINAL_REPORT_TCL = $(CLUSTER_FLOW)/layer_rc.tcl
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export POST_DETAIL_PLACE_TCL = $(CLUSTER_FLOW)/report_place.tcl
+export PLACE_DENSITY = 0.35
+export TNS_END_PERCENT = 100
