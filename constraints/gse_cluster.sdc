@@ -85,9 +85,9 @@ set_false_path -hold -from [get_ports {core_rst_n csr_rst_n}]
 set_input_delay {*}$core_outside -max 0 [get_ports scan_enable]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_enable]
 # the chains carry no data in operation, and the chip reads scan_out only
-# while shifting, so these ports get the whole cycle here and 4 ns in shift
-# mode; scan_out comes straight from the far engine
-set_input_delay {*}$core_outside -max 0 [get_ports scan_in*]
+# while shifting, so these ports get 100 ps here and 4 ns in shift mode;
+# scan_out comes straight from the far engine
+set_input_delay {*}$core_outside -max 100 [get_ports scan_in*]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$core_outside -max 0 [get_ports scan_out*]
+set_output_delay {*}$core_outside -max 100 [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]

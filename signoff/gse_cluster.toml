@@ -27,3 +27,41 @@ name = "gse_engine"
 lef = "build/flow_engine/results/asap7/gse_engine/base/gse_engine.lef"
 gds = "build/flow_engine/results/asap7/gse_engine/base/6_final.gds"
 lib = { slow = "build/flow_engine/results/asap7/gse_engine/base/gse_engine_slow.lib", fast = "build/flow_engine/results/asap7/gse_engine/base/gse_engine_fast.lib" }
+
+# budgets that the specification leaves to the project
+
+[[timing.port]]
+name = "csr_phase"
+modes = ["func"]
+input_ns = [0.0, 0.365]
+output_ns = [0.0, 0.365]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.1]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.1]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
