@@ -1,0 +1,191 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it,
+working concrete cases through it, and the fixes were reviewed again. Each row
+below is one fault that a review showed, with its failing case, the fix now in
+the plan (or the reason for none) and the run that covers it. The first
+fourteen rows come from the review of the plan, the last five from the second
+review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 8 30 18
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - Filter overflow removes graph edges
+     - A lane whose filter bank already serves two words was dropped. Bank and
+       word depend only on the index and the row fixes the lane order, so the
+       same edges were lost in every query that expanded that row (about 3% of
+       neighbors, in 22% of expansions).
+     - serious
+     - Overflow lanes pass untested and unset, and a lane equal to a non-empty
+       beam index is dropped. The merge stays exact, since a node seen before
+       is in the beam or no better than a full beam's worst entry, which never
+       rises.
+     - directed run for filter overflow (three neighbors on three words of one
+       bank, and the same node returning later); workload run reports the
+       overflow share
+   * - Draining slot never read
+     - With ``result_ready`` low for 300 cycles the result buffer fills and
+       slots go to draining. With a row at every even cycle, no gap is left to
+       read their beams.
+     - serious
+     - As soon as the result buffer has room, the engine holds ``row_ready``
+       low for one row opportunity and reads the draining beam.
+     - workload run with ``result_ready`` held low for 1,000 cycles, checking
+       that every query returns
+   * - Load schedule impossible on the old store
+     - In the old store a write-back writes both 64x256 macros, so a code
+       written into bank 0 beside another slot's write-back has no twin there,
+       and the trace comparison fails.
+     - serious
+     - A code waits in the load buffer and is written only in a cycle with no
+       write-back, and a slot becomes active only after its code is written.
+       Both stores run this rule.
+     - rebank trace run on the workload, ramp-up included
+   * - Entry node expanded twice
+     - Row(E) brings Y1 and row(Y1) holds E. E was never marked visited, so it
+       passed the filter and was expanded again.
+     - moderate
+     - Each slot keeps its entry index, and a lane equal to it is dropped.
+     - directed run on a graph with reverse edges, E requested once a query
+   * - Far engines starved of the result port
+     - With every chain stage alternating between local and east traffic,
+       engine 5 got 1/32 of the port under back-pressure.
+     - moderate
+     - Stage ``e`` gives the east input ``5 - e`` turns for each local turn.
+     - result share run (``result_ready`` high one cycle in four, every engine
+       busy, each share within 10% of one sixth)
+   * - Repeated neighbor passes the filter twice
+     - Two lanes with the same index read the same word before either set it,
+       and both passed.
+     - serious
+     - Lanes are tested in lane order, each seeing the bits set by lower
+       tested lanes on the same word.
+     - directed run for repeated neighbors and rows padded by repetition
+   * - Transfer taken at the reset edge
+     - A registered ``ready`` with synchronous reset is still high at the edge
+       where the reset takes effect, so a query or an AXI4-Lite write is
+       accepted and lost.
+     - serious
+     - Every port ``valid`` and ``ready`` is gated by the domain's registered
+       reset, which is low one cycle before that edge.
+     - reset runs with each reset asserted in every cycle of a handshake on
+       each port
+   * - Stale rows after a core reset
+     - Rows outstanding at the graph memory arrive after ``core_rst_n`` for a
+       reused slot tag, giving a slot two requests and a credit for a query
+       never dispatched.
+     - serious
+     - The row channels are reset with ``core_rst_n``, and a row for a slot
+       with no request outstanding is dropped and counted.
+     - directed run for stale rows after a core reset and for a finished slot
+   * - ``csr_clk`` phase unknown
+     - An AXI4-Lite master on ``core_clk`` cannot tell which edge is a
+       ``csr_clk`` edge, and a divider reset by the csr reset would stop its
+       own clock.
+     - serious
+     - The divider is reset by the core reset, ``csr_clk`` rises on a stated
+       edge after it, ``csr_phase`` shows the phase, and leaving shift mode
+       requires a core reset.
+     - four-state reset simulation; AXI4-Lite access in the first cycle after
+       each reset, following ``csr_phase``
+   * - Die too long for the insertion delay
+     - With 130 um engines the far tap lay about 810 um from the clock pin, so
+       a trunk at 0.45 ps/um left too little of 595 ps for the engine's tree.
+     - serious
+     - Engines of 105 x 185 um, a die of 690 x 230 um, and at most 330 ps to
+       a tap and 250 ps inside an engine.
+     - insertion and skew script on the routed top, flat
+   * - Turned context banks
+     - The macros' pins lie on one vertical M4 edge and their supply stripes
+       are horizontal M4. A turned bank had no pin escape and no crossing for
+       the M5 straps.
+     - serious
+     - Every macro at R0 or MY, context banks in facing pairs with a pin
+       channel.
+     - floorplan target script in CI (orientation, channels); sign-off macro
+       and grid checks on the placed engine
+   * - Hold buffers missing from the budgets
+     - 1,736 macro data inputs an engine at about five buffers each could add
+       8,700 cells and 150 ps of path, with a wide spread of macro clock
+       arrivals.
+     - serious
+     - Macro clock pins joined to the register tree after clock tree
+       synthesis, the kit's hold-buffer cells freed, channels sized for the
+       buffers, and the count carried in the cell and area budgets.
+     - hold buffer count and macro clock arrival spread of the routed engine,
+       in runs/
+   * - Beam depth changes the macro count
+     - A depth of 17 to 20 needs nine or ten context banks, so 17 or 18 macros
+       an engine, which the floorplan did not allow for.
+     - moderate
+     - None to the rule, since beam depth is the specified sizing parameter.
+       The macro count, floorplan and area are derived again for any depth
+       above 16, and no logic is added only to reach a size.
+     - first synthesis cell count, recorded with the chosen depth in runs/
+   * - West pins above the strip
+     - About 680 west pins placed along the whole west edge, with no
+       horizontal top layer over an engine to bring them to the strip.
+     - serious
+     - Every west pin within the strip, which is at least 37.3 um tall.
+     - floorplan target script (pin sides, strip height); global routing of
+       the top without overflow
+   * - Repeated neighbor on a full bank enters the beam twice
+     - A neighbor repeated in one row whose bank already served two other
+       words is an overflow lane in both copies. Both pass untested, neither
+       equals a beam index yet, and both are merged.
+     - serious
+     - The eight indices of a row are compared with each other before the
+       sort, and a lane equal to a lower lane is dropped whether or not the
+       filter tested it.
+     - directed run for a repeated neighbor on a bank that already serves two
+       words
+   * - Reset cuts ``csr_clk`` short and moves handshakes
+     - A core reset alone cleared the divider asynchronously, cutting a
+       ``csr_clk`` high phase short. The raw reset gating ``valid`` and
+       ``ready`` could change them inside a peer's setup window.
+     - serious
+     - Assertion and release are both synchronized by plain two-flop
+       synchronizers. The divider is reset synchronously from the registered
+       core reset, so every high phase is complete and ``csr_clk`` stops low.
+       Every port ``valid`` and ``ready`` is gated by the registered reset. The
+       csr reset's minimum length counts ``csr_clk`` edges while the core
+       domain runs.
+     - reset runs at minimum length, alone and together, from a random state
+       and in each cycle of a transfer between the clocks; four-state reset
+       simulation
+   * - Deadlock between rows and row requests
+     - The engine held ``row_ready`` low while its requests could not leave,
+       and the graph memory held ``row_req_ready`` low while its rows could
+       not leave.
+     - serious
+     - A request queue with room for all 32 active slots, and accepting a row
+       never depends on ``row_req_ready``.
+     - directed run with ``row_req_ready`` held low while rows keep arriving
+   * - Loads starved at full row rate
+     - With 40 cycles of memory latency, 26 active slots fill every row
+       opportunity and their write-backs every odd cycle, so no load is
+       written and the engine never reaches 32 active slots.
+     - serious
+     - While fewer than 48 slots are waiting or active and a code waits, the
+       engine may hold ``row_ready`` low for one row opportunity and write the
+       code in the freed cycle. The top sends a load only when the engine
+       cannot refuse it, so the dispatch bus never stops.
+     - workload run (ramp-up to 32 active slots in every engine, expansions
+       a thousand cycles); rebank trace run
+   * - Empty beam entries undefined
+     - A query whose graph reaches fewer than 16 nodes returned entries with
+       no defined content, and an empty entry could match index 0 in the beam
+       compare.
+     - moderate
+     - An empty entry is index 0, distance 127 with the expanded flag set. It
+       is left out of the beam-index compare, and distance 127 at the result
+       port means no candidate.
+     - directed run on a graph with fewer than 16 nodes reachable from the
+       entry

@@ -1,0 +1,536 @@
+Plan
+====
+
+Mica-GSE is a binary-code graph search cluster. A query brings a 64-bit
+sign-bit code and an entry node, and the cluster walks a proximity graph held
+in the chip's graph memory, keeping for each query the 16 nodes whose codes lie
+nearest the query code in Hamming distance. The chip carries 16 clusters. Each
+cluster holds six identical search engines under one top and closes at 1.1 GHz
+(909 ps) at the slow corner of ASAP7 (SS, 0.63 V, 100 C, 5% OCV). What is seen
+at the ports and registers, including the search function itself, is specified
+in *Interface*. This page specifies how the cluster is built to give it.
+
+Levels and names
+----------------
+
+=============== ============================ ========================= ============================================
+module          instances                    cells (planned)           macros
+=============== ============================ ========================= ============================================
+``gse_engine``  6, ``u_engine_0`` to ``_5``  25,000 each (estimate)    8 ``fakeram7_128x64``, 8 ``fakeregfile_128x64``
+``gse_cluster`` 1 (top)                      10,000 of its own         6 hardened ``gse_engine``
+=============== ============================ ========================= ============================================
+
+The engine is hardened once and placed six times. The modes are ``func`` and
+``shift``. ``core_clk`` is a port, and ``csr_clk`` is generated inside the top.
+The withdrawn context shape ``fakeram7_64x256`` appears in no netlist of either
+level, and every netlist is checked for it.
+
+The cell counts are estimates until the first synthesis. The engine's count is
+taken at that synthesis, before scan insertion and hold repair, and is recorded
+in runs/ together with the beam depth that it sets (see `Beam depth`_).
+
+Slots
+-----
+
+Each engine has 64 slots, and a query occupies one slot from its load to its
+result. The slot tag on the row port is the slot number. At most 32 slots are
+active at a time, because an active slot owns one of the 32 visited filters,
+and filter ``f`` is shared by slots ``f`` and ``f + 32``.
+
+=========== ======================================================== ===========================================
+state       meaning                                                  leaves when
+=========== ======================================================== ===========================================
+free        holds no query                                           a load is accepted for it (loading)
+loading     its code waits in the load buffer                        the code is written (waiting)
+waiting     code written, partner slot active                        the partner is not active (active)
+active      owns its filter, has at most one row request outstanding it finishes (free, or draining)
+draining    finished while the result buffer was full                its beam is read into the buffer (free)
+=========== ======================================================== ===========================================
+
+A load is given the lowest-numbered free slot whose partner is free or
+draining, and otherwise the lowest-numbered free slot. A slot becomes active
+when its code is written if its partner is not active then, and otherwise when
+the partner finishes. The query ID and the entry index of every slot (16 and 20
+bits), its state, its 8-bit expansion count, an empty flag and an outstanding
+bit are held in flip-flops. The empty flag makes the slot's beam read as 16
+empty entries (index 0, distance 127, expanded flag set) until its first
+write-back, so that no beam is written at load. The empty entry is excluded
+from the beam-index compare, and at the result port distance 127 means that
+the entry holds no candidate.
+
+On activation the slot clears its filter (`Visited filter`_), sets its
+expansion count to zero and puts its first row request, for the entry node,
+into the request queue.
+
+Expansion pipeline
+------------------
+
+Each row accepted for an active slot is one expansion. The hop bound of 12
+cycles, from a row transfer to the transfer of the same slot's next row
+request (*Interface*, "Rows"), is met by the stages below, counted in
+``core_clk`` edges after the row transfer at edge 0.
+
+====== ========================================================================================
+edge   work in the cycle that ends at this edge
+====== ========================================================================================
+0      row transfer; the eight indices and codes and the slot tag are registered in the north band
+1      context address from the slot tag; eight index hashes; word claims per filter bank;
+       compare of the eight indices with each other and with the slot's entry index;
+       the context banks and the first claimed word of each filter bank are read at this edge
+2      context and filter words registered at the macro outputs; the second claimed word of
+       each filter bank is read at this edge
+3      eight XOR-popcount distances; filter tests of the lanes on first words; compare of the
+       eight indices with the 16 beam indices; masked write of the bits set on first words
+4      filter tests of the lanes on second words; survivor mask; masked write on second words
+5      bitonic sort of the eight lanes by distance and lane, first three layers
+6      bitonic sort, last three layers
+7      merge of the sorted survivors into the beam, by rank
+8      issue: best unexpanded entry, expanded flag, expansion count, finish decision;
+       the request enters the request queue and the beam the write-back register
+9      row request transfer, when ``row_req_ready`` is high
+====== ========================================================================================
+
+The request transfer at edge 9 leaves three cycles of the hop bound for
+register stages that timing closure may add, for example a second register at
+the macro outputs or a third sort stage. Every added stage is counted against
+this margin, since the bound leaves no room beyond it. The longest hop in the
+workload run is measured by the testbench and recorded in runs/.
+
+The macro outputs are registered one cycle after the read. The kit's SRAM
+models give a clock-to-output of 218 ps and a setup of 50 ps at the typical
+corner only, so the slack of these paths at the slow corner is an estimate,
+and a second register at the macro outputs is the first use of the margin.
+
+The beam is written back at edge 10, the first write edge after the issue
+stage. A slot's next row cannot be accepted before edge 10 and is read at
+edge 11 at the earliest, so a slot never reads a beam that is still being
+written, and the pipeline has no bypass. Likewise a filter's set bits are
+written at edges 3 and 4, long before the slot's next read of that filter.
+
+A finishing expansion does not issue a request. Its result (the query ID and
+the 16 merged entries) goes from the merge output into the two-entry result
+buffer when that has room, and the beam is then not written back. When the
+buffer is full, the beam is written back at edge 10 and the slot waits in the
+draining state.
+
+A lane dropped for any reason carries an invalid flag and sorts last. The
+distance of a lane is 7 bits (0 to 64), and an empty beam entry carries 127,
+so it sorts after every candidate.
+
+Context store
+-------------
+
+The context of a slot is 512 bits: the query code and the 16 beam entries of
+28 bits (20-bit index, 7-bit distance, expanded flag). It is held in eight
+single-port ``fakeram7_128x64`` banks behind the wrapper
+``gse_context_bank``. Bank 0 holds the code, banks 1 to 7 hold the beam,
+and all eight are read at the slot's address in one cycle. Slots use addresses
+0 to 63, and the upper half of every bank is unused.
+
+Macro choice
+~~~~~~~~~~~~
+
+The released single-port shapes of 8 Kbit or less that can give 512 bits in one
+read are compared below. Sizes are from the kit's LEF.
+
+=================== ========== ================= ================ ========================================
+shape               banks      size (um)         area (um²)       pins on the pin edge
+=================== ========== ================= ================ ========================================
+``fakeram7_128x64`` 8          16.72 x 21.6      2,889            138 on 21.6 um, 0.156 um apart
+``fakeram7_256x32`` 16         8.36 x 42.0       5,618            75 on 42.0 um
+``fakeram7_64x28``  19         14.63 x 6.0       1,668            65 on 6.0 um, 0.092 um apart
+=================== ========== ================= ================ ========================================
+
+``fakeram7_128x64`` is chosen. It gives the fewest macros, and so the fewest pin
+channels and hold-buffer groups. ``fakeram7_64x28`` would be smaller and fully
+used, but 19 banks of it would bring the engine to 27 macros, and its pins lie
+closer than two M4 tracks (0.096 um), which the starting utilization cannot
+afford around 27 macros. ``fakeram7_256x32`` doubles both count and area.
+
+Port schedule
+~~~~~~~~~~~~~
+
+The context port is shared by expansion reads, write-backs, query loads and
+drain reads. Cycles are counted as even and odd from the core reset. Reads
+take place at the edges that end even cycles and writes at the edges that end
+odd cycles, and rows are accepted only at the edges that begin even cycles.
+
+===================== ==========================================================================
+edge ending           use of the context port, first that applies
+===================== ==========================================================================
+an even cycle         read for the row accepted at the start of the cycle;
+                      otherwise a drain read; otherwise a load write under the load rule below
+an odd cycle          write-back of the expansion issued two edges before;
+                      otherwise a load write from the load buffer
+===================== ==========================================================================
+
+Loads. A query's code waits in the four-entry load buffer and is written at an
+odd-cycle edge with no write-back. A finishing expansion whose result goes to
+the result buffer leaves such an edge free, so in steady traffic every load
+follows a finish and costs no expansion. At ramp-up this is not enough. With
+40 cycles of graph memory latency, 26 active slots fill every row opportunity
+and their write-backs fill every odd cycle, and without a further rule the
+engine would stay at 26 active slots. So while fewer than 48 slots are waiting
+or active and a code waits in the load buffer, the engine may hold
+``row_ready`` low for one row opportunity and write the code at the even-cycle
+edge that this frees. A code is written with its whole 64-bit word, and the
+beam banks are not written at load because the empty flag covers them.
+
+Drains. As soon as the result buffer has room and a slot is draining, the
+engine holds ``row_ready`` low for one row opportunity and reads that slot's
+beam into the result buffer at the even-cycle edge that this frees. A drain
+read comes before a load write. A draining slot therefore waits only for the
+result port, never for a gap in row traffic.
+
+Old configuration
+~~~~~~~~~~~~~~~~~
+
+The previous context store held a slot in one 512-bit word across two
+``fakeram7_64x256`` single-port macros, so that every access reads or writes
+both. The schedule above needs no access that this store could not make. A
+code write writes the whole word there, with a beam that the empty flag
+ignores. A behavioral model of that store can therefore replace the eight
+banks under the same control logic, and the sustained workload must then give
+cycle-identical traces at every port of the cluster. This comparison is the
+rebank trace run of *Verification*.
+
+Visited filter
+--------------
+
+Each engine has eight 1R1W ``fakeregfile_128x64`` banks with bit mask, behind
+the wrapper ``gse_filter_bank``. Filter ``f`` (0 to 31) is 2 Kbit, held as four
+64-bit words in each of the eight banks at address ``{f, word}``. The hash,
+the word claims and the test rule are given in *Interface*, "Visited filter".
+
+Each bank gives one read and one write a cycle, so in the two-cycle window of
+one expansion a bank serves two different words. The first claimed word of
+each bank is read at edge 1 and the second at edge 2, and the bits of their
+tested lanes are set by masked writes at edges 3 and 4. The next expansion uses
+the same banks two edges later, so reads and writes of successive expansions
+never meet on a port. Lanes that share a word share its read and its write,
+and a lane sees the bits of lower tested lanes on the same word before its own
+test.
+
+A lane whose bank already serves two other words is an overflow lane. It is
+passed untested and unset, and costs no cycle. With uniform hashing about 3%
+of neighbors overflow, and 22% of expansions have at least one overflow lane.
+Dropping these lanes instead would remove the same graph edges in every query,
+because the bank and the lane order depend only on the row. The engine
+reports each row's overflow lanes on ``event_filter_overflows``, and the
+workload run reports their share.
+
+Three compares keep the merge exact for lanes that the filter did not catch.
+The eight indices of a row are compared with each other, and a lane equal to a
+lower lane is dropped whether or not the filter tested it. Without this, a
+neighbor repeated in one row whose bank already served two words would enter
+the beam twice, since both copies pass untested. A lane equal to the slot's
+entry index is dropped, because the entry node is never scored. A lane equal
+to the index of a non-empty beam entry is dropped. A node seen before that is
+not in the beam was no better than the worst entry of a full beam, which never
+rises, so it cannot enter again.
+
+A filter is cleared when its slot becomes active, by clearing one valid bit for
+each of its 32 words. The 1,024 valid bits are flip-flops. A word read while
+its valid bit is clear counts as zero, and its next write writes the whole
+word and sets the bit.
+
+Row flow control
+----------------
+
+Each slot has at most one row request outstanding, and a 64-bit outstanding
+vector records which. A request is outstanding from the edge at which it
+enters the request queue until its row is accepted. A row for a slot with no
+request outstanding is accepted, dropped without effect and reported on
+``event_stale_row``.
+
+The request queue has room for 32 requests, one for every active slot, so it
+can never be full when a request enters it. Accepting a row never depends on
+``row_req_ready``. This removes the deadlock in which the engine holds
+``row_ready`` low because its requests cannot leave, while the graph memory
+holds ``row_req_ready`` low because its rows cannot leave. When the queue is
+empty and ``row_req_ready`` is high, a request passes through the queue's
+output register without waiting, which the hop bound counts on.
+
+Top
+---
+
+The top holds the query intake, the slot dispatch, the result collection and
+the control registers along a strip south of the engines.
+
+The query intake registers the 100-bit query. The dispatch keeps a credit
+counter for each engine, 64 at reset, and returns a credit when a result leaves
+that engine. A query goes to the next enabled engine in round-robin order that
+has a credit and can take a load. It travels east on a pipelined dispatch bus
+and is taken at that engine's load port.
+
+The dispatch bus never stops, because a load is sent only when the engine
+cannot refuse it. The engine's ``load_ready`` is carried back along the strip
+to the dispatch, and the dispatch keeps at most one load on the way to each
+engine. A load is sent to an engine only on a ``load_ready`` value that was
+sampled after its previous load arrived, so it always finds room in the
+four-entry load buffer.
+
+Result collection is a pipelined westward chain, so only one 448-bit bus runs
+along the strip. At each engine a stage merges the engine's result with the
+traffic from the east, and when both wait, stage ``e`` gives the east input
+``5 - e`` turns for each local turn (*Interface*, "Results").
+
+The control registers are on ``csr_clk`` (*Interface*, "Control registers").
+The per-engine counters count the engines' event outputs on ``core_clk``, and
+every transfer between the domains is a timed path of one ``core_clk`` period.
+
+Clocks
+------
+
+``core_clk`` has a period of 909 ps. ``csr_clk`` is divided by two from it by
+one flip-flop inside the clock wrapper ``gse_clock_divider``, with the
+generated clock declared on the gate after the flip-flop, and is synchronous to
+``core_clk``. The divider is reset synchronously from the registered core
+reset. Its flip-flop always completes a high phase and then stays low while the
+core domain is in reset, and its first rising edge follows the release as
+stated in *Interface*, "Clocks". ``csr_phase`` is the divider's next state,
+gated by the same registered reset, so it is high in the ``core_clk`` cycle
+before each ``csr_clk`` rising edge.
+
+In shift mode ``scan_mode`` selects ``core_clk`` in the divider wrapper, so
+every flip-flop shifts on ``core_clk`` at 10 ns. Shifting moves the divider's
+phase, so leaving shift mode requires a core reset.
+
+Clock gates are ``ICGx*`` cells behind the wrapper ``gse_clock_gate``, with
+their test enable on ``scan_enable``.
+
+Resets
+------
+
+Each domain has its own reset pin, and each is synchronized inside the top,
+assertion and release alike, by a plain two-flop synchronizer with no
+asynchronous clear. Every other flip-flop has a synchronous reset, because no
+ASAP7 scan flip-flop has an asynchronous one. The top registers the output of
+each synchronizer once, and each engine keeps its own registered copy of the
+synchronized core reset. The registered reset drives the domain's logic and
+gates every ``valid`` and ``ready`` that the domain drives at a port, at the top
+and at the engines. In the cycle before the edge at which a synchronous reset
+takes effect these signals are already low, so no handshake completes at that
+edge, and none in the cycles that follow.
+
+Assertion is synchronized as well as release. An asynchronous assertion could
+cut a ``csr_clk`` high phase short during a core reset alone, and could change
+a ``valid`` or ``ready`` inside a peer's setup window.
+
+What a reset of one domain alone does, and each reset's minimum length, are
+given in *Interface*, "Resets". The lengths are derived as follows. A pin held
+low for ``N`` cycles of its clock holds the registered reset low at ``N - 1``
+edges at least, since the first synchronizer flop may miss the first cycle.
+Every register needs one such edge. ``core_rst_n`` is held 8 cycles, which
+gives at least seven. One of them lets the divider finish a high phase and
+stop, and the rest covers the graph memory's row channels, which are reset by
+the same pin and must have dropped their outstanding requests before the
+engines accept rows again. ``csr_rst_n`` is held 4 ``csr_clk`` rising edges,
+which gives at least three, enough for the control registers and for
+abandoning an AXI4-Lite response. Because ``csr_clk`` stops during a core
+reset, these edges count only while the core domain runs.
+
+Scan
+----
+
+Scan uses ``SDFHx*`` flip-flops, swapped in by an odb script because
+``scan_replace`` does not run on ASAP7. Each engine has eight chains. Top chain
+``i`` runs from ``scan_in[i]`` through the top's own flip-flops and then
+through chain ``i`` of engines 0 to 5, stitched by location, and ends at
+``scan_out[i]``. The hand-over from one engine to the next crosses a channel of
+the top, where hold repair covers the clock skew between engines. Chain
+lengths follow from the flip-flop counts at scan insertion and are recorded in
+runs/.
+
+Floorplan
+---------
+
+The die is a long rectangle. The six engines stand in a row, engine 0 at the
+west end, over a strip of top logic along the south edge. Each engine's row
+ports sit on the die's north edge directly above that engine, in the graph
+memory's bit order, and reach its north pins by straight vertical wires. The
+west edge carries query, result, AXI4-Lite, ``csr_phase``, resets and scan.
+``core_clk`` enters at the southwest corner, where the chip's spine ends.
+
+Main sizes
+~~~~~~~~~~
+
+================================= ========== ===============================================================
+size                              value      derivation
+================================= ========== ===============================================================
+west pins                         680        query 102, result 450, AXI4-Lite 106, scan 18, resets 2,
+                                             ``csr_phase`` 1, ``core_clk`` 1
+strip height                      38 um      680 pins at two-track spacing on M4 (0.096 um) and on M6
+                                             (0.128 um) need 680 / (1/0.096 + 1/0.128) = 37.3 um
+engine outline                    105 x 185  width from the clock trunk below, area from the utilization
+channel between engines           12 um      the limit; the far tap below is computed with it
+die width                         690 um     6 x 105 + 5 x 12
+die height                        230 um     strip 38, channel 5, engine 185, north margin 2
+north pins per engine             708        row 678 and valid and ready, request 26 and valid and ready
+north pin span                    68 um      708 pins at two-track spacing on M5 (0.096 um) within 105 um
+================================= ========== ===============================================================
+
+The strip carries the 448-bit result chain, the dispatch bus and the clock
+trunk. Every west pin lies within the strip's height, because the top has no
+horizontal signal layer over an engine (M6 carries the engines' supply pins).
+
+Engine
+~~~~~~
+
+The engine is sized from a starting utilization of 52% (cells and macros over
+the core). Its macros take 5,136 um², the eight context banks 2,889 um²
+(16.72 x 21.6 um each) and the eight filter banks 2,247 um² (8.36 x 33.6 um
+each). The 105 x 185 um outline (19,425 um²) leaves 4,965 um² of cells at 52%,
+about 0.2 um² for each of 25,000 cells. That average is an estimate (a scan
+flip-flop takes 0.36 um² and most gates under 0.15 um²). The outline is derived
+again from the cell area of the first synthesis, keeping its width, and the
+result is recorded in runs/.
+
+Every macro stays at R0 or MY. The macros' pins lie on one vertical edge on
+M4, their supply stripes are horizontal M4, and they block M1 to M4. A turned
+macro would have no M4 escape and no crossing for the M5 supply straps.
+
+The filter banks stand in two columns of four (134.4 um tall) above the south
+band, along the west edge mirrored with their pins facing east, and along the
+east edge at R0 with their pins facing west. The context banks stand in facing pairs (MY, pin
+channel, R0), two pairs to a row, in two rows in the lower middle of the
+engine. The sort and merge sit between the two context rows. The north band,
+30 um under the row pins, is kept free of macros so that the 704 row wires
+enter the row register, the scorers and the hashes directly. The load and
+result logic sits in a 12 um band at the south edge, next to the strip.
+
+Across the engine the width is taken up as follows: filter banks 2 x 8.36 um,
+filter pin channels 2 x 4 um, context banks 4 x 16.72 um, context pin
+channels 2 x 6 um, and 1.4 um of halo. A pin channel holds the escapes and the
+output registers of its macros and up to about five hold buffers for each
+macro input. The part that does not fit, mainly in the context channels
+(about 100 um² of buffers and registers on each 21.6 um channel), goes at the
+channel's open ends. If the first placement shows that this is not enough,
+the engine can widen to 110 um with 6 um channels between engines, which
+keeps the die at 690 um and the far tap at about 305 ps.
+
+Hold repair at the macro inputs is counted in the cell and area budgets. The
+1,736 macro data inputs of an engine (73 for each context bank, 144 for each
+filter bank) need up to about 8,700 buffers if every input takes five, which
+is 630 um² of ``BUFx2`` cells and raises the utilization from 52% to about 55%.
+The flow frees the kit's hold-buffer cells for this repair.
+
+Clocking
+--------
+
+The insertion delay of ``core_clk`` (at most 595 ps) is split into at most
+330 ps from the pin to any engine's tap and at most 250 ps inside an engine,
+and 15 ps are kept as margin. The top's clock is a trunk from the southwest
+corner along the strip, on M6 or M7 with a double-width rule, feeding a
+balanced tree with one tap at the middle of each engine's south edge and taps
+for the strip's registers. The tree delays the near engines to match the far
+one, and the strip's registers are balanced to the engines' registers.
+
+A repeated trunk costs about 0.45 ps/um in LVT at the slow corner with derate.
+The far tap lies 5 x (105 + 12) + 52.5 = 637.5 um east of the pin and about
+43 um north, 681 um in all, which takes about 306 ps and leaves 24 ps of the
+330 ps for the tap's buffer. With channels of 12 um the trunk limit of 330 ps
+allows engines up to about 114 um wide. Inside the engine the farthest sink is
+about 52.5 + 185 = 238 um from the tap, within reach of 250 ps. Setup is timed
+at the slow corner with 27 ps of uncertainty, and hold at the slow and the fast
+corner with 10 ps.
+
+``csr_clk`` drives only the control registers, which sit in the strip near the
+west edge and exchange timed transfers with core registers of the strip and of
+the engines. Its sinks are therefore balanced to the core sinks, within the
+skew limit of 100 ps, and its insertion delay is the core figure plus the
+divider's clock-to-output and gate, within 715 ps.
+
+The macros' clock pins are disconnected before the engine's tree is built and
+joined to the register tree afterwards, so that each macro is clocked with the
+registers that drive it. This keeps the spread of macro clock arrivals, and
+with it the hold repair at the macro inputs, small.
+
+Engine port budgets
+-------------------
+
+The engine's port budgets are derived from the top's. Budgets count from the
+mean clock arrival at the registers, at both levels.
+
+============================================= ============ ============ ===========================================
+engine ports                                  input (ps)   output (ps)  derivation
+============================================= ============ ============ ===========================================
+``row_*``, ``row_req_*`` (north edge)         500          455          the top's 455 and 410, plus 45 ps for the
+                                                                        top's port buffer, its hold buffers and
+                                                                        2 um of wire
+``load_*``, ``result_*``, ``event_*``         300          300          the strip's share of a register-to-register
+(south edge)                                                            path: clock-to-output or setup, up to
+                                                                        55 um of wire with a buffer, the port
+                                                                        buffer, and skew
+``cfg_*``, ``core_rst_n`` (south edge)        500                       driven from the west end of the strip, up
+                                                                        to about 640 um away, which takes about
+                                                                        290 ps of repeated wire
+``scan_*`` (shift mode, 10 ns)                4,000        4,000        40% of the shift period on each side
+============================================= ============ ============ ===========================================
+
+At the top, ``csr_phase`` is timed on ``core_clk`` with an output delay of
+365 ps, like the other west ports on ``core_clk``, and the scan ports have
+4 ns each way in shift mode. The reset pins are asynchronous and are bounded
+to their first synchronizer flip-flop by a maximum delay of one ``core_clk``
+period, with no hold check.
+
+The engine has 589 south pins and 708 north pins, and both fit on M5 at
+two-track spacing within its 105 um width.
+
+Routing and power
+-----------------
+
+Engines route signals on M1 to M5 and have their supply pins on M6. The top
+routes signals on M1 to M7 and carries its supply mesh on M8 and M9, joined to
+the engines' M6 pins by a macro grid. Inside the engine, vertical M5 straps
+cross the macros and join their horizontal M4 supply stripes.
+
+The static IR-drop limit of 3% for each rail is shared between the levels,
+because their drops add: 1% inside an engine (7 mV at the typical 0.7 V) and
+2% in the top's grid (14 mV). Each single-port macro is counted at 1.0 mW and
+each 1R1W macro at 1.4 mW, which gives 19.2 mW of macros for each engine and
+115.2 mW for the cluster. The power of the cells comes from the activity of
+the workload run, and the drop is measured in runs/.
+
+LVT is the library for synthesis, and SLVT is offered to timing repair only.
+SLVT cells are at most 35% of all cells. The share is measured at each level
+and recorded in runs/.
+
+Throughput
+----------
+
+An engine accepts one row every two cycles while rows are available and the
+result port is not held back, so the cluster retires 3.0 expansions a cycle,
+3.3 G expansions/s at 1.1 GHz. The workload run measures it as rows accepted
+per thousand cycles over a window of 20,000 cycles (*Verification*), so the
+planned figure is 3,000.
+
+An engine stays saturated while 32 active slots cover the round trip of a row,
+that is, while the hop plus the graph memory's latency stays within
+2 x 32 = 64 cycles. At the planned hop of 9 cycles the latency may reach 55
+cycles, and at the hop bound of 12 it may reach 52. With 40 cycles of latency,
+for example, 25 active slots keep the engine saturated, so the few cycles
+between a finish and the partner slot's first request cost no row.
+
+When queries are offered without pause, an engine holds about 64 queries, so
+more than 48 slots are waiting or active, and each code is written in the odd
+cycle that a finish frees. During ramp-up, however, the load rule takes one row
+opportunity for every code written until 48 slots are waiting or active, which
+is 16 codes after the 32nd activation. The measurement window therefore starts
+once every engine has 32 active slots and 48 slots waiting or active. A window
+that opens at 32 active slots alone can contain up to 16 such load writes for
+each engine, about 5 rows a thousand cycles below the planned figure over
+20,000 cycles.
+
+Beam depth
+----------
+
+``BEAM_DEPTH`` (planned 16, accepted 16 to 20) moves engine size most. A deeper
+beam widens the slot to ``28 * BEAM_DEPTH + 64`` bits, so a depth of 17 or 18
+needs nine context banks and 19 or 20 need ten, which gives 17 or 18 macros an
+engine. Results carry the best 16 entries at any depth, and throughput is
+unchanged across the range. If the first synthesis gives fewer than 25,000
+cells, the depth is set within its range to come nearest that figure, and the
+macro count, the floorplan and the area are derived again for it. Otherwise
+the depth stays 16 and the planned size is corrected here. No logic is added
+only to reach a size.
