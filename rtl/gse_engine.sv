@@ -43,6 +43,10 @@ module gse_engine #(
   localparam int BEAM_BANK_BITS = 64 * (CONTEXT_BANKS - 1);
   localparam logic [27:0] EMPTY_ENTRY = {1'b1, 7'd127, 20'd0};
 
+  function automatic logic [2:0] popcount_nibble(input logic [3:0] bits);
+    return 3'(bits[0]) + 3'(bits[1]) + 3'(bits[2]) + 3'(bits[3]);
+  endfunction
+
   logic                           local_reset_n;
   logic                           reset;
   logic                           accept_cycle;
@@ -62,6 +66,8 @@ module gse_engine #(
   logic                           row_outstanding;
   logic                           row_live;
   logic [7:0]                     lane_duplicate;
+  logic [5:0]                     row_slot_copy;
+  logic [5:0]                     activation_pick_copy;
   logic [5:0]                     entry_lookup_slot;
   logic [19:0]                    entry_lookup;
   logic                           empty_lookup;
@@ -78,7 +84,8 @@ module gse_engine #(
 
   logic                           stage2_clk;
   logic                           stage2_valid;
-  logic [7:0][63:0]               stage2_difference;
+  logic [7:0][15:0][2:0]          nibble_count;
+  logic [7:0][15:0][2:0]          stage2_nibble_count;
   logic [7:0][19:0]               stage2_index;
   logic [7:0]                     stage2_drop;
   logic [5:0]                     stage2_slot;
@@ -96,6 +103,8 @@ module gse_engine #(
   logic                           stage4_clk;
   logic                           stage4_valid;
   logic [7:0][6:0]                stage4_key;
+  logic [7:0]                     stage4_drop;
+  logic [7:0][6:0]                stage4_distance;
   logic [7:0][19:0]               stage4_index;
   logic [5:0]                     stage4_slot;
   logic [BEAM_DEPTH-1:0][27:0]    stage4_beam;
@@ -104,7 +113,14 @@ module gse_engine #(
   logic [3:0]                     hit_count;
   logic [3:0]                     overflow_count;
 
+  logic                           stage5_clk;
   logic                           stage5_valid;
+  logic [3:0]                     nearer_total [BEAM_DEPTH];
+  logic [BEAM_DEPTH-1:0][7:0]     lane_nearer;
+  logic [BEAM_DEPTH-1:0][7:0]     stage5_nearer;
+  logic [BEAM_DEPTH-1:0][7:0]     nearer_count;
+  logic [BEAM_DEPTH-1:0][7:0]     stage6_nearer;
+  logic [BEAM_DEPTH-1:0][7:0]     stage7_nearer;
   logic [27:0]                    old_entry [BEAM_DEPTH];
   logic [BEAM_DEPTH-1:0]          old_unexpanded;
   logic [26:0]                    old_selected;
@@ -256,11 +272,14 @@ module gse_engine #(
     end
   end
 
-  // The entry lookup serves the row in read cycles and the activation in accept cycles,
-  // so its address is chosen one cycle ahead.
+  // The entry lookup serves the row in read cycles and the activation in accept cycles.
+  // The row slot is registered straight from the port and the choice is made after the register.
   always_ff @(posedge core_clk) begin
-    entry_lookup_slot <= accept_cycle ? row_data[677:672] : activation_pick;
+    row_slot_copy <= row_data[677:672];
+    activation_pick_copy <= activation_pick;
   end
+
+  assign entry_lookup_slot = accept_cycle ? activation_pick_copy : row_slot_copy;
 
   // stage 1, context read, stale check and duplicate drop
   assign row_live = stage0_valid && row_outstanding;
@@ -361,11 +380,18 @@ module gse_engine #(
     .gated_clk   (stage2_clk)
   );
 
+  // the first adder layer of each distance
+  always_comb begin
+    for (int n = 0; n < 8; n++) begin
+      for (int q = 0; q < 16; q++) begin
+        nibble_count[n][q] = popcount_nibble(context_read_data[0][4*q +: 4] ^ stage0_code[n][4*q +: 4]);
+      end
+    end
+  end
+
   always_ff @(posedge stage2_clk) begin
     stage2_beam <= beam_read;
-    for (int n = 0; n < 8; n++) begin
-      stage2_difference[n] <= context_read_data[0] ^ stage0_code[n];
-    end
+    stage2_nibble_count <= nibble_count;
     stage2_index <= stage0_index;
     stage2_drop <= lane_drop;
     stage2_slot <= stage0_slot;
@@ -374,8 +400,8 @@ module gse_engine #(
   // stage 3, distances and beam drop
   for (genvar n = 0; n < 8; n++) begin : g_scorer
     gse_scorer u_scorer (
-      .difference (stage2_difference[n]),
-      .distance   (lane_distance[n])
+      .nibble_count (stage2_nibble_count[n]),
+      .distance     (lane_distance[n])
     );
   end
 
@@ -442,7 +468,9 @@ module gse_engine #(
   always_ff @(posedge stage4_clk) begin
     for (int n = 0; n < 8; n++) begin
       stage4_key[n] <= stage2_drop[n] || stage3_beam_drop[n] || filter_hit[n] ? 7'd127 : stage3_distance[n];
+      stage4_drop[n] <= stage2_drop[n] || stage3_beam_drop[n] || filter_hit[n];
     end
+    stage4_distance <= stage3_distance;
     stage4_index <= stage2_index;
     stage4_slot <= stage2_slot;
     stage4_beam <= stage2_beam;
@@ -498,6 +526,42 @@ module gse_engine #(
     end
   end
 
+  // merge positions
+  // The number of new entries nearer than a beam entry does not depend on the sort order,
+  // so it is counted from the unsorted keys while the sort runs. A dropped lane is never nearer,
+  // and its own drop and distance registers keep this load off the sort keys.
+  always_comb begin
+    for (int k = 0; k < BEAM_DEPTH; k++) begin
+      for (int n = 0; n < 8; n++) begin
+        lane_nearer[k][n] = !stage4_drop[n] && stage4_distance[n] < stage4_beam[k][26:20];
+      end
+    end
+  end
+
+  gse_clock_gate u_stage5_gate (
+    .clk         (core_clk),
+    .enable      (stage4_valid),
+    .test_enable (scan_enable),
+    .gated_clk   (stage5_clk)
+  );
+
+  always_ff @(posedge stage5_clk) begin
+    stage5_nearer <= lane_nearer;
+  end
+
+  // bit c is set when at least c + 1 new entries are nearer
+  always_comb begin
+    for (int k = 0; k < BEAM_DEPTH; k++) begin
+      nearer_total[k] = '0;
+      for (int n = 0; n < 8; n++) begin
+        nearer_total[k] = nearer_total[k] + 4'(stage5_nearer[k][n]);
+      end
+      for (int c = 0; c < 8; c++) begin
+        nearer_count[k][c] = nearer_total[k] > 4'(c);
+      end
+    end
+  end
+
   // first unexpanded entry of the beam before this expansion
   always_comb begin
     for (int k = 0; k < BEAM_DEPTH; k++) begin
@@ -540,11 +604,13 @@ module gse_engine #(
     stage6_old_distance <= old_selected[26:20];
     stage6_old_index <= old_selected[19:0];
     stage6_count <= count_value;
+    stage6_nearer <= nearer_count;
   end
 
-  // expansion count, limit 0 acts as 1
+  // expansion count
+  // The count after an expansion is at least 1, so a limit of 0 acts as 1 without a special case.
   always_ff @(posedge core_clk) begin
-    expansion_limit <= cfg_expansion_limit == 8'd0 ? 8'd1 : cfg_expansion_limit;
+    expansion_limit <= cfg_expansion_limit;
   end
 
   assign count_next = stage6_count + 8'd1;
@@ -564,6 +630,7 @@ module gse_engine #(
     stage7_best_enters <= best_distance < stage6_beam[BEAM_DEPTH-1][26:20];
     stage7_best_first <= stage6_old_found ? best_distance < stage6_old_distance : best_distance < stage6_beam[BEAM_DEPTH-1][26:20];
     stage7_best_index <= stage6_index[best_lane];
+    stage7_nearer <= stage6_nearer;
   end
 
   // stage 8, issue or finish, and merge
@@ -590,6 +657,7 @@ module gse_engine #(
   ) u_merge (
     .beam         (stage6_beam),
     .beam_mark    (beam_mark),
+    .nearer       (stage7_nearer),
     .new_distance (sorted_distance),
     .new_index    (sorted_index),
     .new_mark     (stage7_best_first),

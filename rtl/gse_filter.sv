@@ -57,6 +57,15 @@ module gse_filter (
 
   assign filter_valid = word_valid[row_filter];
 
+  // lanes off their bank's first word
+  logic [7:0] row_second;
+
+  always_comb begin
+    for (int n = 0; n < 8; n++) begin
+      row_second[n] = lane_word[n] != first_word[lane_bank[n]];
+    end
+  end
+
   // stage 1
   logic [7:0][2:0] stage1_bank;
   logic [7:0][1:0] stage1_word;
@@ -66,6 +75,8 @@ module gse_filter (
   logic [7:0]      stage1_in_bank [8];
   logic [4:0]      stage1_filter;
   logic [31:0]     stage1_filter_valid;
+  logic [7:0]      stage1_second;
+  logic [7:0][7:0] stage1_lane_bank;
   logic            stage1_read;
   logic            stage1_clk;
 
@@ -95,6 +106,12 @@ module gse_filter (
     end
     stage1_filter <= row_filter;
     stage1_filter_valid <= filter_valid;
+    stage1_second <= row_second;
+    for (int n = 0; n < 8; n++) begin
+      for (int b = 0; b < 8; b++) begin
+        stage1_lane_bank[n][b] <= in_bank[b][n];
+      end
+    end
   end
 
   // second word claims and lane classes
@@ -120,7 +137,7 @@ module gse_filter (
       valid_second[b] = stage1_filter_valid[{3'(b), second_word[b]}];
     end
     for (int n = 0; n < 8; n++) begin
-      lane_second[n] = stage1_word[n] != stage1_first_word[stage1_bank[n]];
+      lane_second[n] = stage1_second[n];
       lane_tested[n] = !lane_second[n] || stage1_word[n] == second_word[stage1_bank[n]];
     end
   end
@@ -163,18 +180,20 @@ module gse_filter (
   end
 
   // stage 2
-  logic [7:0][2:0] stage2_bank;
   logic [7:0][5:0] stage2_bit_a;
   logic [7:0][5:0] stage2_bit_b;
   logic [7:0]      stage2_second;
   logic [7:0]      stage2_tested;
   logic [4:0]      stage2_filter;
-  logic [7:0][1:0] stage2_first_word;
   logic [7:0][1:0] stage2_second_word;
-  logic [7:0]      stage2_has_first;
   logic [7:0]      stage2_has_second;
-  logic [7:0]      stage2_valid_first;
   logic [7:0]      stage2_valid_second;
+  logic [7:0][7:0] stage2_high_a;
+  logic [7:0][7:0] stage2_low_a;
+  logic [7:0][7:0] stage2_high_b;
+  logic [7:0][7:0] stage2_low_b;
+  logic [7:0][7:0] stage2_second_lanes;
+  logic [7:0][7:0] stage2_same_word;
   logic            stage2_live;
   logic            stage3_live;
   logic            stage2_clk;
@@ -197,39 +216,52 @@ module gse_filter (
   );
 
   always_ff @(posedge stage2_clk) begin
-    stage2_bank <= stage1_bank;
     stage2_bit_a <= stage1_bit_a;
     stage2_bit_b <= stage1_bit_b;
     stage2_second <= lane_second;
     stage2_tested <= lane_tested;
     stage2_filter <= stage1_filter;
-    stage2_first_word <= stage1_first_word;
     stage2_second_word <= second_word;
-    for (int b = 0; b < 8; b++) begin
-      stage2_has_first[b] <= |stage1_in_bank[b];
-    end
     stage2_has_second <= has_second;
-    stage2_valid_first <= valid_first;
     stage2_valid_second <= valid_second;
+    for (int n = 0; n < 8; n++) begin
+      stage2_high_a[n] <= 8'd1 << stage1_bit_a[n][5:3];
+      stage2_low_a[n] <= 8'd1 << stage1_bit_a[n][2:0];
+      stage2_high_b[n] <= 8'd1 << stage1_bit_b[n][5:3];
+      stage2_low_b[n] <= 8'd1 << stage1_bit_b[n][2:0];
+      for (int m = 0; m < 8; m++) begin
+        stage2_same_word[n][m] <= stage1_bank[m] == stage1_bank[n] && stage1_second[m] == stage1_second[n];
+      end
+    end
+    for (int b = 0; b < 8; b++) begin
+      stage2_second_lanes[b] <= stage1_in_bank[b] & stage1_second & lane_tested;
+    end
   end
 
   // lane words
-  // Each tested lane keeps the word of its claim, read as zero while the word's valid bit is clear.
+  // Each tested lane keeps the word of its claim and that word's valid bit; a clear valid bit reads as zero.
+  // The bank select is a copy of the stage 1 lane bank, which holds over both read cycles of the row.
   logic [63:0] lane_word_data [8];
+  logic [7:0]  lane_word_valid;
 
   for (genvar n = 0; n < 8; n++) begin : g_lane
     logic        lane_clk;
     logic        lane_load;
     logic [63:0] lane_data;
+    logic        lane_valid;
     logic [63:0] stored_word;
+    logic        stored_valid;
 
-    assign lane_load = (live && lane_tested[n] && !lane_second[n]) || (stage2_live && stage2_tested[n] && stage2_second[n]);
+    assign lane_load = (live && !lane_second[n]) || (stage2_live && stage2_tested[n] && stage2_second[n]);
 
     always_comb begin
-      if (live) begin
-        lane_data = valid_first[stage1_bank[n]] ? read_data[stage1_bank[n]] : '0;
-      end else begin
-        lane_data = stage2_valid_second[stage2_bank[n]] ? read_data[stage2_bank[n]] : '0;
+      lane_data = '0;
+      lane_valid = 1'b0;
+      for (int b = 0; b < 8; b++) begin
+        if (stage1_lane_bank[n][b]) begin
+          lane_data = lane_data | read_data[b];
+          lane_valid = lane_valid | (live ? valid_first[b] : stage2_valid_second[b]);
+        end
       end
     end
 
@@ -242,9 +274,11 @@ module gse_filter (
 
     always_ff @(posedge lane_clk) begin
       stored_word <= lane_data;
+      stored_valid <= lane_valid;
     end
 
     assign lane_word_data[n] = stored_word;
+    assign lane_word_valid[n] = stored_valid;
   end
 
   // stage 3, bits set by lower tested lanes of the row on the same word
@@ -258,7 +292,7 @@ module gse_filter (
       prior_a[n] = 1'b0;
       prior_b[n] = 1'b0;
       for (int m = 0; m < n; m++) begin
-        if (stage2_tested[m] && stage2_bank[m] == stage2_bank[n] && stage2_second[m] == stage2_second[n]) begin
+        if (stage2_tested[m] && stage2_same_word[n][m]) begin
           prior_a[n] = prior_a[n] | (stage2_bit_a[m] == stage2_bit_a[n]) | (stage2_bit_b[m] == stage2_bit_a[n]);
           prior_b[n] = prior_b[n] | (stage2_bit_a[m] == stage2_bit_b[n]) | (stage2_bit_b[m] == stage2_bit_b[n]);
         end
@@ -274,30 +308,62 @@ module gse_filter (
   end
 
   // writes, the first words at stage 3 and the second words one edge later
+  // The port controls are registered for each write, so no phase select reaches the bank pins.
   logic [7:0][63:0] set_bits;
-  logic             write_second;
+  logic [7:0]       port_enable;
+  logic [7:0][1:0]  port_word;
+  logic [7:0]       port_valid;
+  logic [7:0][7:0]  port_lanes;
 
-  assign write_second = stage3_live;
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      port_enable <= '0;
+    end else begin
+      for (int b = 0; b < 8; b++) begin
+        if (live) begin
+          port_enable[b] <= |stage1_in_bank[b];
+        end else if (stage2_live) begin
+          port_enable[b] <= stage2_has_second[b];
+        end else begin
+          port_enable[b] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 8; b++) begin
+      if (live) begin
+        port_word[b] <= stage1_first_word[b];
+        port_valid[b] <= valid_first[b];
+        port_lanes[b] <= stage1_in_bank[b] & ~stage1_second;
+      end else if (stage2_live) begin
+        port_word[b] <= stage2_second_word[b];
+        port_valid[b] <= stage2_valid_second[b];
+        port_lanes[b] <= stage2_second_lanes[b];
+      end
+    end
+  end
+
+  logic [7:0][63:0] lane_bits;
 
   always_comb begin
+    for (int n = 0; n < 8; n++) begin
+      for (int j = 0; j < 64; j++) begin
+        lane_bits[n][j] = (stage2_high_a[n][j/8] && stage2_low_a[n][j%8]) || (stage2_high_b[n][j/8] && stage2_low_b[n][j%8]);
+      end
+    end
     for (int b = 0; b < 8; b++) begin
       set_bits[b] = '0;
       for (int n = 0; n < 8; n++) begin
-        if (stage2_tested[n] && stage2_second[n] == write_second && stage2_bank[n] == 3'(b)) begin
-          set_bits[b] = set_bits[b] | (64'd1 << stage2_bit_a[n]) | (64'd1 << stage2_bit_b[n]);
+        if (port_lanes[b][n]) begin
+          set_bits[b] = set_bits[b] | lane_bits[n];
         end
       end
-      if (write_second) begin
-        write_enable[b] = stage2_has_second[b];
-        write_word[b] = stage2_second_word[b];
-        write_mask[b] = stage2_valid_second[b] ? set_bits[b] : '1;
-        write_data[b] = stage2_valid_second[b] ? '1 : set_bits[b];
-      end else begin
-        write_enable[b] = stage2_live && stage2_has_first[b];
-        write_word[b] = stage2_first_word[b];
-        write_mask[b] = stage2_valid_first[b] ? set_bits[b] : '1;
-        write_data[b] = stage2_valid_first[b] ? '1 : set_bits[b];
-      end
+      write_enable[b] = port_enable[b];
+      write_word[b] = port_word[b];
+      write_mask[b] = port_valid[b] ? set_bits[b] : '1;
+      write_data[b] = port_valid[b] ? '1 : set_bits[b];
       write_address[b] = {stage2_filter, write_word[b]};
     end
   end
@@ -314,10 +380,19 @@ module gse_filter (
     end
   end
 
-  // stage 4, lane tests
+  // stage 4, lane tests, bit selects in two one-hot levels
+  logic [7:0] word_bit_a;
+  logic [7:0] word_bit_b;
+
   always_comb begin
     for (int n = 0; n < 8; n++) begin
-      hit[n] = stage2_tested[n] && (lane_word_data[n][stage2_bit_a[n]] || stage3_prior_a[n]) && (lane_word_data[n][stage2_bit_b[n]] || stage3_prior_b[n]);
+      word_bit_a[n] = 1'b0;
+      word_bit_b[n] = 1'b0;
+      for (int j = 0; j < 64; j++) begin
+        word_bit_a[n] = word_bit_a[n] | (stage2_high_a[n][j/8] && stage2_low_a[n][j%8] && lane_word_data[n][j]);
+        word_bit_b[n] = word_bit_b[n] | (stage2_high_b[n][j/8] && stage2_low_b[n][j%8] && lane_word_data[n][j]);
+      end
+      hit[n] = stage2_tested[n] && (lane_word_valid[n] && word_bit_a[n] || stage3_prior_a[n]) && (lane_word_valid[n] && word_bit_b[n] || stage3_prior_b[n]);
       overflow[n] = !stage2_tested[n];
     end
   end

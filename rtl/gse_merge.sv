@@ -3,15 +3,16 @@ module gse_merge #(
 ) (
   input  logic [BEAM_DEPTH-1:0][27:0] beam,
   input  logic [BEAM_DEPTH-1:0]       beam_mark,
+  input  logic [BEAM_DEPTH-1:0][7:0]  nearer,
   input  logic [7:0][6:0]             new_distance,
   input  logic [7:0][19:0]            new_index,
   input  logic                        new_mark,
   output logic [BEAM_DEPTH-1:0][27:0] merged
 );
 
-  // Bit c + 1 of new_ahead[i] is set when at least c + 1 sorted new entries are strictly nearer than beam entry i,
-  // and bit c + 1 of beam_ahead[j] when at least c + 1 beam entries are not farther than new entry j.
-  // Both are thermometer codes with a guard bit at each end.
+  // Bit c + 1 of new_ahead[i] is set when at least c + 1 new entries are strictly nearer than beam entry i
+  // (bit c of nearer), and bit c + 1 of beam_ahead[j] when at least c + 1 beam entries are not farther than
+  // new entry j. Both are thermometer codes with a guard bit at each end.
   logic [9:0]                    new_ahead [BEAM_DEPTH];
   logic [BEAM_DEPTH+1:0]         beam_ahead [8];
   logic [27:0]                   beam_entry [BEAM_DEPTH];
@@ -28,7 +29,7 @@ module gse_merge #(
     end
     for (int i = 0; i < BEAM_DEPTH; i++) begin
       for (int j = 0; j < 8; j++) begin
-        new_ahead[i][j+1] = new_distance[j] < beam_entry[i][26:20];
+        new_ahead[i][j+1] = nearer[i][j];
         beam_ahead[j][i+1] = !new_ahead[i][j+1];
       end
     end
