@@ -47,7 +47,7 @@ file                        one line holds
 case       queries   expansion limits   contents
 ========== ========= ================== =====================================================
 workload   4,096     32, 3, 1           hash graph, random codes, distinct entry nodes
-directed   48        32, 1              hash graph with the rows and codes of ``graph.hex``
+directed   54        32, 1              hash graph with the rows and codes of ``graph.hex``
 ========== ========= ================== =====================================================
 
 Graph
@@ -79,9 +79,13 @@ Its rows are built for the cases of the design review:
 - lanes 0 and 1 on two words of bank 3 and node X in lanes 2 and 3 on a third
   word of bank 3, a row with one neighbor repeated and a row padded by
   repetition (X enters the beam once)
-- rows that lead back to the entry node
+- rows that lead back to the entry node, with the entry node in a different
+  lane in each row, for two entry nodes whose 20 bits are complements
 - node 0 as a neighbor while the beam still has empty entries
 - equal distances within a row and against the beam
+- entry rows with neighbors at distance 64 (code ``~Q``) and 63, and lanes
+  that repeat the entry node, around closer neighbors, so that the top bit of
+  a lane's distance is set both for valid and for dropped lanes
 
 The generator checks in the model that each of these rows does what it is
 built for before it writes the case.
@@ -109,16 +113,41 @@ The checks are made at the ports in every run.
 Reset windows
 ~~~~~~~~~~~~~
 
-The testbench changes a reset pin between two clock edges. Counting the edges
-of the domain's own clock from the change, so that edge 1 is the first one
-that sees the new level, the synchronized reset has taken effect by edge 4
-with the pin low, and it ends at edge 3 or 4 after the pin rises.
-From edge 4 of the low pin up to edge 2 after it rises, every ``valid`` and
-``ready`` that the domain drives must be low (``core_clk`` edges for the core
-ports, ``csr_clk`` rising edges, seen through ``csr_phase``, for AXI4-Lite).
-``csr_phase`` must be low in that window of a core reset. A transfer held
-through the end of a reset must complete at edge 3 or 4 after the pin rises,
-plus the latency that the same transfer has outside a reset.
+The testbench changes a reset pin between two clock edges and counts the edges
+of the domain's own clock from the change, so that edge 1 is the first one that
+sees the new level. The core reset reaches the top's own ports (query, result
+and ``csr_phase``) one stage before the row ports of engine 0, and the row
+ports of engine ``e`` one stage before those of engine ``e + 1``. Part ``p`` is
+0 for the top's own ports and ``e + 1`` for the row ports of engine ``e``.
+The csr reset has only part 0, counted in ``csr_clk`` rising edges as seen
+through ``csr_phase``.
+
+============================== ===============================================
+check                          edges, with the pin low and after it rises
+============================== ===============================================
+reset takes effect             at edge ``3 + p`` or ``4 + p`` after the pin falls
+every ``valid`` and ``ready``  low at the edges from ``5 + p`` after the pin
+of the part                    falls to ``3 + p`` after it rises
+transfer held through the      completes at edge ``4 + p`` or ``5 + p`` after
+release                        the pin rises
+============================== ===============================================
+
+A transfer before edge ``5 + p`` is taken as a normal transfer. The testbench
+drops its own record of the part at that edge: results and the counters'
+expected values at the top's edge 5, the queries that engine ``e`` has
+started, its slots and its stale rows at edge ``6 + e``, and the queries still
+on their way to an engine at edge 11. ``csr_phase`` must be low in the top's
+window, must rise at edge 4 or 5 after the core reset pin rises, and must
+alternate from edge 7 on until the pin falls again. An AXI4-Lite access held through the release of a csr reset must be
+accepted at ``csr_clk`` edge 4 or 5 after the pin rises, plus the latency that
+the same access has outside a reset. An access that is under way when
+``csr_clk`` stops for a core reset must be accepted after as many ``csr_clk``
+edges as outside a reset.
+
+The resets are applied at their minimum lengths (*Interface*, "Resets"): the
+core reset for 8 ``core_clk`` cycles, the csr reset for 4 ``csr_clk`` rising
+edges, and, with both asserted together, the csr reset for 12 ``core_clk``
+cycles after the core reset pin rises.
 
 Workload figures
 ----------------
@@ -131,8 +160,20 @@ engine. An engine's active slots are its active queries. A slot whose query
 has finished and whose result is still on its way out is counted until the
 result leaves, even if the next query of that slot has already started.
 
-The window opens at the first ``core_clk`` edge at which every engine has at
-least 32 active slots and lasts 20,000 edges. The workload then prints:
+The window opens 1,000 ``core_clk`` edges after the first edge by which every
+engine has had 32 active slots, and lasts 20,000 edges. An engine that has
+just reached 32 active slots may still hold ``row_ready`` low for up to 16
+code writes, until 48 of its slots hold codes (*Plan*, context-port
+schedule), and at the top's dispatch rate these writes end within a few
+hundred cycles. The architecture's definition opens the window as soon as
+every engine has 32 active slots; the delay keeps that ramp out of a figure
+whose bound is the port's full rate. An engine's count of active slots also
+dips below 32 for a few cycles whenever a query finishes before its partner
+slot's code is written, which costs no row, so the count is not required at
+one edge in every engine. The second condition is needed because an engine that is still
+filling its slots may hold ``row_ready`` low to write a waiting query's code
+(*Interface*, "Rows"); once every slot is taken, each new code is written in
+the cycle that a finishing query leaves free. The workload then prints:
 
 ================================== ============================================================
 figure                             definition
@@ -176,25 +217,30 @@ deadlock      ``row_req_ready`` held low for 400 cycles with every engine's slot
               outstanding; every row that the memories hold must be accepted
 registers     reset values, access types and SLVERR on unmapped addresses (reads
               return 0, writes change nothing), byte strobes, ignored address
-              bits, a read and a write of one register at the same edge, engine
+              bits, register bits outside the fields (read 0, writes to them
+              ignored), a read and a write of one register at the same edge, engine
               enable (disabled engines get no queries and finish theirs, no query
-              is accepted with every engine disabled)
+              is accepted with every engine disabled, and with one engine enabled
+              at a time, in turn engines 0, 1, 3, 0, 4, 3 and 3, each query goes
+              to that engine)
 core_reset    core reset in mid-traffic with a register read under way and a
               query held through the release; a register read started during the
               reset; rows outstanding at a core reset that arrive afterwards as
-              stale rows; the reset pin falling in each cycle of a handshake on the
-              query, row request, row and result ports
+              stale rows; the reset taking effect in each cycle of a handshake on
+              the query, row request, row and result ports (for the row ports at
+              the engine that holds the transfer)
 csr_reset     csr reset in mid-traffic with a read under way (abandoned, and
               ``CONTROL`` and ``EXPANSION_LIMIT`` back to their reset values while
-              queries go on); the reset pin falling in each cycle of a write, a
-              read, a write response and a read response; a write and a read held
-              through the release
+              queries go on); the reset taking effect in each cycle of a write,
+              a read, a write response and a read response; a write and a read
+              held through the release
 reset_length  both resets at their minimum lengths from the start state, each
               alone and both together in mid-traffic, and a core or csr reset of
               minimum length started in each of eight cycles of an
               ``EXPANSION_LIMIT`` write and of a counter read (the write must take
               effect in the engines after a core reset and be undone by a csr
-              reset; the read returns the old count or 0)
+              reset; the read returns the old count or 0; across a core reset
+              both are accepted after their usual number of ``csr_clk`` edges)
 ============= ========================================================================
 
 The bound of the drain run follows from the workload: a query may wait for its

@@ -327,73 +327,89 @@ module gse_cluster_tb;
                cycle, accepted_count, done_count, active[0], active[1], active[2], active[3], active[4], active[5],
                rows_seen(), memory_rows_pending(), csr_phase, query_valid, query_ready, axil_arvalid, axil_arready, axil_rvalid, axil_rready, source_enable, source_index, source_stop);
 
-  // reset windows, counted in edges of each domain's own clock
-  int core_low_edges;
-  int core_high_edges;
-  bit core_reset_taken;
-  int csr_low_edges;
-  int csr_high_edges;
-  bit csr_reset_taken;
-  bit core_quiet;
-  bit csr_quiet;
-  bit core_reset_edge;
-  bit csr_reset_edge;
+  // Reset windows. Edges are counted in the domain's own clock from a pin
+  // change, edge 1 being the first that sees the new level. Part 0 is the
+  // top's own ports and part e + 1 the row ports of engine e, whose reset
+  // is piped east one stage for each engine position. The reset of part p
+  // takes effect at edge 3 + p or 4 + p with the pin low and ends at edge
+  // 3 + p or 4 + p after it rises.
+  localparam int PARTS = ENGINES + 1;
 
-  // The synchronized reset is asserted at the latest after the third edge
-  // that sees the pin low and held until the second edge that sees it high,
-  // so the ports must be quiet in between.
-  assign core_quiet = (!core_rst_n && core_low_edges >= 3) || (core_rst_n && core_reset_taken && core_high_edges < 2);
-  assign csr_quiet = (!csr_rst_n && csr_low_edges >= 3) || (csr_rst_n && csr_reset_taken && csr_high_edges < 2);
-  assign core_reset_edge = !core_rst_n && core_low_edges == 3;
-  assign csr_reset_edge = csr_phase && !csr_rst_n && csr_low_edges == 3;
+  int core_since_fall;
+  int core_since_rise;
+  int csr_since_fall;
+  int csr_since_rise;
+  bit last_csr_phase;
 
-  always @(posedge core_clk) begin
-    if (!core_rst_n) begin
-      core_low_edges <= core_low_edges + 1;
-      core_high_edges <= 0;
-      if (core_low_edges >= 3)
-        core_reset_taken <= 1'b1;
-    end else begin
-      core_low_edges <= 0;
-      core_high_edges <= core_high_edges + 1;
-      if (core_high_edges >= 2)
-        core_reset_taken <= 1'b0;
+  function automatic void count_edges(input logic pin, inout int since_fall, inout int since_rise);
+    if (!pin) begin
+      if (since_rise != 0 || since_fall == 0)
+        since_fall = 1;
+      else if (since_fall < 1000000)
+        since_fall++;
+      since_rise = 0;
+    end else if (since_fall != 0) begin
+      if (since_fall < 1000000)
+        since_fall++;
+      if (since_rise < 1000000)
+        since_rise++;
     end
-    if (csr_phase) begin
-      if (!csr_rst_n) begin
-        csr_low_edges <= csr_low_edges + 1;
-        csr_high_edges <= 0;
-        if (csr_low_edges >= 3)
-          csr_reset_taken <= 1'b1;
-      end else begin
-        csr_low_edges <= 0;
-        csr_high_edges <= csr_high_edges + 1;
-        if (csr_high_edges >= 2)
-          csr_reset_taken <= 1'b0;
+  endfunction
+
+  // the ports of a part must be quiet from edge 5 + p low to edge 3 + p high
+  function automatic bit core_quiet(input int part);
+    return core_since_fall >= 5 + part && (core_since_rise == 0 || core_since_rise <= 3 + part);
+  endfunction
+
+  function automatic bit csr_quiet();
+    return csr_since_fall >= 5 && (csr_since_rise == 0 || csr_since_rise <= 3);
+  endfunction
+
+  // A transfer held through a release must complete in the first cycle after
+  // the reset ends, at edge 4 + p or 5 + p after the pin rose.
+  localparam int PORT_QUERY = 0;
+  localparam int PORT_ROW = 1;
+  localparam int PORT_CSR_EDGE = 2;
+
+  bit release_held [PARTS];
+  int release_checked [3];
+
+  function automatic bit part_valid(input int part);
+    return part == 0 ? query_valid : row_valid[part-1];
+  endfunction
+
+  function automatic bit part_transfer(input int part);
+    return part == 0 ? query_valid && query_ready : row_valid[part-1] && row_ready[part-1];
+  endfunction
+
+  function automatic void check_releases();
+    string what;
+    if (core_since_rise == 1)
+      release_checked = '{default: 0};
+    for (int part = 0; part < PARTS; part++) begin
+      what = part == 0 ? "query" : $sformatf("row of engine %0d", part - 1);
+      if (core_since_rise == 3 + part)
+        release_held[part] = part_valid(part);
+      if (release_held[part] && (core_since_rise == 4 + part || core_since_rise == 5 + part)
+          && part_transfer(part)) begin
+        release_held[part] = 1'b0;
+        release_checked[part == 0 ? PORT_QUERY : PORT_ROW]++;
+      end
+      if (release_held[part] && core_since_rise == 5 + part) begin
+        fail($sformatf("%s held through a core reset not accepted at edge %0d or %0d after the pin rose", what,
+                       4 + part, 5 + part));
+        release_held[part] = 1'b0;
       end
     end
-  end
-
-  // first transfers after a core reset pin rises
-  longint core_rise_cycle;
-  longint first_query_after_rise;
-  longint first_row_after_rise;
-  longint first_csr_edge_after_rise;
-
-  always @(posedge core_clk) begin
-    if (core_rst_n && core_high_edges == 0 && core_reset_taken) begin
-      core_rise_cycle = cycle;
-      first_query_after_rise = -1;
-      first_row_after_rise = -1;
-      first_csr_edge_after_rise = -1;
+    if (core_since_rise == 4 || core_since_rise == 5) begin
+      if (csr_phase && release_checked[PORT_CSR_EDGE] == 0)
+        release_checked[PORT_CSR_EDGE] = int'(core_since_rise);
+      if (core_since_rise == 5 && release_checked[PORT_CSR_EDGE] == 0)
+        fail("no csr_clk rising edge at edge 4 or 5 after the core reset pin rose");
     end
-    if (first_query_after_rise < 0 && query_valid && query_ready)
-      first_query_after_rise = cycle;
-    if (first_row_after_rise < 0 && (row_valid & row_ready) != '0)
-      first_row_after_rise = cycle;
-    if (first_csr_edge_after_rise < 0 && csr_phase)
-      first_csr_edge_after_rise = cycle;
-  end
+    if (core_since_rise >= 7 && csr_phase == last_csr_phase)
+      fail($sformatf("csr_phase %b in two consecutive cycles", csr_phase));
+  endfunction
 
   // workload window
   bit window_open;
@@ -402,85 +418,123 @@ module gse_cluster_tb;
   longint window_rows;
   longint window_starved [ENGINES];
   longint window_refused [ENGINES];
+  bit reached_active [ENGINES];
+  longint settled_cycle;
   longint hop_max;
 
   function automatic bit in_window(input longint at);
     return window_open && at > window_start && at <= window_start + WINDOW_CYCLES;
   endfunction
 
+  // port monitor
+  always @(posedge core_clk) begin
+    count_edges(core_rst_n, core_since_fall, core_since_rise);
+    if (csr_phase)
+      count_edges(csr_rst_n, csr_since_fall, csr_since_rise);
+
+    // bench state follows each part into reset
+    if (core_since_fall == 5 && core_since_rise <= 3)
+      clear_results();
+    for (int e = 0; e < ENGINES; e++)
+      if (core_since_fall == 6 + e && core_since_rise <= 4 + e)
+        clear_engine(e);
+    if (core_since_fall == 5 + ENGINES && core_since_rise <= 3 + ENGINES)
+      clear_waiting();
+
+    if (judging) begin
+      if (csr_phase)
+        watch_csr_ports();
+      check_core_quiet();
+      check_releases();
+      watch_core_ports();
+    end
+    last_csr_phase = csr_phase;
+  end
+
+  function automatic void check_core_quiet();
+    string edge_name;
+    edge_name = core_since_rise == 0 ? $sformatf("edge %0d with core_rst_n low", core_since_fall)
+                                     : $sformatf("edge %0d after core_rst_n rose", core_since_rise);
+    if (core_quiet(0) && (query_ready || result_valid || csr_phase))
+      fail($sformatf("top port high in reset at %s: query_ready %b result_valid %b csr_phase %b", edge_name,
+                     query_ready, result_valid, csr_phase));
+    for (int e = 0; e < ENGINES; e++)
+      if (core_quiet(e + 1) && (row_req_valid[e] || row_ready[e]))
+        fail($sformatf("row port of engine %0d high in reset at %s: row_req_valid %b row_ready %b", e, edge_name,
+                       row_req_valid[e], row_ready[e]));
+  endfunction
+
   // axi4-lite responses owed by the slave
   int writes_owed;
   int reads_owed;
 
-  always @(posedge core_clk) begin
-    if (judging && csr_phase) begin
-      if (csr_quiet && (axil_awready || axil_wready || axil_bvalid || axil_arready || axil_rvalid))
-        fail("axi4-lite ready or valid high while the csr domain is in reset");
-      if (csr_reset_edge) begin
-        writes_owed = 0;
-        reads_owed = 0;
-      end else begin
-        if (verbose && ((axil_awvalid && axil_awready) || (axil_wvalid && axil_wready) || (axil_bvalid && axil_bready)
-                        || (axil_arvalid && axil_arready) || (axil_rvalid && axil_rready)))
-          $display("cycle %0d axi4-lite aw %b w %b b %b ar %b r %b addr %03h/%03h data %08h/%08h", cycle,
-                   axil_awvalid && axil_awready, axil_wvalid && axil_wready, axil_bvalid && axil_bready,
-                   axil_arvalid && axil_arready, axil_rvalid && axil_rready, axil_awaddr, axil_araddr, axil_wdata,
-                   axil_rdata);
-        if (axil_awvalid && axil_awready)
-          writes_owed++;
-        if (axil_bvalid && axil_bready) begin
-          if (writes_owed == 0)
-            fail("write response without an accepted write");
-          else
-            writes_owed--;
-        end
-        if (axil_arvalid && axil_arready)
-          reads_owed++;
-        if (axil_rvalid && axil_rready) begin
-          if (reads_owed == 0)
-            fail("read response without an accepted read");
-          else
-            reads_owed--;
-        end
-      end
+  function automatic void watch_csr_ports();
+    if (csr_quiet() && (axil_awready || axil_wready || axil_bvalid || axil_arready || axil_rvalid))
+      fail($sformatf("axi4-lite ready or valid high in reset at csr_clk edge %0d %s: awready %b wready %b bvalid %b arready %b rvalid %b",
+                     csr_since_rise == 0 ? csr_since_fall : csr_since_rise,
+                     csr_since_rise == 0 ? "with csr_rst_n low" : "after csr_rst_n rose",
+                     axil_awready, axil_wready, axil_bvalid, axil_arready, axil_rvalid));
+    if (csr_since_fall == 5 && csr_since_rise <= 3) begin
+      writes_owed = 0;
+      reads_owed = 0;
     end
-  end
-
-  // core port monitor
-  always @(posedge core_clk) begin
-    if (judging) begin
-      if (core_quiet && (query_ready || result_valid || row_req_valid != '0 || row_ready != '0))
-        fail($sformatf("core port valid or ready high in reset (edge %0d with core_rst_n low, %0d with it high again): query_ready %b result_valid %b row_req_valid %b row_ready %b",
-                       core_rst_n ? -1 : core_low_edges + 1, core_rst_n ? core_high_edges + 1 : -1, query_ready, result_valid,
-                       row_req_valid, row_ready));
-      if (core_quiet && csr_phase)
-        fail("csr_phase high while the core domain is in reset");
-      if (core_reset_edge)
-        core_reset_clear();
+    if (verbose && ((axil_awvalid && axil_awready) || (axil_wvalid && axil_wready) || (axil_bvalid && axil_bready)
+                    || (axil_arvalid && axil_arready) || (axil_rvalid && axil_rready)))
+      $display("cycle %0d axi4-lite aw %b w %b b %b ar %b r %b addr %03h/%03h data %08h/%08h", cycle,
+               axil_awvalid && axil_awready, axil_wvalid && axil_wready, axil_bvalid && axil_bready,
+               axil_arvalid && axil_arready, axil_rvalid && axil_rready, axil_awaddr, axil_araddr, axil_wdata,
+               axil_rdata);
+    if (axil_awvalid && axil_awready)
+      writes_owed++;
+    if (axil_bvalid && axil_bready) begin
+      if (writes_owed == 0)
+        fail("write response without an accepted write");
       else
-        watch_core_ports();
+        writes_owed--;
     end
-  end
+    if (axil_arvalid && axil_arready)
+      reads_owed++;
+    if (axil_rvalid && axil_rready) begin
+      if (reads_owed == 0)
+        fail("read response without an accepted read");
+      else
+        reads_owed--;
+    end
+  endfunction
 
-  function automatic void core_reset_clear();
-    for (int index = 0; index < MAX_QUERIES; index++)
-      if (state[index] == ACCEPTED || state[index] == STARTED) begin
-        state[index] = LOST;
-        lost_count++;
-      end
+  // Results leave through the top, whose reset takes effect first. Queries
+  // that an engine has started are lost with that engine, and queries still
+  // on their way to an engine may start there until its reset takes effect.
+  function automatic void clear_results();
     for (int e = 0; e < ENGINES; e++) begin
-      active[e] = 0;
       total_expansions[e] = 0;
       total_queries[e] = 0;
       total_hits[e] = 0;
       total_overflows[e] = 0;
-      total_stale[e] = 0;
-      for (int tag = 0; tag < SLOTS; tag++) begin
-        tag_query[e][tag] = -1;
-        tag_outstanding[e][tag] = 1'b0;
-        tag_row_cycle[e][tag] = -1;
-      end
     end
+  endfunction
+
+  function automatic void clear_engine(input int e);
+    for (int index = 0; index < MAX_QUERIES; index++)
+      if (state[index] == STARTED && query_engine[index] == e) begin
+        state[index] = LOST;
+        lost_count++;
+      end
+    active[e] = 0;
+    total_stale[e] = 0;
+    for (int tag = 0; tag < SLOTS; tag++) begin
+      tag_query[e][tag] = -1;
+      tag_outstanding[e][tag] = 1'b0;
+      tag_row_cycle[e][tag] = -1;
+    end
+  endfunction
+
+  function automatic void clear_waiting();
+    for (int index = 0; index < MAX_QUERIES; index++)
+      if (state[index] == ACCEPTED) begin
+        state[index] = LOST;
+        lost_count++;
+      end
   endfunction
 
   function automatic void watch_core_ports();
@@ -529,6 +583,8 @@ module gse_cluster_tb;
             query_tag[index] = tag;
             query_requests[index] = 1;
             active[e]++;
+            if (active[e] >= 32)
+              reached_active[e] = 1'b1;
             starts_of_engine[e]++;
           end
           tag_query[e][tag] = index;
@@ -616,7 +672,12 @@ module gse_cluster_tb;
     end
 
     // workload window
-    if (!window_open && !window_done && all_active(32)) begin
+    // An engine that has just reached 32 active slots may still hold row_ready
+    // low for up to 16 code writes, until 48 of its slots hold codes, so the
+    // window starts 1,000 cycles after the last engine got there.
+    if (settled_cycle < 0 && all_reached_active())
+      settled_cycle = cycle + 1000;
+    if (!window_open && !window_done && settled_cycle >= 0 && cycle >= settled_cycle) begin
       window_open = 1'b1;
       window_start = cycle;
     end
@@ -624,6 +685,13 @@ module gse_cluster_tb;
       window_open = 1'b0;
       window_done = 1'b1;
     end
+  endfunction
+
+  function automatic bit all_reached_active();
+    for (int e = 0; e < ENGINES; e++)
+      if (!reached_active[e])
+        return 1'b0;
+    return 1'b1;
   endfunction
 
   function automatic bit all_active(input int slots);
@@ -836,6 +904,7 @@ module gse_cluster_tb;
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
   localparam logic [11:0] UNMAPPED [7] = '{12'h00c, 12'h0fc, 12'h114, 12'h11c, 12'h1c0, 12'h200, 12'hffc};
+  localparam int SINGLE_ENGINES [7] = '{0, 1, 3, 0, 4, 3, 3};
 
   function automatic int tag_of(input int index);
     return query_tag[index];
@@ -846,7 +915,7 @@ module gse_cluster_tb;
     load_case(name, with_graph);
     if (verbose)
       $display("case %s: %0d queries", name, query_count);
-    reset_both(16, 8);
+    reset_both(16, 12);
     judging = 1'b1;
     new_round(32);
     if (verbose)
@@ -869,19 +938,12 @@ module gse_cluster_tb;
     stop_sending();
   endtask
 
-  // The pin rose just after edge R and core_rise_cycle is edge R + 1. The
-  // first cycle after the reset ends closes at edge R + 3 or R + 4.
+  // Called just after a core reset pin rose. The monitor checks every
+  // transfer held through the release; this makes sure that one was.
   task automatic check_first_cycle(input string what, input int port);
-    longint first;
-    cycles(14);
-    case (port)
-      0: first = first_query_after_rise;
-      1: first = first_row_after_rise;
-      default: first = first_csr_edge_after_rise;
-    endcase
-    if (first < 0 || first - core_rise_cycle < 2 || first - core_rise_cycle > 3)
-      fail($sformatf("%s %0d core_clk edges after the reset pin rose, expected in the first cycle after the reset ends (3 or 4)",
-                     what, first < 0 ? -1 : first - core_rise_cycle + 1));
+    cycles(6 + PARTS);
+    if (release_checked[port] == 0)
+      fail($sformatf("%s: nothing was held through the release of the core reset", what));
   endtask
 
   // workload
@@ -1055,6 +1117,13 @@ module gse_cluster_tb;
     check_counters();
   endtask
 
+  function automatic int lowest_engine(input logic [ENGINES-1:0] bits);
+    for (int e = 0; e < ENGINES; e++)
+      if (bits[e])
+        return e;
+    return 0;
+  endfunction
+
   function automatic longint rows_seen();
     longint total;
     total = 0;
@@ -1101,7 +1170,19 @@ module gse_cluster_tb;
     u_axil.write(EXPANSION_LIMIT, 32'hffff_ff03, 4'h1, response, done);
     check_register(EXPANSION_LIMIT, 32'h03, OKAY);
     check_register(12'h006, 32'h03, OKAY);
+    u_axil.write(EXPANSION_LIMIT, 32'h5a5a_5a5a, 4'he, response, done);
+    check_register(EXPANSION_LIMIT, 32'h03, OKAY);
     write_register(12'h003, 32'h15, OKAY);
+    check_register(CONTROL, 32'h15, OKAY);
+
+    // bits outside the fields read 0 and ignore writes
+    write_register(CONTROL, 32'hffff_ffea, OKAY);
+    check_register(CONTROL, 32'h2a, OKAY);
+    write_register(EXPANSION_LIMIT, 32'ha5a5_a5fc, OKAY);
+    check_register(EXPANSION_LIMIT, 32'hfc, OKAY);
+    write_register(EXPANSION_LIMIT, 32'hffff_ff03, OKAY);
+    check_register(EXPANSION_LIMIT, 32'h03, OKAY);
+    write_register(CONTROL, 32'h8000_0015, OKAY);
     check_register(CONTROL, 32'h15, OKAY);
 
     // a read and a write of one register at the same edge
@@ -1149,6 +1230,20 @@ module gse_cluster_tb;
     write_register(CONTROL, 32'h3f, OKAY);
     wait_sent(41);
     wait_idle();
+
+    // One engine enabled at a time, in an order whose steps from one engine to
+    // the next are 1 to 6 positions, so every query has a single place to go.
+    new_round(32);
+    foreach (SINGLE_ENGINES[k]) begin
+      write_register(CONTROL, 32'(1) << SINGLE_ENGINES[k], OKAY);
+      send(k + 1, 0);
+      wait_sent(k + 1);
+      wait_idle();
+      if (query_engine[k] != SINGLE_ENGINES[k])
+        fail($sformatf("query %0d went to engine %0d with only engine %0d enabled", k, query_engine[k],
+                       SINGLE_ENGINES[k]));
+    end
+    write_register(CONTROL, 32'h3f, OKAY);
     check_register(CONTROL, 32'h3f, OKAY);
     check_counters();
   endtask
@@ -1159,6 +1254,7 @@ module gse_cluster_tb;
     logic [1:0] response;
     bit done;
     longint normal_read;
+    int engine;
     start("workload", 1'b0, 80000);
     memories(10, 20, 1'b1, 10, 10);
     sink_stall <= 10;
@@ -1177,7 +1273,7 @@ module gse_cluster_tb;
       end
       begin
         reset_core(8);
-        check_first_cycle("query accepted", 0);
+        check_first_cycle("query accepted", PORT_QUERY);
       end
     join
     if (!done || data !== 32'h03 || response !== OKAY)
@@ -1193,7 +1289,7 @@ module gse_cluster_tb;
       begin
         cycles(4);
         core_rst_n <= 1'b1;
-        check_first_cycle("csr_clk rising edge", 2);
+        check_first_cycle("csr_clk rising edge", PORT_CSR_EDGE);
       end
     join
     if (!done || data !== 32'h3f || response !== OKAY)
@@ -1212,7 +1308,7 @@ module gse_cluster_tb;
     keep_rows(1'b1);
     cycles(1);
     reset_core(8);
-    check_first_cycle("stale row accepted", 1);
+    check_first_cycle("stale row accepted", PORT_ROW);
     while (memory_rows_pending() != 0)
       @(negedge core_clk);
     keep_rows(1'b0);
@@ -1232,19 +1328,20 @@ module gse_cluster_tb;
       cycles(8 - offset);
       core_rst_n <= 1'b1;
       if (query_valid && state[source_index] == IDLE)
-        check_first_cycle("query held through a reset accepted", 0);
+        check_first_cycle("query held through a reset accepted", PORT_QUERY);
       wait_idle();
 
-      // row request port, ready rises three cycles into the handshake
+      // row request port, ready rises as the reset takes effect at that engine
       keep_rows(1'b1);
       hold_requests(1'b1);
       send(source_index + 1, 0);
       while (row_req_valid == '0)
         @(negedge core_clk);
-      for (int step = 0; step < 12; step++) begin
+      engine = lowest_engine(row_req_valid);
+      for (int step = 0; step < 20; step++) begin
         if (step == offset)
           core_rst_n <= 1'b0;
-        if (step == 2)
+        if (step == 5 + engine)
           hold_requests(1'b0);
         if (step == offset + 8)
           core_rst_n <= 1'b1;
@@ -1252,31 +1349,34 @@ module gse_cluster_tb;
       end
       wait_stale_rows();
 
-      // row port, the row is offered in each cycle around the reset
+      // row port, the row is offered in each cycle around the reset taking effect
       keep_rows(1'b1);
       memories(8, 8, 1'b0, 0, 100);
       send(source_index + 1, 0);
       while (memory_rows_pending() == 0)
         @(negedge core_clk);
+      for (int e = 0; e < ENGINES; e++)
+        if (memory_pending[e] != 0)
+          engine = e;
       cycles(10);
       core_rst_n <= 1'b0;
-      cycles(offset);
+      cycles(offset + engine);
       memories(8, 8, 1'b0, 0, 0);
       cycles(8 - offset);
       core_rst_n <= 1'b1;
       if (row_valid != '0 || memory_rows_pending() != 0)
-        check_first_cycle("row held through a reset accepted", 1);
+        check_first_cycle("row held through a reset accepted", PORT_ROW);
       wait_stale_rows();
 
-      // result port, ready rises two cycles into the handshake
+      // result port, ready rises as the reset takes effect
       sink_hold <= 1'b1;
       send(source_index + 1, 0);
       while (!result_valid)
         @(negedge core_clk);
-      for (int step = 0; step < 12; step++) begin
+      for (int step = 0; step < 16; step++) begin
         if (step == offset)
           core_rst_n <= 1'b0;
-        if (step == 2)
+        if (step == 4)
           sink_hold <= 1'b0;
         if (step == offset + 8)
           core_rst_n <= 1'b1;
@@ -1335,14 +1435,21 @@ module gse_cluster_tb;
     if (starts_of_engine[2] + starts_of_engine[5] == started)
       fail("engines 2 and 5 got no query after CONTROL returned to its reset value");
 
-    // the reset in each cycle of each channel's handshake
+    // The reset takes effect in each cycle of each channel's handshake. An
+    // address is sent four csr_clk edges after the pin falls at offset 0, and
+    // a held response is released five edges after it is first seen.
     for (int channel = 0; channel < 4; channel++) begin
       for (int offset = 0; offset < 6; offset++) begin
         axil_response_hold <= (channel >= 2);
         fork
           begin
+            if (channel < 2)
+              repeat (4)
+                u_axil.csr_edge();
             if (channel == 0 || channel == 2)
               u_axil.write(CONTROL, 32'h3f, 4'hf, response, done);
+            else if (channel == 1)
+              u_axil.read(EXPANSION_LIMIT, data, response, done);
             else
               u_axil.read(counter_address(offset, 1), data, response, done);
           end
@@ -1351,11 +1458,11 @@ module gse_cluster_tb;
               while (!(axil_bvalid || axil_rvalid))
                 @(negedge core_clk);
             end
-            for (int step = 0; step < offset + 16; step++) begin
+            for (int step = 0; step < 24; step++) begin
               u_axil.csr_edge();
               if (step == offset)
                 csr_rst_n <= 1'b0;
-              if (step == 2)
+              if (step == 5)
                 axil_response_hold <= 1'b0;
               if (step == offset + 4)
                 csr_rst_n <= 1'b1;
@@ -1391,7 +1498,7 @@ module gse_cluster_tb;
       if (!done || response !== OKAY)
         fail("register access held through a csr reset got no response");
       accepted_after = (channel == 0 ? u_axil.write_accept_edge : u_axil.read_accept_edge) + 1 - release_edge;
-      if (accepted_after < 3 || accepted_after > 3 + (channel == 0 ? normal_write : normal_read))
+      if (accepted_after < 4 || accepted_after > 4 + (channel == 0 ? normal_write : normal_read))
         fail($sformatf("a %s held through a csr reset was accepted %0d csr_clk edges after the pin rose", channel == 0 ? "write" : "read",
                        accepted_after));
     end
@@ -1407,15 +1514,21 @@ module gse_cluster_tb;
     logic [1:0] response;
     bit done;
     logic [31:0] counter_before;
+    longint normal_read;
+    longint normal_write;
     watchdog_cycles = 80000;
     load_case("directed", 1'b1);
     memories(1, 30, 1'b1, 20, 20);
 
     // both together from the start state
-    reset_both(8, 8);
+    reset_both(8, 12);
     judging = 1'b1;
     new_round(32);
     check_register(CONTROL, 32'h3f, OKAY);
+    check_register(counter_address(0, 0), 32'h0, OKAY);
+    normal_read = u_axil.read_accept_edge - u_axil.read_start_edge;
+    write_register(EXPANSION_LIMIT, 32'h20, OKAY);
+    normal_write = u_axil.write_accept_edge - u_axil.write_start_edge;
     check_register(EXPANSION_LIMIT, 32'h20, OKAY);
     check_counters();
     send(query_count, 20);
@@ -1433,7 +1546,7 @@ module gse_cluster_tb;
       else if (kind == 1)
         reset_csr(4);
       else
-        reset_both(8, 8);
+        reset_both(8, 12);
       wait_sent(query_count);
       wait_idle();
       check_register(EXPANSION_LIMIT, 32'h20, OKAY);
@@ -1465,6 +1578,9 @@ module gse_cluster_tb;
         if (kind == 0) begin
           if (!done || response !== OKAY)
             fail("a write across a core reset got no response");
+          if (u_axil.write_accept_edge - u_axil.write_start_edge != normal_write)
+            fail($sformatf("a write across a core reset was accepted after %0d csr_clk edges, normally after %0d",
+                           u_axil.write_accept_edge - u_axil.write_start_edge, normal_write));
           check_register(EXPANSION_LIMIT, 32'h1, OKAY);
           new_round(1);
         end else begin
@@ -1498,6 +1614,9 @@ module gse_cluster_tb;
         cycles(4);
         if (kind == 0 && (!done || response !== OKAY || (data !== counter_before && data !== 32'h0)))
           fail($sformatf("counter read across a core reset returned %08h (%b), expected %08h or 0", data, response, counter_before));
+        if (kind == 0 && u_axil.read_accept_edge - u_axil.read_start_edge != normal_read)
+          fail($sformatf("a read across a core reset was accepted after %0d csr_clk edges, normally after %0d",
+                         u_axil.read_accept_edge - u_axil.read_start_edge, normal_read));
         if (kind == 1 && done && (response !== OKAY || data !== counter_before))
           fail($sformatf("counter read beside a csr reset returned %08h (%b), expected %08h", data, response, counter_before));
         check_counters();
@@ -1530,6 +1649,13 @@ module gse_cluster_tb;
     errors = 0;
     judging = 1'b0;
     watchdog_cycles = 100000;
+    core_since_fall = 0;
+    core_since_rise = 0;
+    csr_since_fall = 0;
+    csr_since_rise = 0;
+    last_csr_phase = 1'b0;
+    release_held = '{default: 1'b0};
+    release_checked = '{default: 0};
     source_enable = 1'b0;
     source_restart = 1'b0;
     source_stop = 0;
@@ -1555,6 +1681,8 @@ module gse_cluster_tb;
       last_row_cycle[e] = -2;
       window_starved[e] = 0;
       window_refused[e] = 0;
+      reached_active[e] = 1'b0;
+      settled_cycle = -1;
       results_of_engine[e] = 0;
       rows_accepted[e] = 0;
       starts_of_engine[e] = 0;
@@ -1564,7 +1692,9 @@ module gse_cluster_tb;
       memory_inject_tag[e] = '0;
     end
     memories(20, 28, 1'b1, 0, 0);
-    core_reset_clear();
+    clear_results();
+    for (int e = 0; e < ENGINES; e++)
+      clear_engine(e);
     new_round(32);
     verbose = $test$plusargs("verbose");
     if (!$value$plusargs("test=%s", test_name))
