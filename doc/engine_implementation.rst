@@ -1,0 +1,285 @@
+Engine implementation
+=====================
+
+``gse_engine`` is hardened once with OpenROAD-flow-scripts on ASAP7 and placed
+six times by the top. Its flow is in ``flow/gse_engine`` and its constraints in
+``constraints``. The macros have a typical view only, so every timing figure
+here is an estimate, and each figure names the run that made it.
+
+Constraints
+-----------
+
+The flow reads ``constraints/gse_engine.sdc``. Sign-off reads one file for
+each mode, ``constraints/gse_engine.func.sdc`` and
+``constraints/gse_engine.shift.sdc``. All three are in ps and fF.
+
+============================ ============ ============ ==============================
+setting                      flow         func         shift
+============================ ============ ============ ==============================
+``core_clk`` period          909          909          10,000
+uncertainty, setup and hold  27 and 10    27 and 10    27 and 10
+``scan_enable``              free         held at 0    held at 1
+scan port budgets            300 / 300    300 / 300    4,000 / 4,000
+============================ ============ ============ ==============================
+
+The flow leaves ``scan_enable`` free so that hold repair also sees the shift
+paths into the ``SI`` pins. Every mode derates cells and nets by 5% early and
+late, and the context and filter banks by 10% on top of that, because their
+Liberty views are typical only. Inputs are driven by ``BUFx4_ASAP7_75t_R`` and
+outputs load 5 fF, as at the top. The maximum transition is 150 ps and the
+maximum fanout 32.
+
+Port budgets
+~~~~~~~~~~~~
+
+Budgets count from the mean clock arrival at the registers (``at_mean_arrival``
+of the sign-off's SDC helper). Every ``-min`` delay is 0.
+
+==================================================== ====== ========= ========== ====================================================
+ports                                                edge   input     output     derivation
+==================================================== ====== ========= ========== ====================================================
+``row_valid``, ``row_data``, ``row_req_ready``       north  500                  the top's 455, plus 45 for its port buffer and the
+                                                                                 straight vertical wire down to the engine
+``row_ready``, ``row_req_valid``, ``row_req_data``   north            455        the top's 410, plus the same 45
+``load_*``, ``result_ready``                         south  300                  the top's dispatch register sits in the strip under
+                                                                                 the engine: clock to output, a buffer and up to
+                                                                                 55 um of wire
+``load_ready``, ``result_*``                         south            300        the same, up to the top's result stage
+``cfg_expansion_limit``, ``core_rst_n``              south  500                  driven from farther along the strip
+``event_*``                                          south            300        counted by registers in the strip
+``scan_enable``, ``scan_in``, ``scan_out``           south  300       300        as the strip ports in the functional mode;
+                                                                                 4,000 each way in shift mode (40% of 10 ns)
+==================================================== ====== ========= ========== ====================================================
+
+Synthesis
+---------
+
+======================== ========================================== =================================================
+setting                  value                                      reason
+======================== ========================================== =================================================
+``CORNER``               ``WC``                                     the platform's default is the fast corner
+``ASAP7_USE_VT``         ``LVT SLVT RVT``                           LVT maps the logic, SLVT is left to timing repair,
+                                                                    and RVT holds the driving cell and the clock gate
+``DONT_USE_CELLS``       platform list, ``DFFHQx4``, and for        ``DFFHQx4`` has no scan twin; given on make's command
+                         synthesis also SLVT and RVT                line because the platform sets it with ``=``
+``ADDER_MAP_FILE``       empty                                      the stock adder map is slow at this clock
+``SYNTH_ARGS``           ``-noabc``                                 no difference in cells or area against the default
+``SYNTH_HIERARCHICAL``   0                                          instance names keep the hierarchy, which the
+                                                                    macro placement reads
+======================== ========================================== =================================================
+
+The first synthesis of the engine RTL gave 85,135 cells (9,139 of them ABC
+buffers) with 10,437 flip-flops. The RTL that the placement runs below used
+gave 67,369 cells (6,869 ABC buffers) with 10,432 flip-flops, 8,770 um² of
+cells by their LEF size. Either count is well above the planned 25,000, so the
+beam depth stays 16 under the sizing rule of *Plan*, "Beam depth".
+
+Floorplan
+---------
+
+The engine is 105 um wide, which the top's clock trunk depends on, and its
+height follows from the synthesized cell and macro area at the starting
+utilization of 52% (``flow/gse_engine/outline.tcl``, run before the floorplan
+is made). The core lies 0.54 um inside the die on every side.
+
+=========================== ============== ==========================================================
+size                        value          derivation
+=========================== ============== ==========================================================
+core width                  103.896 um     105 − 2 × 0.54, down to whole sites (0.054 um)
+cells at synthesis          8,770 um²      LEF area of the synthesized netlist
+macros                      5,136 um²      8 × 16.72 × 21.6 and 8 × 8.36 × 33.6
+core height                 258.12 um      (8,770 + 5,136) / 0.52 / 103.896, up to four rows (1.08 um)
+die                         105 x 259.2    core plus margins
+utilization at the start    51.86%         cells and macros over the core
+=========================== ============== ==========================================================
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+``flow/gse_engine/macros.tcl`` finds the banks by master, sorts each kind by
+instance name, and derives every position from the core. Every bank is R0 or
+MY and fixed. Rows are cut 0.54 um around every macro.
+
+* The filter banks stand in two columns of four (134.4 um tall) that hang from
+  the north band, the west column mirrored with its pins facing east at the
+  core's west edge, the east column at R0 with its pins facing west at the
+  east edge.
+* The north band is the top 30 um of the core, under the row pins, and holds
+  no macro.
+* The context banks stand in two rows, each of two facing pairs (MY, a 6 um
+  pin channel, R0), back to back and centred across the core. A row is
+  4 × 16.72 + 2 × 6 = 78.88 um wide, which leaves filter pin channels of about
+  4.1 um on each side.
+* The two context rows are one macro height (21.6 um) apart, for the sort and
+  the merge, and the pair of rows is centred at 40% of the core height.
+* The rest of the south of the core, at least 12 um, is left to the load and
+  result logic.
+
+A context pin channel of 6 x 21.6 um (130 um²) takes the escapes of two banks,
+their 128 output registers (47 um² as scan flip-flops) and the hold buffers of
+their 146 data inputs, 42 um² at five ``HB1xp67`` cells (0.058 um²) an input.
+What does not fit goes to the open ends of the channel. In the placement runs
+the filter columns left 93.75 um at the south of the core.
+
+Pins
+~~~~
+
+``flow/gse_engine/pins.tcl`` places every pin from the port list on M5
+(0.024 x 0.24 um), spread evenly on every third M5 track, 0.144 um apart, and
+fails on a port that has no side. Because the top places the engines on a
+0.432 um grid, the engine's M5 tracks are also the top's.
+
+====== ===== ======================================================================= ===============
+edge   pins  order, west to east                                                     span (um)
+====== ===== ======================================================================= ===============
+north  708   ``row_data[0]`` to ``row_data[677]``, ``row_valid``, ``row_ready``,      1.596 to 103.404
+             ``row_req_valid``, ``row_req_ready``, ``row_req_data[0]`` to ``[25]``
+south  589   ``core_rst_n``, ``cfg_expansion_limit``, ``load_valid``,                 9.852 to 95.100
+             ``load_ready``, ``load_id``, ``load_entry``, ``load_code``,
+             ``result_valid``, ``result_ready``, ``result_id``, ``result_index``,
+             ``result_distance``, ``event_*``, ``scan_enable``, ``scan_in``,
+             ``scan_out``, each bus in ascending bit order
+====== ===== ======================================================================= ===============
+
+``core_clk`` sits at 52.476 um, the middle of the south edge, where the top's
+tap lands, with two free slots on each side.
+
+Power grid
+~~~~~~~~~~
+
+========== ============================================ =============================================
+layer      shapes                                       purpose
+========== ============================================ =============================================
+M1, M2     0.018 um rails on every row                  standard cells
+M5         VDD and VSS straps, 0.12 um wide, 0.072 um   carry the rails up and cross the macros'
+           apart, every 5.4 um                          horizontal M4 stripes, joined by a macro grid
+M6         straps 0.288 um wide, every 5.4 um           the engine's supply pins, which the top joins
+                                                        from M7
+========== ============================================ =============================================
+
+Signals route on M2 to M5 (``MAX_ROUTING_LAYER`` M5). The static IR drop of
+the engine (limit 1%) has not been measured yet.
+
+Scan
+----
+
+``flow/gse_engine/scan_swap.tcl`` replaces every flip-flop after the floorplan
+is made, because ``scan_replace`` does not run on ASAP7. Synthesis maps every
+flop to ``DFFHQNx*``. Its twin ``SDFHx*`` of the same size and threshold has
+only ``QN``, and both give ``QN = !D``, so ``D``, ``CLK`` and ``QN`` carry over
+and ``SE`` joins ``scan_enable``. A flop with a true ``Q`` output would get
+``SDFHx4`` and an inverter, and any other sequential cell stops the flow.
+
+``flow/gse_engine/scan_stitch.tcl`` stitches eight chains after global
+placement. The flops are cut into eight columns of equal count, west to east,
+and chain ``i`` climbs the west half of column ``i`` and comes down its east
+half. Each chain starts at a buffer on ``scan_in[i]`` and ends at a buffer
+that replaces the tie cell on ``scan_out[i]``. Every ``SDFH`` inverts from
+``SI`` to ``QN``, so a bit shifted through a chain of ``N`` flops arrives
+inverted when ``N`` is odd. In the placement runs the 10,432 flops formed
+eight chains of 1,304.
+
+Flow checks
+-----------
+
+The flow stops, and so does CI, when any of these fails.
+
+=============================== ==================== ===================================================
+check                           stage                how
+=============================== ==================== ===================================================
+constraint that matches nothing floorplan            the SDC is read again with every "not found"
+                                                     warning of the timer counted as an error
+illegal macro                   macro placement,     orientation R0 or MY, fixed, inside the core,
+                                global placement     no overlap
+unconnected supply              power grid,          every supply pin on a net, and ``check_power_grid``
+                                detailed placement   on VDD and VSS (fixed cells only before
+                                                     detailed placement)
+unconstrained endpoint          global placement     unconstrained paths of the timer, clock pins aside
+=============================== ==================== ===================================================
+
+``scripts/check_floorplan.py`` then holds the placed engine and the flow's
+settings to the floorplan and scan targets: the starting utilization of 52%
+(within one point) and the width of 105 um, the two filter columns and the two
+rows of facing context pairs with their channels, the north and south bands,
+R0 and MY only, the pin sides and bit order, ``core_clk`` at the middle of
+the south edge, signal pins on M1 to M5 and supply pins on M6 only, every
+flop a scan flop in one of eight chains of balanced length from
+``scan_in[i]`` to ``scan_out[i]``, and every ``SE`` driven from
+``scan_enable``.
+
+Running
+-------
+
+The top ``Makefile`` includes ``flow/gse_engine/rules.mk``.
+
+==================== ===================================================================
+target               result under ``build/flow_engine/results/asap7/gse_engine/base``
+==================== ===================================================================
+``engine-synth``     ``1_synth.odb``
+``engine-floorplan`` ``2_floorplan.odb``: outline, pins, scan cells, macros, taps, grid
+``engine-place-gp``  ``3_3_place_gp.odb``: global placement and scan chains (CI)
+``engine-place``     ``3_place.odb``: resized, legalized and timing repaired
+``engine-check``     runs ``scripts/check_floorplan.py`` on ``3_3_place_gp.odb``
+``engine-image``     ``build/flow_engine/engine_placed.png`` of the placed engine
+==================== ===================================================================
+
+Each stage depends on a stamp under ``build/flow_engine/stamps`` that is
+rewritten only when the hash of the stage's inputs changes (its scripts, the
+SDC, the RTL for synthesis, and its own sections of ``config.mk``), so a build
+folder older or newer than the checkout is judged by content, never by date.
+``ENGINE_CORES`` sets the thread count (6 unless given).
+
+Clock tree
+----------
+
+``flow/gse_engine/macro_clocks.tcl`` holds the two steps that the clock tree
+stage will call. Before the tree is built, every macro pin on a net that
+clocks flip-flops is moved to a net of its own, so that the tree builder does
+not give the macros a tree apart from their registers. After the tree, each
+of these pins joins the leaf net of the register tree whose buffer stands
+nearest, never a gated branch. Both steps are written but not yet part of a
+run.
+
+Placement results
+-----------------
+
+All three runs placed the same RTL, the one described under `Synthesis`_, in
+the outline of the table under `Floorplan`_. Setup and hold are at the slow
+corner, from placement parasitics, with ideal clocks.
+
+======================= ======================================== ============ ============ =============
+run                     flow                                     step         WNS (ps)     TNS (ns)
+======================= ======================================== ============ ============ =============
+engine-place-1          routability mode on                      global       −155         −25.1
+                                                                 detailed     −131         −18.8
+engine-place-2          routability mode off                     global       −95          −10.1
+                                                                 detailed     −84          −9.4
+engine-place-3          as engine-place-2, then timing repair    repaired     −3.3         −0.039
+======================= ======================================== ============ ============ =============
+
+In engine-place-3 the worst setup endpoints are ``SE`` pins of the sort's
+output registers, reached from ``scan_enable`` through its buffer tree,
+which the flow times in the functional clock. Hold slack is +9.8 ps. The
+placed engine has 71,098 cells (taps aside, 10,019 um²), of which 160 are SLVT
+(0.2%) and 991 RVT. Global placement took 380 s to 610 s at six threads,
+depending on the load of the machine, against 706 s with the routability mode,
+so the flow runs without it.
+
+Before repair (engine-place-2) the failing endpoints were, by register:
+
+=================================== ========== ==========
+endpoints                           count      worst (ps)
+=================================== ========== ==========
+``stage1_drop``                     8          −84
+``stage6_limit``                    1          −74
+``u_sorter.out_distance``           44         −70
+``u_sorter.out_index``              160        −48
+``u_sorter.middle``                 154        −40
+``stage4_keep``                     5          −23
+``stage3_distance``                 2          −14
+=================================== ========== ==========
+
+``stage1_drop`` is the compare of the eight lane indices, from
+``stage0_slot``. ``stage6_limit`` starts at the port ``cfg_expansion_limit``,
+whose budget of 500 ps leaves about 380 ps for the compare. The sort's second
+stage runs about 20 cells from ``u_sorter.middle``.

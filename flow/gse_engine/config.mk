@@ -1,0 +1,58 @@
+ENGINE_FLOW := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+REPO_ROOT := $(abspath $(ENGINE_FLOW)/../..)
+export ENGINE_FLOW
+
+export DESIGN_NAME = gse_engine
+export DESIGN_NICKNAME = gse_engine
+export PLATFORM = asap7
+
+# macros
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_128x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# synthesis
+ENGINE_RTL ?= $(filter-out $(REPO_ROOT)/rtl/gse_cluster.sv,$(wildcard $(REPO_ROOT)/rtl/*.sv))
+export VERILOG_FILES = $(ENGINE_RTL)
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(REPO_ROOT)/constraints/gse_engine.sdc
+export ENGINE_SDC = $(SDC_FILE)
+export ABC_CLOCK_PERIOD_IN_PS = 909
+export CORNER = WC
+export ASAP7_USE_VT = LVT SLVT RVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export SYNTH_HIERARCHICAL = 0
+
+# outline, pins, scan cells
+export CORE_UTILIZATION_TARGET = 52
+export ENGINE_WIDTH = 105.0
+export PRE_FLOORPLAN_TCL = $(ENGINE_FLOW)/outline.tcl
+export FOOTPRINT_TCL = $(ENGINE_FLOW)/pins.tcl
+export POST_FLOORPLAN_TCL = $(ENGINE_FLOW)/post_floorplan.tcl
+
+# macro placement and rows
+export MACRO_PLACEMENT_TCL = $(ENGINE_FLOW)/macros.tcl
+export MACRO_PLACE_HALO = 0.5 0.5
+export POST_MACRO_PLACE_TCL = $(ENGINE_FLOW)/post_macro_place.tcl
+export MACRO_ROWS_HALO_X = 0.54
+export MACRO_ROWS_HALO_Y = 0.54
+
+# power grid
+export PDN_TCL = $(ENGINE_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(ENGINE_FLOW)/check_grid.tcl
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M5
+export MIN_CLK_ROUTING_LAYER = M4
+
+# placement
+export PLACE_DENSITY = 0.62
+export GPL_ROUTABILITY_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL = $(ENGINE_FLOW)/post_global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(ENGINE_FLOW)/post_detail_place.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(ENGINE_FLOW)/post_detail_place.tcl
+export TNS_END_PERCENT = 100

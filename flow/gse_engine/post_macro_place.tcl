@@ -1,0 +1,2 @@
+source $::env(ENGINE_FLOW)/checks.tcl
+check_macros

@@ -1,0 +1,80 @@
+ENGINE_FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+ENGINE_ROOT := $(abspath $(ENGINE_FLOW_DIR)/../..)
+
+FLOW_HOME ?= /opt/orfs/flow
+ENGINE_WORK = $(ENGINE_ROOT)/build/flow_engine
+ENGINE_RESULTS = $(ENGINE_WORK)/results/asap7/gse_engine/base
+ENGINE_STAMPS = $(ENGINE_WORK)/stamps
+ENGINE_CORES ?= 6
+
+# Timing-driven global placement takes about 95% of the stage's time, so CI,
+# which judges constraints, macros, supplies and the floorplan but not slack,
+# may turn it off with ENGINE_GP_TIMING_DRIVEN=0.
+ENGINE_GP_TIMING_DRIVEN ?= 1
+ENGINE_STAMP = python3 $(ENGINE_ROOT)/flow/common/stamp.py
+
+# The platform sets DONT_USE_CELLS with '=', so only the command line can extend
+# it. DFFHQx4 has no scan twin. Synthesis maps to LVT only, and SLVT and RVT
+# are left to timing repair.
+ENGINE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+ENGINE_SYNTH_DONT_USE = $(ENGINE_DONT_USE) *_ASAP7_75t_SL *_ASAP7_75t_R
+ENGINE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(ENGINE_FLOW_DIR)/config.mk WORK_HOME=$(ENGINE_WORK) \
+  NUM_CORES=$(ENGINE_CORES) $(if $(ENGINE_RTL),ENGINE_RTL="$(ENGINE_RTL)")
+
+ENGINE_RTL_FILES = $(or $(ENGINE_RTL),$(filter-out $(ENGINE_ROOT)/rtl/gse_cluster.sv,$(wildcard $(ENGINE_ROOT)/rtl/*.sv)))
+ENGINE_SDC_FILES = $(ENGINE_ROOT)/constraints/gse_engine.sdc
+ENGINE_SYNTH_INPUTS = $(ENGINE_RTL_FILES) $(ENGINE_SDC_FILES)
+
+# the settings of a stage are the named sections of config.mk
+engine_settings = $(shell sed -n '$(foreach section,$(1),/^\# $(section)/,/^$$/p;)' $(ENGINE_FLOW_DIR)/config.mk)
+ENGINE_SYNTH_SETTINGS = $(call engine_settings,macros synthesis)
+ENGINE_FLOORPLAN_SETTINGS = $(call engine_settings,outline macro.placement power routing)
+ENGINE_PLACE_SETTINGS = $(call engine_settings,routing placement)
+ENGINE_FLOORPLAN_INPUTS = $(ENGINE_SDC_FILES) \
+  $(addprefix $(ENGINE_FLOW_DIR)/,outline.tcl pins.tcl post_floorplan.tcl scan_swap.tcl \
+  macros.tcl post_macro_place.tcl pdn.tcl check_grid.tcl checks.tcl)
+ENGINE_PLACE_INPUTS = $(addprefix $(ENGINE_FLOW_DIR)/,post_global_place.tcl scan_stitch.tcl post_detail_place.tcl checks.tcl)
+
+.PHONY: engine-synth engine-floorplan engine-place-gp engine-place engine-check engine-image FORCE
+
+engine-synth: $(ENGINE_RESULTS)/1_synth.odb
+engine-floorplan: $(ENGINE_RESULTS)/2_floorplan.odb
+engine-place-gp: $(ENGINE_RESULTS)/3_3_place_gp.odb
+engine-place: $(ENGINE_RESULTS)/3_place.odb
+
+# Each stage depends on a stamp that is rewritten only when the hash of its
+# inputs changes, since the build folder may be older or newer than the checkout.
+$(ENGINE_STAMPS)/%.stamp: FORCE
+	@$(ENGINE_STAMP) check $@ $(ENGINE_STAMP_ARGS) >/dev/null || $(ENGINE_STAMP) write $@ $(ENGINE_STAMP_ARGS)
+
+$(ENGINE_STAMPS)/synth.stamp: ENGINE_STAMP_ARGS = --text "$(ENGINE_SYNTH_DONT_USE)" --text '$(ENGINE_SYNTH_SETTINGS)' $(ENGINE_SYNTH_INPUTS)
+$(ENGINE_STAMPS)/floorplan.stamp: ENGINE_STAMP_ARGS = --text "$(ENGINE_DONT_USE)" --text '$(ENGINE_FLOORPLAN_SETTINGS)' $(ENGINE_FLOORPLAN_INPUTS)
+$(ENGINE_STAMPS)/place.stamp: ENGINE_STAMP_ARGS = --text "$(ENGINE_DONT_USE) $(ENGINE_GP_TIMING_DRIVEN)" --text '$(ENGINE_PLACE_SETTINGS)' $(ENGINE_PLACE_INPUTS)
+
+$(ENGINE_RESULTS)/1_synth.odb: $(ENGINE_STAMPS)/synth.stamp
+	$(ENGINE_ORFS) DONT_USE_CELLS="$(ENGINE_SYNTH_DONT_USE)" do-yosys-canonicalize do-yosys do-1_synth
+
+$(ENGINE_RESULTS)/2_floorplan.odb: $(ENGINE_RESULTS)/1_synth.odb $(ENGINE_STAMPS)/floorplan.stamp
+	$(ENGINE_ORFS) DONT_USE_CELLS="$(ENGINE_DONT_USE)" do-floorplan
+
+$(ENGINE_RESULTS)/3_3_place_gp.odb: $(ENGINE_RESULTS)/2_floorplan.odb $(ENGINE_STAMPS)/place.stamp
+	$(ENGINE_ORFS) DONT_USE_CELLS="$(ENGINE_DONT_USE)" GPL_TIMING_DRIVEN=$(ENGINE_GP_TIMING_DRIVEN) \
+	  do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+# Timing is repaired once after detailed placement, and the repaired database
+# is the placement that later stages start from.
+$(ENGINE_RESULTS)/3_place.odb: $(ENGINE_RESULTS)/3_3_place_gp.odb
+	$(ENGINE_ORFS) DONT_USE_CELLS="$(ENGINE_DONT_USE)" do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(ENGINE_ORFS) DONT_USE_CELLS="$(ENGINE_DONT_USE)" do-3_6_place_repair_timing
+	cp $(ENGINE_RESULTS)/3_6_place_repair_timing.odb $@
+
+engine-check: $(ENGINE_RESULTS)/3_3_place_gp.odb
+	openroad -python -exit -no_splash $(ENGINE_ROOT)/scripts/check_floorplan.py \
+	  --config $(ENGINE_FLOW_DIR)/config.mk --synth $(ENGINE_RESULTS)/1_synth.odb --placed $<
+
+engine-image: $(ENGINE_RESULTS)/3_place.odb
+	echo 'read_db $<; write_def $(ENGINE_WORK)/3_place.def' > $(ENGINE_WORK)/write_def.tcl
+	openroad -no_init -exit $(ENGINE_WORK)/write_def.tcl
+	klayout -zz -rd def_file=$(ENGINE_WORK)/3_place.def -rd png_file=$(ENGINE_WORK)/engine_placed.png \
+	  -r $(ENGINE_FLOW_DIR)/layout_image.py
