@@ -1,12 +1,11 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it,
-working concrete cases through it, and the fixes were reviewed again. Each row
-below is one fault that a review showed, with its failing case, the fix now in
-the plan (or the reason for none) and the run that covers it. The first
-fourteen rows come from the review of the plan, the last five from the second
-review.
+Each row below is one fault found in the plan, with its failing case, the fix
+now in the plan (or the reason for none) and the check that covers it. The
+first fourteen rows come from the design review of the plan, the last five from
+a second review of cases. Bench runs are those of *Verification*, "Runs". A
+check that is not built yet is marked planned.
 
 .. list-table::
    :header-rows: 1
@@ -27,9 +26,9 @@ review.
        beam index is dropped. The merge stays exact, since a node seen before
        is in the beam or no better than a full beam's worst entry, which never
        rises.
-     - directed run for filter overflow (three neighbors on three words of one
-       bank, and the same node returning later); workload run reports the
-       overflow share
+     - directed (three neighbors on three words of bank 5, the third passing
+       untested and merged, later returning as a tested and as an overflow
+       lane); workload reports the overflow share
    * - Draining slot never read
      - With ``result_ready`` low for 300 cycles the result buffer fills and
        slots go to draining. With a row at every even cycle, no gap is left to
@@ -37,8 +36,8 @@ review.
      - serious
      - As soon as the result buffer has room, the engine holds ``row_ready``
        low for one row opportunity and reads the draining beam.
-     - workload run with ``result_ready`` held low for 1,000 cycles, checking
-       that every query returns
+     - drain (``result_ready`` low for 1,000 cycles once every engine has 32
+       active slots; every query returns within its bound)
    * - Load schedule impossible on the old store
      - In the old store a write-back writes both 64x256 macros, so a code
        written into bank 0 beside another slot's write-back has no twin there,
@@ -47,27 +46,32 @@ review.
      - A code waits in the load buffer and is written only in a cycle with no
        write-back, and a slot becomes active only after its code is written.
        Both stores run this rule.
-     - rebank trace run on the workload, ramp-up included
+     - planned: trace comparison of the workload, ramp-up included, against
+       a behavioural model of the old 64x256 store
    * - Entry node expanded twice
      - Row(E) brings Y1 and row(Y1) holds E. E was never marked visited, so it
        passed the filter and was expanded again.
      - moderate
      - Each slot keeps its entry index, and a lane equal to it is dropped.
-     - directed run on a graph with reverse edges, E requested once a query
+     - directed (rows that lead back to the entry node, in a different lane
+       in each row, for two entry nodes with complementary indices); every run
+       checks that no later request of a query is for its entry node
    * - Far engines starved of the result port
      - With every chain stage alternating between local and east traffic,
        engine 5 got 1/32 of the port under back-pressure.
      - moderate
      - Stage ``e`` gives the east input ``5 - e`` turns for each local turn.
-     - result share run (``result_ready`` high one cycle in four, every engine
-       busy, each share within 10% of one sixth)
+     - fairness (expansion limit 1, ``result_ready`` high one cycle in four,
+       every engine busy, each share within 10% of one sixth)
    * - Repeated neighbor passes the filter twice
      - Two lanes with the same index read the same word before either set it,
        and both passed.
      - serious
      - Lanes are tested in lane order, each seeing the bits set by lower
        tested lanes on the same word.
-     - directed run for repeated neighbors and rows padded by repetition
+     - directed (node X in lanes 2 and 3 on one word, a row with one neighbor
+       repeated and a row padded by repetition); workload (rows padded by
+       repetition throughout)
    * - Transfer taken at the reset edge
      - A registered ``ready`` with synchronous reset is still high at the edge
        where the reset takes effect, so a query or an AXI4-Lite write is
@@ -75,8 +79,9 @@ review.
      - serious
      - Every port ``valid`` and ``ready`` is gated by the domain's registered
        reset, which is low one cycle before that edge.
-     - reset runs with each reset asserted in every cycle of a handshake on
-       each port
+     - core_reset (the reset taking effect in each cycle of a handshake on the
+       query, row request, row and result ports); csr_reset (in each cycle of
+       a write, a read and their responses)
    * - Stale rows after a core reset
      - Rows outstanding at the graph memory arrive after ``core_rst_n`` for a
        reused slot tag, giving a slot two requests and a credit for a query
@@ -84,7 +89,9 @@ review.
      - serious
      - The row channels are reset with ``core_rst_n``, and a row for a slot
        with no request outstanding is dropped and counted.
-     - directed run for stale rows after a core reset and for a finished slot
+     - core_reset (rows outstanding at a core reset arrive as stale rows);
+       directed (a stale row to the slot that has just finished and to an
+       unused slot); ``STALE_ROWS`` compared in every run
    * - ``csr_clk`` phase unknown
      - An AXI4-Lite master on ``core_clk`` cannot tell which edge is a
        ``csr_clk`` edge, and a divider reset by the csr reset would stop its
@@ -93,15 +100,20 @@ review.
      - The divider is reset by the core reset, ``csr_clk`` rises on a stated
        edge after it, ``csr_phase`` shows the phase, and leaving shift mode
        requires a core reset.
-     - four-state reset simulation; AXI4-Lite access in the first cycle after
-       each reset, following ``csr_phase``
+     - core_reset and reset_length (``csr_phase`` low in the reset, rising at
+       the stated edge and alternating after it; a register read under way at
+       a core reset and one started during it); planned: four-state
+       reset simulation in Icarus
    * - Die too long for the insertion delay
      - With 130 um engines the far tap lay about 810 um from the clock pin, so
        a trunk at 0.45 ps/um left too little of 595 ps for the engine's tree.
      - serious
-     - Engines of 105 x 185 um, a die of 690 x 230 um, and at most 330 ps to
-       a tap and 250 ps inside an engine.
-     - insertion and skew script on the routed top, flat
+     - Engines 105 um wide, a die about 690 um wide, and at most 330 ps to a
+       tap and 250 ps inside an engine. The engine's height follows its cell
+       area (105 x 264.6 um, engine-place-3), which puts its farthest sink
+       about 311 um from the tap, so the 250 ps inside an engine is at risk
+       until the engine's clock tree is built.
+     - planned: insertion and skew script on the routed top, flat
    * - Turned context banks
      - The macros' pins lie on one vertical M4 edge and their supply stripes
        are horizontal M4. A turned bank had no pin escape and no crossing for
@@ -109,8 +121,9 @@ review.
      - serious
      - Every macro at R0 or MY, context banks in facing pairs with a pin
        channel.
-     - floorplan target script in CI (orientation, channels); sign-off macro
-       and grid checks on the placed engine
+     - floorplan target check (``scripts/check_floorplan.py``, in CI:
+       orientation, facing pairs and channels); the engine flow's illegal
+       macro check at macro and global placement
    * - Hold buffers missing from the budgets
      - 1,736 macro data inputs an engine at about five buffers each could add
        8,700 cells and 150 ps of path, with a wide spread of macro clock
@@ -119,8 +132,8 @@ review.
      - Macro clock pins joined to the register tree after clock tree
        synthesis, the kit's hold-buffer cells freed, channels sized for the
        buffers, and the count carried in the cell and area budgets.
-     - hold buffer count and macro clock arrival spread of the routed engine,
-       in runs/
+     - planned: macro clock-arrival spread and hold-buffer count of a routed
+       engine
    * - Beam depth changes the macro count
      - A depth of 17 to 20 needs nine or ten context banks, so 17 or 18 macros
        an engine, which the floorplan did not allow for.
@@ -128,14 +141,15 @@ review.
      - None to the rule, since beam depth is the specified sizing parameter.
        The macro count, floorplan and area are derived again for any depth
        above 16, and no logic is added only to reach a size.
-     - first synthesis cell count, recorded with the chosen depth in runs/
+     - first synthesis, engine-synth-1 (85,135 cells, so the depth stays 16)
    * - West pins above the strip
      - About 680 west pins placed along the whole west edge, with no
        horizontal top layer over an engine to bring them to the strip.
      - serious
      - Every west pin within the strip, which is at least 37.3 um tall.
-     - floorplan target script (pin sides, strip height); global routing of
-       the top without overflow
+     - the top's pin script, which stops when a west pin finds no slot below
+       the engines (top-place-1); planned: global routing of the top without
+       overflow
    * - Repeated neighbor on a full bank enters the beam twice
      - A neighbor repeated in one row whose bank already served two other
        words is an overflow lane in both copies. Both pass untested, neither
@@ -144,8 +158,8 @@ review.
      - The eight indices of a row are compared with each other before the
        sort, and a lane equal to a lower lane is dropped whether or not the
        filter tested it.
-     - directed run for a repeated neighbor on a bank that already serves two
-       words
+     - directed (lanes 0 and 1 on two words of bank 3 and node X in lanes 2
+       and 3 on a third word of bank 3; X enters the beam once)
    * - Reset cuts ``csr_clk`` short and moves handshakes
      - A core reset alone cleared the divider asynchronously, cutting a
        ``csr_clk`` high phase short. The raw reset gating ``valid`` and
@@ -157,9 +171,10 @@ review.
        Every port ``valid`` and ``ready`` is gated by the registered reset. The
        csr reset's minimum length counts ``csr_clk`` edges while the core
        domain runs.
-     - reset runs at minimum length, alone and together, from a random state
-       and in each cycle of a transfer between the clocks; four-state reset
-       simulation
+     - reset_length (both resets at minimum length, alone and together, and
+       in each of eight cycles of an ``EXPANSION_LIMIT`` write and of a counter
+       read); core_reset and csr_reset (each cycle of a handshake); planned:
+       four-state reset simulation in Icarus
    * - Deadlock between rows and row requests
      - The engine held ``row_ready`` low while its requests could not leave,
        and the graph memory held ``row_req_ready`` low while its rows could
@@ -167,18 +182,21 @@ review.
      - serious
      - A request queue with room for all 32 active slots, and accepting a row
        never depends on ``row_req_ready``.
-     - directed run with ``row_req_ready`` held low while rows keep arriving
+     - deadlock (``row_req_ready`` low for 400 cycles with every engine's
+       slots outstanding; every row that the memories hold is accepted)
    * - Loads starved at full row rate
      - With 40 cycles of memory latency, 26 active slots fill every row
        opportunity and their write-backs every odd cycle, so no load is
        written and the engine never reaches 32 active slots.
      - serious
-     - While fewer than 48 slots are waiting or active and a code waits, the
+     - While fewer than 48 slots hold written codes and a code waits, the
        engine may hold ``row_ready`` low for one row opportunity and write the
        code in the freed cycle. The top sends a load only when the engine
        cannot refuse it, so the dispatch bus never stops.
-     - workload run (ramp-up to 32 active slots in every engine, expansions
-       a thousand cycles); rebank trace run
+     - workload (its window opens 1,000 cycles after every engine has had 32
+       active slots and must open by cycle 10,000; expansions a thousand
+       cycles); planned: trace comparison
+       against a behavioural model of the old 64x256 store
    * - Empty beam entries undefined
      - A query whose graph reaches fewer than 16 nodes returned entries with
        no defined content, and an empty entry could match index 0 in the beam
@@ -187,5 +205,6 @@ review.
      - An empty entry is index 0, distance 127 with the expanded flag set. It
        is left out of the beam-index compare, and distance 127 at the result
        port means no candidate.
-     - directed run on a graph with fewer than 16 nodes reachable from the
-       entry
+     - directed (node 0 as a neighbor while the beam has empty entries;
+       expansion limit 1, which leaves at least eight empty entries in each
+       result)

@@ -1,8 +1,8 @@
 Integration
 ===========
 
-``gse_cluster`` is a hardened block of 690 x 230 um, placed 16 times on the
-chip. It takes queries and returns results on its west edge, reads the chip's
+``gse_cluster`` is a hardened block of about 690 x 306 um (top-place-1),
+placed 16 times on the chip. It takes queries and returns results on its west edge, reads the chip's
 graph memory through six row channels on its north edge, and is controlled
 over AXI4-Lite. The ports and registers are specified in *Interface*. This page
 gives what the chip must provide around the block.
@@ -40,10 +40,10 @@ transfer on that domain's ports.
 
 At power-up ``core_clk`` must run. Both resets are asserted, ``core_rst_n`` is
 held for at least 8 ``core_clk`` cycles and released first, and ``csr_rst_n``
-is released after it. ``csr_clk`` restarts on the third or fourth ``core_clk``
-edge after ``core_rst_n`` rises, and ``csr_rst_n`` must then still be low for
-four ``csr_clk`` rising edges. It is therefore held low for at least 11
-``core_clk`` cycles after ``core_rst_n`` rises. The first AXI4-Lite access may
+is released after it. ``csr_clk`` restarts only after the core reset ends
+inside the block, and ``csr_rst_n`` must then still be low for four ``csr_clk``
+rising edges, so it is held low for at least 12 ``core_clk`` cycles after
+``core_rst_n`` rises (*Interface*, "Resets"). The first AXI4-Lite access may
 follow at once. Queries may be offered at any time after the core reset, and
 ``query_ready`` rises when the block can take them.
 
@@ -92,13 +92,14 @@ Pins
 ----
 
 The west pins (680 with ``core_clk``) lie within the strip of top logic along
-the south edge, at most 38 um from the southwest corner, on M4 and M6 at
-two-track spacing. ``core_clk`` is the pin nearest the corner. Nothing enters
+the south edge, below the engines, at most 43 um from the southwest corner, on
+M4 and M6 at two-track spacing. ``core_clk`` is the pin nearest the corner. Nothing enters
 the west edge above the strip.
 
 The north edge carries each engine's row channel directly above that engine,
-708 pins on M5 at two-track spacing in the graph memory's bit order. Engine
-``e`` spans ``117 * e`` to ``117 * e + 105`` um from the west edge. The east
+708 pins on M5 in the graph memory's bit order. Engine ``e`` spans
+``0.864 + 116.64 * e`` to ``0.864 + 116.64 * e + 105`` um from the west
+edge. The east
 and south edges carry no signal.
 
 Supply

@@ -16,8 +16,8 @@ Levels and names
 =============== ============================ ========================= ============================================
 module          instances                    cells (planned)           macros
 =============== ============================ ========================= ============================================
-``gse_engine``  6, ``u_engine_0`` to ``_5``  25,000 each (estimate)    8 ``fakeram7_128x64``, 8 ``fakeregfile_128x64``
-``gse_cluster`` 1 (top)                      10,000 of its own         6 hardened ``gse_engine``
+``gse_engine``  6, ``u_engine_0`` to ``_5``  about 65,000 each         8 ``fakeram7_128x64``, 8 ``fakeregfile_128x64``
+``gse_cluster`` 1 (top)                      about 21,000 of its own   6 hardened ``gse_engine``
 =============== ============================ ========================= ============================================
 
 The engine is hardened once and placed six times. The modes are ``func`` and
@@ -25,9 +25,11 @@ The engine is hardened once and placed six times. The modes are ``func`` and
 The withdrawn context shape ``fakeram7_64x256`` appears in no netlist of either
 level, and every netlist is checked for it.
 
-The cell counts are estimates until the first synthesis. The engine's count is
-taken at that synthesis, before scan insertion and hold repair, and is recorded
-in runs/ together with the beam depth that it sets (see `Beam depth`_).
+The cell counts are those of synthesis, before scan insertion and hold repair.
+The engine's first synthesis gave 85,135 cells (engine-synth-1), which keeps
+the beam depth at 16 (see `Beam depth`_). After the timing rework the flow's
+synthesis gives 65,073 cells with 11,752 flip-flops (engine-place-3). The
+top's own logic gives about 21,000 cells at synthesis (top-place-1).
 
 Slots
 -----
@@ -74,38 +76,43 @@ request (*Interface*, "Rows"), is met by the stages below, counted in
 edge   work in the cycle that ends at this edge
 ====== ========================================================================================
 0      row transfer; the eight indices and codes and the slot tag are registered in the north band
-1      context address from the slot tag; eight index hashes; word claims per filter bank;
-       compare of the eight indices with each other and with the slot's entry index;
-       the context banks and the first claimed word of each filter bank are read at this edge
-2      context and filter words registered at the macro outputs; the second claimed word of
-       each filter bank is read at this edge
-3      eight XOR-popcount distances; filter tests of the lanes on first words; compare of the
-       eight indices with the 16 beam indices; masked write of the bits set on first words
-4      filter tests of the lanes on second words; survivor mask; masked write on second words
-5      bitonic sort of the eight lanes by distance and lane, first three layers
-6      bitonic sort, last three layers
-7      merge of the sorted survivors into the beam, by rank
-8      issue: best unexpanded entry, expanded flag, expansion count, finish decision;
-       the request enters the request queue and the beam the write-back register
+1      context read at address ``{0, slot}``; eight index hashes and the claims of the first
+       word of each filter bank; first filter read; stale check; compare of the eight
+       indices with each other; lookup of the slot's entry index
+2      XOR with the query code and 4-bit partial counts, behind the context read; beam
+       registered with the empty override; entry drop; claims of the second word of each
+       filter bank; second filter read
+3      popcount into eight distances; beam drop (16 x 8 index compares); bits set by lower
+       lanes on the same word; masked filter writes of the first words
+4      filter test and hit of each lane; sort keys, distance and lane, with dropped lanes at
+       distance 127; masked filter writes of the second words
+5 to 7 bitonic sort, two compare-exchange layers a cycle; beside it the best survivor, the
+       old beam's first unexpanded entry, the expansion count and the limit compare, and
+       the number of new entries nearer than each beam entry, compared from the unsorted
+       keys (registered at edge 5), counted at edge 6 and carried to the merge
+8      merge of the sorted survivors into the beam by those counts; issue or finish decision;
+       the request is written straight into the request queue's output register
 9      row request transfer, when ``row_req_ready`` is high
+10     beam write-back
 ====== ========================================================================================
 
-The request transfer at edge 9 leaves three cycles of the hop bound for
-register stages that timing closure may add, for example a second register at
-the macro outputs or a third sort stage. Every added stage is counted against
-this margin, since the bound leaves no room beyond it. The longest hop in the
-workload run is measured by the testbench and recorded in runs/.
+The request transfer at edge 9 is hop 9 of 12, and the workload run measured a
+longest hop of 9 cycles (*Verification*, "Results"). The three cycles left are
+for register stages that timing closure may add. Every added stage is counted
+against this margin, since the bound leaves no room beyond it.
 
-The macro outputs are registered one cycle after the read. The kit's SRAM
-models give a clock-to-output of 218 ps and a setup of 50 ps at the typical
-corner only, so the slack of these paths at the slow corner is an estimate,
-and a second register at the macro outputs is the first use of the margin.
+The context banks' outputs pass through the XOR and the partial counts before
+they are registered at edge 2. The kit's SRAM models give a clock-to-output of
+218 ps and a setup of 50 ps at the typical corner only, so the slack of these
+paths at the slow corner is an estimate, and a register directly at the macro
+outputs is the first use of the margin.
 
 The beam is written back at edge 10, the first write edge after the issue
 stage. A slot's next row cannot be accepted before edge 10 and is read at
 edge 11 at the earliest, so a slot never reads a beam that is still being
 written, and the pipeline has no bypass. Likewise a filter's set bits are
-written at edges 3 and 4, long before the slot's next read of that filter.
+written at edges 3 and 4, two edges after their reads, all before the slot can
+finish at edge 8 and long before the slot's next read of that filter.
 
 A finishing expansion does not issue a request. Its result (the query ID and
 the 16 merged entries) goes from the merge output into the two-entry result
@@ -113,9 +120,10 @@ buffer when that has room, and the beam is then not written back. When the
 buffer is full, the beam is written back at edge 10 and the slot waits in the
 draining state.
 
-A lane dropped for any reason carries an invalid flag and sorts last. The
-distance of a lane is 7 bits (0 to 64), and an empty beam entry carries 127,
-so it sorts after every candidate.
+A lane dropped for any reason takes distance 127 in its sort key and sorts
+last, and it is never counted as nearer than a beam entry. The distance of a
+lane is 7 bits (0 to 64), and an empty beam entry carries 127, so it sorts
+after every candidate. Ties in distance go to the lower lane.
 
 Context store
 -------------
@@ -170,10 +178,10 @@ the result buffer leaves such an edge free, so in steady traffic every load
 follows a finish and costs no expansion. At ramp-up this is not enough. With
 40 cycles of graph memory latency, 26 active slots fill every row opportunity
 and their write-backs fill every odd cycle, and without a further rule the
-engine would stay at 26 active slots. So while fewer than 48 slots are waiting
-or active and a code waits in the load buffer, the engine may hold
-``row_ready`` low for one row opportunity and write the code at the even-cycle
-edge that this frees. A code is written with its whole 64-bit word, and the
+engine would stay at 26 active slots. So while fewer than 48 slots hold
+written codes (waiting, active or draining) and a code waits in the load
+buffer, the engine may hold ``row_ready`` low for one row opportunity and write
+the code at the even-cycle edge that this frees. A code is written with its whole 64-bit word, and the
 beam banks are not written at load because the empty flag covers them.
 
 Drains. As soon as the result buffer has room and a slot is draining, the
@@ -191,8 +199,8 @@ both. The schedule above needs no access that this store could not make. A
 code write writes the whole word there, with a beam that the empty flag
 ignores. A behavioral model of that store can therefore replace the eight
 banks under the same control logic, and the sustained workload must then give
-cycle-identical traces at every port of the cluster. This comparison is the
-rebank trace run of *Verification*.
+cycle-identical traces at every port of the cluster. This comparison is
+planned and is not yet a run of *Verification*.
 
 Visited filter
 --------------
@@ -355,20 +363,26 @@ west edge carries query, result, AXI4-Lite, ``csr_phase``, resets and scan.
 Main sizes
 ~~~~~~~~~~
 
-================================= ========== ===============================================================
-size                              value      derivation
-================================= ========== ===============================================================
-west pins                         680        query 102, result 450, AXI4-Lite 106, scan 18, resets 2,
-                                             ``csr_phase`` 1, ``core_clk`` 1
-strip height                      38 um      680 pins at two-track spacing on M4 (0.096 um) and on M6
-                                             (0.128 um) need 680 / (1/0.096 + 1/0.128) = 37.3 um
-engine outline                    105 x 185  width from the clock trunk below, area from the utilization
-channel between engines           12 um      the limit; the far tap below is computed with it
-die width                         690 um     6 x 105 + 5 x 12
-die height                        230 um     strip 38, channel 5, engine 185, north margin 2
-north pins per engine             708        row 678 and valid and ready, request 26 and valid and ready
-north pin span                    68 um      708 pins at two-track spacing on M5 (0.096 um) within 105 um
-================================= ========== ===============================================================
+================================= ============ ===============================================================
+size                              value        derivation
+================================= ============ ===============================================================
+west pins                         680          query 102, result 450, AXI4-Lite 106, scan 18, resets 2,
+                                               ``csr_phase`` 1, ``core_clk`` 1
+strip height                      42 um        680 pins at two-track spacing on M4 (0.096 um) and on M6
+                                               (0.128 um) need 680 / (1/0.096 + 1/0.128) = 37.3 um; the
+                                               top's floorplan gives the strip 155 rows, 41.85 um
+engine outline                    105 x 264.6  width from the clock trunk below; core 103.9 x 263.5 um at a
+                                               starting utilization of 51.8% (engine-place-3), plus 0.54 um
+                                               on each side
+channel between engines           12 um        the limit; the far tap below is computed with it, and the
+                                               engines are placed 11.64 um apart (top-place-1)
+die width                         690 um       6 x 105 + 5 x 12; 690.3 um placed (top-place-1)
+die height                        306 um       margins 2.2, strip 41.85, engine, north band 2.7: 305.9 um
+                                               with the 259.2 um engine of engine-place-1 (top-place-1);
+                                               the engine of engine-place-3 is 5.4 um taller
+north pins per engine             708          row 678 and valid and ready, request 26 and valid and ready
+north pin span                    102 um       708 pins on every third M5 track (0.144 um) within 105 um
+================================= ============ ===============================================================
 
 The strip carries the 448-bit result chain, the dispatch bus and the clock
 trunk. Every west pin lies within the strip's height, because the top has no
@@ -380,11 +394,11 @@ Engine
 The engine is sized from a starting utilization of 52% (cells and macros over
 the core). Its macros take 5,136 um², the eight context banks 2,889 um²
 (16.72 x 21.6 um each) and the eight filter banks 2,247 um² (8.36 x 33.6 um
-each). The 105 x 185 um outline (19,425 um²) leaves 4,965 um² of cells at 52%,
-about 0.2 um² for each of 25,000 cells. That average is an estimate (a scan
-flip-flop takes 0.36 um² and most gates under 0.15 um²). The outline is derived
-again from the cell area of the first synthesis, keeping its width, and the
-result is recorded in runs/.
+each). The outline keeps its 105 um width and takes its height from the cell
+area at synthesis. The 9,058 um² of cells of engine-place-3 (65,073 cells,
+about 0.14 um² each) and the macros at 52% give a core of 103.9 x 263.5 um,
+51.8% used at the start of placement (engine-place-3), and an engine of
+105 x 264.6 um.
 
 Every macro stays at R0 or MY. The macros' pins lie on one vertical edge on
 M4, their supply stripes are horizontal M4, and they block M1 to M4. A turned
@@ -405,7 +419,8 @@ channels 2 x 6 um, and 1.4 um of halo. A pin channel holds the escapes and the
 output registers of its macros and up to about five hold buffers for each
 macro input. The part that does not fit, mainly in the context channels
 (about 100 um² of buffers and registers on each 21.6 um channel), goes at the
-channel's open ends. If the first placement shows that this is not enough,
+channel's open ends. If hold repair after the clock tree shows that this is
+not enough,
 the engine can widen to 110 um with 6 um channels between engines, which
 keeps the die at 690 um and the far tap at about 305 ps.
 
@@ -430,8 +445,12 @@ A repeated trunk costs about 0.45 ps/um in LVT at the slow corner with derate.
 The far tap lies 5 x (105 + 12) + 52.5 = 637.5 um east of the pin and about
 43 um north, 681 um in all, which takes about 306 ps and leaves 24 ps of the
 330 ps for the tap's buffer. With channels of 12 um the trunk limit of 330 ps
-allows engines up to about 114 um wide. Inside the engine the farthest sink is
-about 52.5 + 185 = 238 um from the tap, within reach of 250 ps. Setup is timed
+allows engines up to about 114 um wide. Inside the engine the farthest sink
+lies about 311 um from the tap (top-place-1), 52.5 um across and the engine's
+height up, against 238 um at the 185 um height first planned, and the engine
+of engine-place-3 is 5.4 um taller still. The 250 ps budget inside an engine is
+therefore at risk, and it stays unmeasured until the engine's clock tree is
+built. Setup is timed
 at the slow corner with 27 ps of uncertainty, and hold at the slow and the fast
 corner with 10 ps.
 
@@ -502,8 +521,9 @@ Throughput
 An engine accepts one row every two cycles while rows are available and the
 result port is not held back, so the cluster retires 3.0 expansions a cycle,
 3.3 G expansions/s at 1.1 GHz. The workload run measures it as rows accepted
-per thousand cycles over a window of 20,000 cycles (*Verification*), so the
-planned figure is 3,000.
+per thousand cycles over a window of 20,000 cycles (*Verification*, "Workload
+figures"), so the planned figure is 3,000. The workload run measured 3,000
+(*Verification*, "Results").
 
 An engine stays saturated while 32 active slots cover the round trip of a row,
 that is, while the hop plus the graph memory's latency stays within
@@ -513,14 +533,15 @@ for example, 25 active slots keep the engine saturated, so the few cycles
 between a finish and the partner slot's first request cost no row.
 
 When queries are offered without pause, an engine holds about 64 queries, so
-more than 48 slots are waiting or active, and each code is written in the odd
-cycle that a finish frees. During ramp-up, however, the load rule takes one row
-opportunity for every code written until 48 slots are waiting or active, which
-is 16 codes after the 32nd activation. The measurement window therefore starts
-once every engine has 32 active slots and 48 slots waiting or active. A window
-that opens at 32 active slots alone can contain up to 16 such load writes for
-each engine, about 5 rows a thousand cycles below the planned figure over
-20,000 cycles.
+48 slots or more hold written codes, and each code is written in the odd cycle
+that a finish frees. During ramp-up, however, an engine may hold ``row_ready``
+low for a code write while fewer than 48 slots hold written codes and a code
+waits, which is up to 16 codes after its 32nd activation. A window that opened
+as soon as every engine had 32 active slots could contain up to 16 such load
+writes for each engine, about 5 rows a thousand cycles below the planned figure
+over 20,000 cycles. The window therefore opens 1,000 cycles after every engine
+has had 32 active slots (*Verification*, "Workload figures"), by which time
+these writes have ended at the top's dispatch rate.
 
 Beam depth
 ----------
@@ -533,4 +554,6 @@ unchanged across the range. If the first synthesis gives fewer than 25,000
 cells, the depth is set within its range to come nearest that figure, and the
 macro count, the floorplan and the area are derived again for it. Otherwise
 the depth stays 16 and the planned size is corrected here. No logic is added
-only to reach a size.
+only to reach a size. The first synthesis gave 85,135 cells (engine-synth-1),
+so the depth stays 16 and the planned engine size is corrected to about
+65,000 cells, the count after the timing rework (engine-place-3).

@@ -251,26 +251,26 @@ results ahead of it, which gives 5,480 cycles.
 Results
 -------
 
-Measured with Verilator 5.046 on the RTL of this checkout. The times are wall
-clock for the simulation alone, without the build.
+Measured with Verilator 5.046 by ``signoff run signoff/gse_cluster.toml
+--only bench`` on the RTL of this checkout. The times are wall clock for the
+simulation alone, without the build (about 100 s).
 
 ============= ======== ========== ==================================================
 run           result   time (s)   figures and notes
 ============= ======== ========== ==================================================
-workload      fail     3.3        ``expansions_per_kcycle`` 2974.15 (goal 3000),
+workload      pass     3.7        ``expansions_per_kcycle`` 3000.00,
                                   ``hop_max_cycles`` 9, ``filter_overflow_pct``
-                                  1.78, ``expansions_with_overflow_pct`` 13.00
-directed      pass     0.7
-drain         pass     1.6        longest query 3,508 cycles (bound 6,000)
-fairness      pass     1.7        every engine 0.1667 of the results
-deadlock      pass     1.5        171 rows accepted while requests were held
-registers     fail     0.5        a query is accepted with every engine disabled
-core_reset    fail     0.6        engine ``e`` keeps its row ports active up to
-                                  edge ``4 + e`` after the core reset pin falls,
-                                  and its release is late in the same way
-csr_reset     pass     0.8
-reset_length  fail     2.5        as core_reset
+                                  1.78, ``expansions_with_overflow_pct`` 13.04
+directed      pass     0.6
+drain         pass     2.5        longest query 3,463 cycles (bound 6,000)
+fairness      pass     2.4        every engine 0.1667 of the results
+deadlock      pass     1.4        166 rows accepted while requests were held
+registers     pass     1.6
+core_reset    pass     0.7
+csr_reset     pass     1.0
+reset_length  pass     4.5
 ============= ======== ========== ==================================================
 
-The failing runs stop after 20 errors, so their times will grow once the RTL
-passes them. Gate-level runs, coverage and mutants were not run here.
+The nine runs take about 19 s together. Coverage and mutants run on both
+levels with ``signoff run --only coverage,mutants``; gate-level runs were not
+run yet.

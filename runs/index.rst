@@ -51,6 +51,16 @@ column.
      - —
      - 15,280 placed, 57% of the core
      - engine-place-2.rst
+   * - engine-place-3
+     - gse_engine
+     - placement and timing repair
+     - +17.1
+     - 0
+     - not timed
+     - 0.193 at the end of global placement
+     - —
+     - 15,661 placed, 57% of the core
+     - engine-place-3.rst
    * - top-standin
      - gse_cluster
      - detailed placement
