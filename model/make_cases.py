@@ -14,6 +14,20 @@ GENERATOR = "model/make_cases.py"
 WORKLOAD_QUERIES = 4096
 LIMITS = (32, 3, 1)
 
+# Lane distances of the far case's entry rows, where DROPPED marks a lane that
+# repeats the entry node. Random codes almost never lie 63 or 64 bits from the
+# query, so only these rows set the top distance bit of a valid lane.
+DROPPED = 127
+FAR_ROWS = (
+    (63, 64, 63, 64, 64, 64, 63, 64),
+    (DROPPED, 64, 0, 64, 64, 43, 64, 63),
+    (64, 64, 64, 64, 64, 64, 64, DROPPED),
+    (64, 64, 40, 44, 1, 1, 1, 0),
+    (64, DROPPED, 64, DROPPED, 30, 64, 23, 0),
+    (DROPPED, 64, DROPPED, 64, DROPPED, 63, 64, 64),
+)
+REVERSE_ENTRY = 0xB4E1D
+
 
 def write_hex(path, lines, comment):
     with open(path, "w") as handle:
@@ -179,17 +193,42 @@ def repeat_case(graph, finder, generator):
     return query_code, entry, repeated
 
 
-def reverse_case(graph, finder, generator):
-    """Every row leads back to the entry node."""
+def reverse_case(graph, finder, generator, entry, turn):
+    """Every row leads back to the entry node, in a different lane each."""
     query_code = generator.getrandbits(64)
-    entry = finder.take()
+    finder.used.add(entry)
     members = [finder.take() for _ in range(7)]
     graph.set_node(entry, members + [members[0]])
     for position, node in enumerate(members):
         others = [members[(position + k) % 7] for k in range(1, 4)]
-        outside = [finder.take() for _ in range(3)]
-        graph.set_node(node, [entry] + others + outside + [entry],
+        outside = [finder.take() for _ in range(4)]
+        row = others + outside
+        lane = position if position < 6 else 7
+        if turn:
+            lane = 7 - lane
+        row.insert(lane, entry)
+        graph.set_node(node, row,
                        code=near(query_code, 4 + position, generator))
+    return query_code, entry
+
+
+def far_case(graph, finder, generator, distances):
+    """Lanes at distance 64, and dropped lanes, around closer ones."""
+    query_code = generator.getrandbits(64)
+    entry = finder.take()
+    row = []
+    for distance in distances:
+        if distance == DROPPED:
+            row.append(entry)
+            continue
+        node = finder.take()
+        if distance == 64:
+            code = query_code ^ model.MASK64
+        else:
+            code = near(query_code, distance, generator)
+        graph.set_node(node, code=code)
+        row.append(node)
+    graph.set_node(entry, row)
     return query_code, entry
 
 
@@ -233,8 +272,9 @@ def directed_case(root):
     code, entry, repeated = repeat_case(graph, finder, generator)
     queries.append((code, entry))
     checks.append(repeated)
-    for _ in range(2):
-        queries.append(reverse_case(graph, finder, generator))
+    # entry nodes whose bits take both values between the two queries
+    for turn, entry in enumerate((REVERSE_ENTRY, REVERSE_ENTRY ^ model.MASK20)):
+        queries.append(reverse_case(graph, finder, generator, entry, turn))
         checks.append(None)
     zero_code = generator.getrandbits(64)
     for bits in (0, 1):
@@ -243,6 +283,9 @@ def directed_case(root):
         checks.append(0)
     for _ in range(2):
         queries.append(tie_case(graph, finder, generator))
+        checks.append(None)
+    for distances in FAR_ROWS:
+        queries.append(far_case(graph, finder, generator, distances))
         checks.append(None)
 
     # hash graph queries to fill the engines

@@ -604,10 +604,14 @@ module gse_cluster_tb;
 
       // cycles in the window where the engine could take a row and did not
       if (in_window(cycle) && last_row_cycle[e] != cycle - 1 && !(row_valid[e] && row_ready[e])) begin
-        if (row_valid[e])
+        if (row_valid[e]) begin
           window_refused[e]++;
-        else
+          if (verbose)
+            $display("cycle %0d: engine %0d does not take the row offered in the window, %0d active slots", cycle, e,
+                     active[e]);
+        end else begin
           window_starved[e]++;
+        end
       end
 
       // rows
