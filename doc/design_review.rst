@@ -110,7 +110,7 @@ check that is not built yet is marked planned.
      - serious
      - Engines 105 um wide, a die about 690 um wide, and at most 330 ps to a
        tap and 250 ps inside an engine. The engine's height follows its cell
-       area (105 x 264.6 um, engine-place-3), which puts its farthest sink
+       area (105 x 264.6 um, engine-place-4), which puts its farthest sink
        about 311 um from the tap, so the 250 ps inside an engine is at risk
        until the engine's clock tree is built.
      - planned: insertion and skew script on the routed top, flat
@@ -189,9 +189,9 @@ check that is not built yet is marked planned.
        opportunity and their write-backs every odd cycle, so no load is
        written and the engine never reaches 32 active slots.
      - serious
-     - While fewer than 48 slots hold written codes and a code waits, the
-       engine may hold ``row_ready`` low for one row opportunity and write the
-       code in the freed cycle. The top sends a load only when the engine
+     - While the engine is filling (from fewer than 32 slots with written
+       codes up to 48) and a code waits, the engine may hold ``row_ready`` low
+       for one row opportunity and write the code in the freed cycle. The top sends a load only when the engine
        cannot refuse it, so the dispatch bus never stops.
      - workload (its window opens 1,000 cycles after every engine has had 32
        active slots and must open by cycle 10,000; expansions a thousand

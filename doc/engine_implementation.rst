@@ -69,10 +69,11 @@ setting                  value                                      reason
 ======================== ========================================== =================================================
 
 The first synthesis of the engine RTL gave 85,135 cells (9,139 of them ABC
-buffers) with 10,437 flip-flops. The RTL that the placement runs below used
-gave 67,369 cells (6,869 ABC buffers) with 10,432 flip-flops, 8,770 um² of
-cells by their LEF size. Either count is well above the planned 25,000, so the
-beam depth stays 16 under the sizing rule of *Plan*, "Beam depth".
+buffers) with 10,437 flip-flops. The RTL of runs engine-place-1 to 3 gave
+67,369 cells (6,869 ABC buffers) with 10,432 flip-flops, and that of
+engine-place-4 65,073 cells with 11,752 flip-flops, 9,058 um² of cells by their
+LEF size. Every count is well above the planned 25,000, so the beam depth
+stays 16 under the sizing rule of *Plan*, "Beam depth".
 
 Floorplan
 ---------
@@ -83,14 +84,14 @@ utilization of 52% (``flow/gse_engine/outline.tcl``, run before the floorplan
 is made). The core lies 0.54 um inside the die on every side.
 
 =========================== ============== ==========================================================
-size                        value          derivation
+size                        engine-place-4 derivation
 =========================== ============== ==========================================================
 core width                  103.896 um     105 − 2 × 0.54, down to whole sites (0.054 um)
-cells at synthesis          8,770 um²      LEF area of the synthesized netlist
+cells at synthesis          9,058 um²      LEF area of the synthesized netlist
 macros                      5,136 um²      8 × 16.72 × 21.6 and 8 × 8.36 × 33.6
-core height                 258.12 um      (8,770 + 5,136) / 0.52 / 103.896, up to four rows (1.08 um)
-die                         105 x 259.2    core plus margins
-utilization at the start    51.86%         cells and macros over the core
+core height                 263.52 um      (9,058 + 5,136) / 0.52 / 103.896, up to four rows (1.08 um)
+die                         105 x 264.6    core plus margins
+utilization at the start    51.84%         cells and macros over the core
 =========================== ============== ==========================================================
 
 Macro placement
@@ -118,8 +119,8 @@ MY and fixed. Rows are cut 0.54 um around every macro.
 A context pin channel of 6 x 21.6 um (130 um²) takes the escapes of two banks,
 their 128 output registers (47 um² as scan flip-flops) and the hold buffers of
 their 146 data inputs, 42 um² at five ``HB1xp67`` cells (0.058 um²) an input.
-What does not fit goes to the open ends of the channel. In the placement runs
-the filter columns left 93.75 um at the south of the core.
+What does not fit goes to the open ends of the channel. In engine-place-4 the
+filter columns left 98.88 um at the south of the core.
 
 Pins
 ~~~~
@@ -176,8 +177,8 @@ and chain ``i`` climbs the west half of column ``i`` and comes down its east
 half. Each chain starts at a buffer on ``scan_in[i]`` and ends at a buffer
 that replaces the tie cell on ``scan_out[i]``. Every ``SDFH`` inverts from
 ``SI`` to ``QN``, so a bit shifted through a chain of ``N`` flops arrives
-inverted when ``N`` is odd. In the placement runs the 10,432 flops formed
-eight chains of 1,304.
+inverted when ``N`` is odd. In engine-place-4 the 11,752 flops formed eight
+chains of 1,469.
 
 Flow checks
 -----------
@@ -227,7 +228,9 @@ Each stage depends on a stamp under ``build/flow_engine/stamps`` that is
 rewritten only when the hash of the stage's inputs changes (its scripts, the
 SDC, the RTL for synthesis, and its own sections of ``config.mk``), so a build
 folder older or newer than the checkout is judged by content, never by date.
-``ENGINE_CORES`` sets the thread count (6 unless given).
+``ENGINE_CORES`` sets the thread count (6 unless given), and
+``ENGINE_GP_TIMING_DRIVEN=0`` turns off the timing-driven mode of global
+placement, for CI.
 
 Clock tree
 ----------
@@ -243,9 +246,9 @@ run.
 Placement results
 -----------------
 
-All three runs placed the same RTL, the one described under `Synthesis`_, in
-the outline of the table under `Floorplan`_. Setup and hold are at the slow
-corner, from placement parasitics, with ideal clocks.
+Runs engine-place-1 to 3 placed one state of the RTL, and engine-place-4 a
+later one, in the outline of the table under `Floorplan`_. Setup and hold are
+at the slow corner, from placement parasitics, with ideal clocks.
 
 ======================= ======================================== ============ ============ =============
 run                     flow                                     step         WNS (ps)     TNS (ns)
@@ -255,15 +258,30 @@ engine-place-1          routability mode on                      global       �
 engine-place-2          routability mode off                     global       −95          −10.1
                                                                  detailed     −84          −9.4
 engine-place-3          as engine-place-2, then timing repair    repaired     −3.3         −0.039
+engine-place-4          as engine-place-3, later RTL             global       +15.9        0
+                                                                 detailed     +17.1        0
+                                                                 repaired     +16.9        0
+engine-place-5          as engine-place-4, chains stitched past  repaired     +15.6        0
+                        buffers on the scan_out ties
 ======================= ======================================== ============ ============ =============
 
-In engine-place-3 the worst setup endpoints are ``SE`` pins of the sort's
+In engine-place-4 hold slack is +9.7 ps, and the worst setup endpoints are the
+clock gate enables of the request queue and the row request port. The placed
+engine has 69,011 cells (taps aside, 10,397 um²), of which 28 are SLVT and
+1,199 RVT. Global placement took 645 s of its stage's 766 s, almost all of it
+in the timing-driven mode. Without that mode it takes 37 s and the stage
+144 s, and ``ENGINE_GP_TIMING_DRIVEN=0`` gives that run, whose slack means
+nothing because the high-fanout nets are not yet buffered. CI runs the
+timing-driven placement, since the top's synthesis in CI reads the abstract
+of the placed engine.
+
+In engine-place-3 the worst setup endpoints were ``SE`` pins of the sort's
 output registers, reached from ``scan_enable`` through its buffer tree,
-which the flow times in the functional clock. Hold slack is +9.8 ps. The
-placed engine has 71,098 cells (taps aside, 10,019 um²), of which 160 are SLVT
+which the flow times in the functional clock. Hold slack was +9.8 ps. The
+placed engine had 71,098 cells (taps aside, 10,019 um²), of which 160 were SLVT
 (0.2%) and 991 RVT. Global placement took 380 s to 610 s at six threads,
-depending on the load of the machine, against 706 s with the routability mode,
-so the flow runs without it.
+depending on the load of the machine, against 706 s with the routability mode
+in engine-place-1, so the flow runs without that mode.
 
 Before repair (engine-place-2) the failing endpoints were, by register:
 

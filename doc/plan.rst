@@ -28,7 +28,7 @@ level, and every netlist is checked for it.
 The cell counts are those of synthesis, before scan insertion and hold repair.
 The engine's first synthesis gave 85,135 cells (engine-synth-1), which keeps
 the beam depth at 16 (see `Beam depth`_). After the timing rework the flow's
-synthesis gives 65,073 cells with 11,752 flip-flops (engine-place-3). The
+synthesis gives 65,073 cells with 11,752 flip-flops (engine-place-4). The
 top's own logic gives about 21,000 cells at synthesis (top-place-1).
 
 Slots
@@ -178,10 +178,16 @@ the result buffer leaves such an edge free, so in steady traffic every load
 follows a finish and costs no expansion. At ramp-up this is not enough. With
 40 cycles of graph memory latency, 26 active slots fill every row opportunity
 and their write-backs fill every odd cycle, and without a further rule the
-engine would stay at 26 active slots. So while fewer than 48 slots hold
-written codes (waiting, active or draining) and a code waits in the load
-buffer, the engine may hold ``row_ready`` low for one row opportunity and write
-the code at the even-cycle edge that this frees. A code is written with its whole 64-bit word, and the
+engine would stay at 26 active slots. So while the engine is filling and a
+code waits in the load buffer, the engine may hold ``row_ready`` low for one
+row opportunity and write the code at the even-cycle edge that this frees. The
+engine is filling from reset, and again whenever fewer than 32 slots hold
+written codes (waiting, active or draining), until 48 slots hold them. The
+hysteresis matters: an engine fed without pause settles at about 48 written
+codes, because past 48 its codes are written only in cycles that finishes
+free, and at every finish the count steps to 47 for a few cycles before the
+next code is written. A plain threshold at 48 would let a waiting code take
+a row at such a finish, before the cycle that the finish frees comes round. A code is written with its whole 64-bit word, and the
 beam banks are not written at load because the empty flag covers them.
 
 Drains. As soon as the result buffer has room and a slot is draining, the
@@ -372,14 +378,14 @@ strip height                      42 um        680 pins at two-track spacing on 
                                                (0.128 um) need 680 / (1/0.096 + 1/0.128) = 37.3 um; the
                                                top's floorplan gives the strip 155 rows, 41.85 um
 engine outline                    105 x 264.6  width from the clock trunk below; core 103.9 x 263.5 um at a
-                                               starting utilization of 51.8% (engine-place-3), plus 0.54 um
+                                               starting utilization of 51.8% (engine-place-4), plus 0.54 um
                                                on each side
 channel between engines           12 um        the limit; the far tap below is computed with it, and the
                                                engines are placed 11.64 um apart (top-place-1)
 die width                         690 um       6 x 105 + 5 x 12; 690.3 um placed (top-place-1)
 die height                        306 um       margins 2.2, strip 41.85, engine, north band 2.7: 305.9 um
                                                with the 259.2 um engine of engine-place-1 (top-place-1);
-                                               the engine of engine-place-3 is 5.4 um taller
+                                               the engine of engine-place-4 is 5.4 um taller
 north pins per engine             708          row 678 and valid and ready, request 26 and valid and ready
 north pin span                    102 um       708 pins on every third M5 track (0.144 um) within 105 um
 ================================= ============ ===============================================================
@@ -395,9 +401,9 @@ The engine is sized from a starting utilization of 52% (cells and macros over
 the core). Its macros take 5,136 um², the eight context banks 2,889 um²
 (16.72 x 21.6 um each) and the eight filter banks 2,247 um² (8.36 x 33.6 um
 each). The outline keeps its 105 um width and takes its height from the cell
-area at synthesis. The 9,058 um² of cells of engine-place-3 (65,073 cells,
+area at synthesis. The 9,058 um² of cells of engine-place-4 (65,073 cells,
 about 0.14 um² each) and the macros at 52% give a core of 103.9 x 263.5 um,
-51.8% used at the start of placement (engine-place-3), and an engine of
+51.8% used at the start of placement (engine-place-4), and an engine of
 105 x 264.6 um.
 
 Every macro stays at R0 or MY. The macros' pins lie on one vertical edge on
@@ -448,7 +454,7 @@ The far tap lies 5 x (105 + 12) + 52.5 = 637.5 um east of the pin and about
 allows engines up to about 114 um wide. Inside the engine the farthest sink
 lies about 311 um from the tap (top-place-1), 52.5 um across and the engine's
 height up, against 238 um at the 185 um height first planned, and the engine
-of engine-place-3 is 5.4 um taller still. The 250 ps budget inside an engine is
+of engine-place-4 is 5.4 um taller still. The 250 ps budget inside an engine is
 therefore at risk, and it stays unmeasured until the engine's clock tree is
 built. Setup is timed
 at the slow corner with 27 ps of uncertainty, and hold at the slow and the fast
@@ -535,8 +541,8 @@ between a finish and the partner slot's first request cost no row.
 When queries are offered without pause, an engine holds about 64 queries, so
 48 slots or more hold written codes, and each code is written in the odd cycle
 that a finish frees. During ramp-up, however, an engine may hold ``row_ready``
-low for a code write while fewer than 48 slots hold written codes and a code
-waits, which is up to 16 codes after its 32nd activation. A window that opened
+low for a code write while it is filling and a code waits, which is up to 16
+codes after its 32nd activation. A window that opened
 as soon as every engine had 32 active slots could contain up to 16 such load
 writes for each engine, about 5 rows a thousand cycles below the planned figure
 over 20,000 cycles. The window therefore opens 1,000 cycles after every engine
@@ -556,4 +562,4 @@ macro count, the floorplan and the area are derived again for it. Otherwise
 the depth stays 16 and the planned size is corrected here. No logic is added
 only to reach a size. The first synthesis gave 85,135 cells (engine-synth-1),
 so the depth stays 16 and the planned engine size is corrected to about
-65,000 cells, the count after the timing rework (engine-place-3).
+65,000 cells, the count after the timing rework (engine-place-4).

@@ -54,13 +54,33 @@ column.
    * - engine-place-3
      - gse_engine
      - placement and timing repair
+     - -3.3
+     - -39
+     - +9.8
+     - —
+     - —
+     - 10,019 um² of cells, taps aside
+     - Engine implementation, placement results
+   * - engine-place-4
+     - gse_engine
+     - placement and timing repair
      - +17.1
      - 0
-     - not timed
+     - +9.7
      - 0.193 at the end of global placement
      - —
      - 15,661 placed, 57% of the core
-     - engine-place-3.rst
+     - engine-place-4.rst
+   * - engine-place-5
+     - gse_engine
+     - placement and timing repair
+     - +15.6
+     - 0
+     - not timed
+     - —
+     - —
+     - —
+     - Engine implementation, placement results
    * - top-standin
      - gse_cluster
      - detailed placement

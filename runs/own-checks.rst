@@ -20,7 +20,7 @@ Floorplan and scan targets
 --------------------------
 
 ``scripts/check_floorplan.py`` on the globally placed engine of
-engine-place-3 passes::
+engine-place-4 passes::
 
     die 105.000 x 264.600 um, starting utilization 51.84%
     macros: 8 filter banks in two columns, 8 context banks in two rows of facing pairs, R0 and MY only

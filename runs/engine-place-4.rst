@@ -1,4 +1,4 @@
-engine-place-3: placement after the timing rework
+engine-place-4: placement after the timing rework
 =================================================
 
 The RTL of the timing rework (engine-place-2) was synthesized and placed by the
@@ -16,11 +16,11 @@ repair gave::
 Setup is met at the slow corner with ideal clocks, 17 ps of margin on a
 909 ps period, which is the placed-timing target of this stage (within 5%).
 The worst setup paths start at ``row_req_ready`` (into the request queue's
-clock gates) and at the phase register (``accept_cycle``). Hold is not
-judged before the clock tree.
+clock gates) and at the phase register (``accept_cycle``). Hold slack with
+ideal clocks is +9.7 ps; hold is judged for real only after the clock tree.
 
 ============= ================ ===============
-figure        engine-place-2   engine-place-3
+figure        engine-place-2   engine-place-4
 ============= ================ ===============
 WNS (ps)      -83.8            +17.1
 TNS (ps)      -9,355           0

@@ -27,21 +27,21 @@ models, so it is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| `core_clk` at SS, 0.63 V, 100 C, 5% OCV | 909 ps, setup slack >= 0 | engine +17.1 ps after placement; top +129.6 ps after placement on the engine's placed abstract | engine-place-3, top-place-1 |
+| `core_clk` at SS, 0.63 V, 100 C, 5% OCV | 909 ps, setup slack >= 0 | engine +17.1 ps after placement; top +129.6 ps after placement on the engine's placed abstract | engine-place-4, top-place-1 |
 | `csr_clk`, divided from `core_clk` | 1,818 ps | met at the top's placement (paths inside the top) | top-place-1 |
 | hold at SS and FF | >= 0 | not judged before the clock tree | — |
 | insertion delay | 595 ps `core_clk`, 715 ps `csr_clk` | not measured: no clock tree yet | — |
 | skew | 100 ps | not measured: no clock tree yet | — |
 | hop, row accepted to next row request | 12 cycles at most | 9 cycles | bench, workload run |
 | throughput | 3,000 expansions per 1,000 cycles (3.3 G/s) | 3,000 | bench, workload run |
-| SLVT share | 35% of cells at most | 0.04% of the placed engine's 69,011 cells | engine-place-3 |
-| engine starting utilization | 52% | 51.8% | engine-place-3 |
+| SLVT share | 35% of cells at most | 0.04% of the placed engine's 69,011 cells | engine-place-4 |
+| engine starting utilization | 52% | 51.8% | engine-place-4 |
 | top channels | 12 um at most | 11.64 um | top-place-1 |
 | routing layers | engine M1 to M5, top to M7, M8 and M9 supply | set in both flows; nothing routed yet | — |
 | static IR drop | 3% per rail (1% engine, 2% top) | not measured: no routed grid | — |
-| engine size | about 25,000 cells planned | 65,073 cells at synthesis, so the beam depth stays 16 | engine-place-3 |
+| engine size | about 25,000 cells planned | 65,073 cells at synthesis, so the beam depth stays 16 | engine-place-4 |
 | top size | about 10,000 of its own | 21,078 of its own at synthesis | top-place-1 |
-| SRAM macros | 96 | 96 (16 in each of six engines) | engine-place-3 |
+| SRAM macros | 96 | 96 (16 in each of six engines) | engine-place-4 |
 | withdrawn shape `fakeram7_64x256` | in no netlist | none in the synthesized netlists of either level | `make withdrawn-shape` |
 
 Layout of the repository
