@@ -287,7 +287,14 @@ four-entry load buffer.
 Result collection is a pipelined westward chain, so only one 448-bit bus runs
 along the strip. At each engine a stage merges the engine's result with the
 traffic from the east, and when both wait, stage ``e`` gives the east input
-``5 - e`` turns for each local turn (*Interface*, "Results").
+``5 - e`` turns for each local turn (*Interface*, "Results"). Each stage holds
+its output register and one skid register, takes a new result whenever the
+skid register is empty, and so passes one result a cycle with its ready
+coming from its own flip-flops. A stage that could take a result only every
+second cycle held an engine's ``result_ready`` low long enough, now and then,
+for its two-entry result buffer to fill as a query finished; that query then
+drained and its beam read took a row (three rows in the 20,000-cycle workload
+window, 2,999.85 expansions a thousand cycles).
 
 The control registers are on ``csr_clk`` (*Interface*, "Control registers").
 The per-engine counters count the engines' event outputs on ``core_clk``, and

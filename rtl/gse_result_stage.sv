@@ -21,24 +21,43 @@ module gse_result_stage #(
 
   localparam int EastShare = LAST_POSITION - POSITION;
 
-  logic [2:0] east_turns;
-  logic       local_turn;
-  logic       load;
-  logic       result_clk;
+  logic [2:0]   east_turns;
+  logic         local_turn;
+  logic         accept;
+  logic [447:0] accept_result;
+  logic         skid_valid;
+  logic [447:0] skid_result;
+  logic         west_free;
+  logic         west_load;
+  logic         skid_load;
+  logic         west_clk;
+  logic         skid_clk;
 
-  // a stage loads only while empty, so no ready path runs along the chain
-  // and each stage passes at most one result every two cycles
+  // Inputs are accepted while the skid register is empty, so the ready of a
+  // stage comes from its own flip-flops and no ready path runs along the
+  // chain. A result that arrives while the west register is held waits in
+  // the skid register.
   assign local_turn = east_turns == 3'(EastShare);
-  assign engine_ready = !west_valid && (!east_valid || local_turn) && reset_n;
+  assign engine_ready = !skid_valid && (!east_valid || local_turn) && reset_n;
   assign engine_taken = engine_ready && engine_valid;
-  assign east_taken = !west_valid && east_valid && !engine_taken;
-  assign load = engine_taken || east_taken;
+  assign east_taken = !skid_valid && east_valid && !engine_taken && reset_n;
+  assign accept = engine_taken || east_taken;
+  assign accept_result = ({448{engine_taken}} & {engine_id, engine_index, engine_distance}) | ({448{east_taken}} & east_result);
+
+  // west register and skid register
+  assign west_free = !west_valid || west_taken;
+  assign west_load = west_free && (skid_valid || accept);
+  assign skid_load = !west_free && accept;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       west_valid <= 1'b0;
+      skid_valid <= 1'b0;
+    end else if (west_free) begin
+      west_valid <= skid_valid || accept;
+      skid_valid <= 1'b0;
     end else begin
-      west_valid <= west_valid ? !west_taken : load;
+      skid_valid <= skid_valid || accept;
     end
   end
 
@@ -55,13 +74,31 @@ module gse_result_stage #(
 
   gse_clock_gate u_result_gate (
     .clk         (clk),
-    .enable      (load),
+    .enable      (west_load),
     .test_enable (scan_enable),
-    .gated_clk   (result_clk)
+    .gated_clk   (west_clk)
   );
 
-  always_ff @(posedge result_clk) begin
-    west_result <= ({448{engine_taken}} & {engine_id, engine_index, engine_distance}) | ({448{east_taken}} & east_result);
+  gse_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (skid_load),
+    .test_enable (scan_enable),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge west_clk) begin
+    west_result <= skid_valid ? skid_result : accept_result;
+  end
+
+  always_ff @(posedge skid_clk) begin
+    skid_result <= accept_result;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_n) begin
+      assert (!(skid_valid && accept));
+      assert (!(west_taken && !west_valid));
+    end
   end
 
 endmodule

@@ -65,6 +65,7 @@ module gse_slot_table (
   logic [63:0]        pair_free;
   logic [63:0]        ready_to_activate;
   logic [6:0]         written_count;
+  logic               code_fill;
   logic [63:0][19:0]  entry;
   logic [63:0][15:0]  id;
   logic [63:0]        empty;
@@ -155,7 +156,20 @@ module gse_slot_table (
     .index (drain_slot)
   );
 
-  assign codes_below_limit = written_count < 7'd48;
+  // Code writes may take a row cycle only while the slots fill, from fewer
+  // than 32 written codes up to 48. In steady state the count steps around
+  // 48 at every finish, and a plain threshold would then cost rows.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      code_fill <= 1'b1;
+    end else if (written_count >= 7'd48) begin
+      code_fill <= 1'b0;
+    end else if (written_count < 7'd32) begin
+      code_fill <= 1'b1;
+    end
+  end
+
+  assign codes_below_limit = code_fill && written_count < 7'd48;
 
   always_ff @(posedge clk) begin
     if (reset) begin
