@@ -20,13 +20,18 @@ bench:
 	signoff run signoff/gse_cluster.toml --only $(CHECKS) -j $(SIGNOFF_CORES) --out build/signoff/cluster-bench
 
 # The top's synthesis and placement need the engine's abstract. Until the
-# engine is routed it is written from the placed database; the timing view
-# is then the slow corner, which the flow's CORNER = WC loads.
+# engine is routed it is written from the placed database. Each corner's
+# timing view is written in a session of its own, since with several corners
+# loaded the fast view would get the slow clock-to-output.
+ENGINE_VIEW_CORNERS = BC:fast TC:typical WC:slow
+
 engine-abstract: $(ENGINE_RESULTS)/gse_engine.lef
 
 $(ENGINE_RESULTS)/gse_engine.lef: $(ENGINE_RESULTS)/3_place.odb
-	$(ENGINE_ORFS) DONT_USE_CELLS="$(ENGINE_DONT_USE)" ABSTRACT_SOURCE=3_place do-generate_abstract
-	cp $(ENGINE_RESULTS)/gse_engine_typ.lib $(ENGINE_RESULTS)/gse_engine_slow.lib
+	for view in $(ENGINE_VIEW_CORNERS); do \
+	  $(ENGINE_ORFS) DONT_USE_CELLS="$(ENGINE_DONT_USE)" ABSTRACT_SOURCE=3_place CORNER=$${view%%:*} do-generate_abstract && \
+	  mv $(ENGINE_RESULTS)/gse_engine_typ.lib $(ENGINE_RESULTS)/gse_engine_$${view##*:}.lib || exit 1; \
+	done
 
 cluster-synth: $(ENGINE_RESULTS)/gse_engine.lef
 

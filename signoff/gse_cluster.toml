@@ -26,7 +26,7 @@ model = ["rtl/macros/fakeregfile_128x64.sv"]
 name = "gse_engine"
 lef = "build/flow_engine/results/asap7/gse_engine/base/gse_engine.lef"
 gds = "build/flow_engine/results/asap7/gse_engine/base/6_final.gds"
-lib = { slow = "build/flow_engine/results/asap7/gse_engine/base/gse_engine_slow.lib", fast = "build/flow_engine/results/asap7/gse_engine/base/gse_engine_fast.lib" }
+lib = { slow = "build/flow_engine/results/asap7/gse_engine/base/gse_engine_slow.lib", typical = "build/flow_engine/results/asap7/gse_engine/base/gse_engine_typical.lib", fast = "build/flow_engine/results/asap7/gse_engine/base/gse_engine_fast.lib" }
 
 # budgets that the specification leaves to the project
 
