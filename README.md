@@ -14,14 +14,33 @@ filters in eight `fakeregfile_128x64` banks.
 
 ![placed gse_engine](runs/engine_placed.png)
 
-The design is **not signed off**. The placed engine and the floorplanned top
-exist; clock trees, routing, GDS and `signoff run` in full are the next work.
-What is open is listed in `signoff/pending` and below.
+The design is **not signed off**. Both levels are placed; clock trees,
+routing, GDS, the hand-off views and `signoff run` in full have not been run
+yet, so no check beyond `lock`, `design`, `bench`, `coverage`, `mutants` and
+the early constraint checks has a result. Open work and known weaknesses:
+
+- The engine is about 65,000 cells and 105 x 264.6 um against the planned
+  25,000 and 105 x 185 um, so the die is about 690 x 306 um. The in-engine
+  insertion budget of 250 ps is at risk (the far register is about 311 um
+  from the engine's clock tap) and unmeasured.
+- The top's own cells grew to an estimated 26,500 with the skid-buffered
+  result chain (30,000 allowed at synthesis, 20,000 planned).
+- The workload figure has no margin: 3,000 is the port's full rate, so any
+  lost row fails it. Its window opens 1,000 cycles after every engine has had
+  32 active slots, later than the plan's definition, to leave out the load
+  ramp (doc/verification.rst).
+- Mutant survivors that no port shows are listed in doc/verification.rst.
+- Not built yet: the rebank trace comparison against a model of the old
+  64x256 store, the scan shift simulation, the four-state reset simulation,
+  flat timing, the insertion and skew script, and the hand-off views.
 
 Targets and measured results
 ----------------------------
 
-Figures name the run that made them (records in `runs/`). Timing before
+Figures name the run that made them (records in `runs/`). The placement
+runs predate the last two RTL changes (the load rule's hysteresis in the
+engine's slot table and the result chain's skid registers in the top), which
+CI places again but which have no recorded run yet. Timing before
 the clock tree is with ideal clocks and rests on the typical-only SRAM
 models, so it is an estimate.
 
@@ -40,7 +59,7 @@ models, so it is an estimate.
 | routing layers | engine M1 to M5, top to M7, M8 and M9 supply | set in both flows; nothing routed yet | — |
 | static IR drop | 3% per rail (1% engine, 2% top) | not measured: no routed grid | — |
 | engine size | about 25,000 cells planned | 65,073 cells at synthesis, so the beam depth stays 16 | engine-place-4 |
-| top size | about 10,000 of its own | 21,078 of its own at synthesis | top-place-1 |
+| top size | about 10,000 of its own | 21,078 of its own at synthesis before the skid-buffered result chain (about +5,400) | top-place-1 |
 | SRAM macros | 96 | 96 (16 in each of six engines) | engine-place-4 |
 | withdrawn shape `fakeram7_64x256` | in no netlist | none in the synthesized netlists of either level | `make withdrawn-shape` |
 
