@@ -50,6 +50,7 @@ module gse_cluster (
   logic [Engines-1:0] position_reset_n;
   logic               csr_clk;
   logic               csr_sync_reset_n;
+  logic               csr_stage_reset_n;
   logic               csr_reset_n;
 
   logic               intake_valid;
@@ -123,15 +124,19 @@ module gse_cluster (
     .csr_phase     (csr_phase)
   );
 
+  // The csr reset pin is synchronized on core_clk, which runs through a core
+  // reset, so that the core domain sees the control registers' reset values
+  // from power-up on (gse_csr). Two csr_clk stages follow, which put the csr
+  // domain's reset three csr_clk edges after the pin.
   gse_reset_sync u_csr_reset_sync (
-    .clk           (csr_clk),
+    .clk           (core_clk),
     .async_reset_n (csr_rst_n),
     .reset_n       (csr_sync_reset_n)
   );
 
-  // registered once more, as the core reset is, for the same port latency
   always_ff @(posedge csr_clk) begin
-    csr_reset_n <= csr_sync_reset_n;
+    csr_stage_reset_n <= csr_sync_reset_n;
+    csr_reset_n <= csr_stage_reset_n;
   end
 
   // query intake and dispatch
@@ -186,6 +191,7 @@ module gse_cluster (
   ) u_csr (
     .csr_clk         (csr_clk),
     .csr_reset_n     (csr_reset_n),
+    .early_reset_n   (csr_sync_reset_n),
     .core_clk        (core_clk),
     .csr_phase       (csr_phase),
     .axil_awvalid    (axil_awvalid),

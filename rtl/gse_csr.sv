@@ -3,6 +3,7 @@ module gse_csr #(
 ) (
   input  logic               csr_clk,
   input  logic               csr_reset_n,
+  input  logic               early_reset_n,
   input  logic               core_clk,
   input  logic               csr_phase,
   input  logic               axil_awvalid,
@@ -36,6 +37,7 @@ module gse_csr #(
 
   localparam logic [1:0] RespOkay = 2'b00;
   localparam logic [1:0] RespSlaveError = 2'b10;
+  localparam logic [7:0] LimitReset = 8'h20;
 
   typedef enum logic [2:0] {
     ReadIdle,
@@ -50,6 +52,8 @@ module gse_csr #(
   logic              write_control;
   logic              write_limit;
   logic              write_known;
+  logic [ENGINES-1:0] enable_q;
+  logic [7:0]        limit_q;
   read_state_t       read_state;
   logic [1:0]        read_wait;
   logic              arready_q;
@@ -108,17 +112,24 @@ module gse_csr #(
   // control registers
   always_ff @(posedge csr_clk) begin
     if (!csr_reset_n) begin
-      engine_enable <= '1;
-      expansion_limit <= 8'h20;
+      enable_q <= '1;
+      limit_q <= LimitReset;
     end else begin
       if (write_control) begin
-        engine_enable <= axil_wdata[ENGINES-1:0];
+        enable_q <= axil_wdata[ENGINES-1:0];
       end
       if (write_limit) begin
-        expansion_limit <= axil_wdata[7:0];
+        limit_q <= axil_wdata[7:0];
       end
     end
   end
+
+  // The core domain gets the reset values while the pin, synchronized on
+  // core_clk, is low. The registers take them only once csr_clk runs, which
+  // at power-up is after the core reset ends, so query_ready and the engines
+  // would otherwise follow registers that no reset has set yet.
+  assign engine_enable = early_reset_n ? enable_q : '1;
+  assign expansion_limit = early_reset_n ? limit_q : LimitReset;
 
   // read channel
   assign read_fire = axil_arvalid && axil_arready;
@@ -129,8 +140,8 @@ module gse_csr #(
 
   always_comb begin
     case (read_word)
-      10'h000: read_direct = 32'(engine_enable);
-      10'h001: read_direct = 32'(expansion_limit);
+      10'h000: read_direct = 32'(enable_q);
+      10'h001: read_direct = 32'(limit_q);
       10'h002: read_direct = 32'(engine_idle);
       default: read_direct = '0;
     endcase

@@ -118,8 +118,8 @@ module reset_sim_tb;
   string      control_name [Controls];
 
   // Part p is 0 for the top's own ports and e + 1 for the row ports of
-  // engine e. At power-up a part's outputs are checked at the edges from
-  // 5 + p after the pin falls to 3 + p after it rises, the part's window.
+  // engine e. At power-up a part's outputs are checked from the edge 5 + p
+  // after the pin falls, where the part's reset has taken effect.
   logic   armed;
   integer power_fall;
   integer power_rise;
@@ -237,8 +237,7 @@ module reset_sim_tb;
 
     // unknown control outputs
     for (int c = 0; c < Controls; c++) begin
-      checked = armed || control_core[c] && cycle >= power_fall + 4 + control_part[c] &&
-                cycle <= power_rise + 2 + control_part[c];
+      checked = armed || control_core[c] && cycle >= power_fall + 4 + control_part[c];
       if ($isunknown(control_value[c])) begin
         if (checked) begin
           control_unknown[c] = control_unknown[c] + 1;
@@ -255,11 +254,6 @@ module reset_sim_tb;
           end
         end else begin
           control_settle[c] = cycle;
-          if (control_core[c] && cycle > power_rise && !armed) begin
-            shown = control_value[c];
-            $display("NOTE cycle %0d: %s is %b after the core release at power-up, before the csr reset takes effect",
-                     cycle, control_name[c], shown[0]);
-          end
         end
       end
     end
@@ -446,9 +440,9 @@ module reset_sim_tb;
     row_data = '0;
 
     // power-up: both resets from the start, at their minimum lengths
-    // The core outputs are checked while their part is in reset, and all
-    // outputs from the csr release on. In between CONTROL waits for the csr
-    // reset, which takes effect only once csr_clk runs after the core release.
+    // The core domain's outputs are checked from their part's reset on, also
+    // while the csr reset is still waiting for csr_clk after the core release,
+    // and the csr domain's from the csr release on.
     power_fall = cycle;
     wait_cycles(8);
     core_rst_n = 1'b1;

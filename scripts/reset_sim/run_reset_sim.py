@@ -94,7 +94,7 @@ def main():
     simulate_time = run(["vvp", "-n", str(compiled), f"+seed={args.seed}"], log, args.timeout, work)
     lines = log.read_text().splitlines()
     for line in lines:
-        if line.startswith(("FAIL", "NOTE", "SEGMENT", "RESET ", "UNKNOWN", "TOTALS")):
+        if line.startswith(("FAIL", "SEGMENT", "RESET ", "UNKNOWN", "TOTALS")):
             print(line)
     totals = [line for line in lines if line.startswith("TOTALS")]
     verdict = [line for line in lines if line.startswith("RESET_SIM ")]
