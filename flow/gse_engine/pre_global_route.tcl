@@ -1,6 +1,6 @@
 # The tree's double-spaced wires on M4 and M5 took most of the north-south
 # tracks over the context column (engine-route-3), so clock nets are routed
-# with the default rule on M2 to M5 like the rest.
+# with the default rule.
 set count 0
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} {
@@ -9,4 +9,15 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 utl::info FLW 90 "default rule on $count clock nets"
-set_routing_layers -clock M2-M5
+
+# The tree was built for M5's resistance. Routed on M2 and M3 as well, its
+# long branch wires had twice that, and registers behind some clock gates
+# were clocked 150 ps after the mean at the fast corner (engine-route-6), so
+# the clock stays on M4 and M5.
+set_routing_layers -clock M4-M5
+
+# scan_enable is held by case analysis in every sign-off mode, and its fanout
+# to every scan flop and clock gate is no timing path there. Without this
+# flow-only exception the repair after global routing buffered hundreds of
+# enable pins for hold against late gated branches.
+set_false_path -from [get_ports scan_enable]

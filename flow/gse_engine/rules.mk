@@ -18,11 +18,15 @@ ENGINE_STAMP = python3 $(ENGINE_ROOT)/flow/common/stamp.py
 # are left to timing repair.
 ENGINE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 ENGINE_SYNTH_DONT_USE = $(ENGINE_DONT_USE) *_ASAP7_75t_SL *_ASAP7_75t_R
+# The engine's own modules only, so that a change to the top's RTL leaves
+# the engine's stages as they are.
+ENGINE_MODULES = engine beam_match clock_gate context_bank fifo filter filter_bank first_one \
+  merge request_queue result_buffer scorer slot_table sorter
+ENGINE_RTL_FILES = $(or $(ENGINE_RTL),$(patsubst %,$(ENGINE_ROOT)/rtl/gse_%.sv,$(ENGINE_MODULES)))
+
 ENGINE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(ENGINE_FLOW_DIR)/config.mk WORK_HOME=$(ENGINE_WORK) \
-  NUM_CORES=$(ENGINE_CORES) $(if $(ENGINE_RTL),ENGINE_RTL="$(ENGINE_RTL)")
-
-ENGINE_RTL_FILES = $(or $(ENGINE_RTL),$(filter-out $(ENGINE_ROOT)/rtl/gse_cluster.sv,$(wildcard $(ENGINE_ROOT)/rtl/*.sv)))
+  NUM_CORES=$(ENGINE_CORES) ENGINE_RTL="$(ENGINE_RTL_FILES)"
 ENGINE_SDC_FILES = $(ENGINE_ROOT)/constraints/gse_engine.sdc
 ENGINE_SYNTH_INPUTS = $(ENGINE_RTL_FILES) $(ENGINE_SDC_FILES)
 
