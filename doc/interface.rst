@@ -321,7 +321,8 @@ reset.
      - 4 ``csr_clk`` rising edges
      - Returns ``CONTROL`` and ``EXPANSION_LIMIT`` to their reset values and
        abandons any AXI4-Lite access; its response is not given. Queries in the
-       core domain go on, under the reset values from then on. Because
+       core domain go on, under the reset values from the second ``core_clk``
+       edge after the pin falls, also while ``csr_clk`` is stopped. Because
        ``csr_clk`` stops during a core reset, the edges count only while
        ``csr_clk`` runs: with both resets asserted together, ``csr_rst_n``
        must stay low for 12 ``core_clk`` cycles after ``core_rst_n`` rises.

@@ -329,9 +329,13 @@ Resets
 Each domain has its own reset pin, and each is synchronized inside the top,
 assertion and release alike, by a plain two-flop synchronizer with no
 asynchronous clear. Every other flip-flop has a synchronous reset, because no
-ASAP7 scan flip-flop has an asynchronous one. The top registers the output of
-each synchronizer once, and each engine keeps its own registered copy of the
-synchronized core reset. The registered reset drives the domain's logic and
+ASAP7 scan flip-flop has an asynchronous one. The core reset's synchronizer
+runs on ``core_clk`` and its output is registered once, and each engine keeps
+its own registered copy of the synchronized core reset. The csr reset's
+synchronizer runs on ``core_clk`` too, since ``csr_clk`` is stopped during a
+core reset, and two ``csr_clk`` registers follow it. While its output is low
+the core domain uses the reset values of ``CONTROL`` and ``EXPANSION_LIMIT``,
+so the engine enables and the limit are known from power-up on. The registered reset drives the domain's logic and
 gates every ``valid`` and ``ready`` that the domain drives at a port, at the top
 and at the engines. In the cycle before the edge at which a synchronous reset
 takes effect these signals are already low, so no handshake completes at that
@@ -582,8 +586,12 @@ The RTL was frozen at commit ``e45010d``, the last change to ``rtl/``, once
 the testbench, coverage, mutants, the trace comparison against the old store
 and the four-state reset simulation had run on it. After the freeze an RTL
 change needs a reason from a report, a review or a failing test, named in its
-commit message. Two findings may call for one: ``query_ready`` is unknown for
-one cycle after a power-up core reset while the csr reset has not yet reached
-the control register (*Verification*), and the engine's clock gates make its
-tree twice as long as the 250 ps that the clocking plan gives it
-(engine-cts-2).
+commit message. One change followed, in the top only: the four-state reset
+simulation (*Verification*) showed ``query_ready`` unknown after a power-up
+core reset, because ``CONTROL`` and ``EXPANSION_LIMIT`` sit on ``csr_clk``,
+which is stopped during a core reset, and no reset had set them yet. The csr
+reset pin is now synchronized on ``core_clk``, and the core domain uses the two
+registers' reset values while that synchronizer's output is low (commit
+``9fe2e8a``). The engine's clock gates, which make its tree about twice as long
+as the 250 ps that the clocking plan gives it (engine-cts-2), were left as
+they are.

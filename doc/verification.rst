@@ -317,6 +317,13 @@ The survivors that remain change nothing at the cluster's ports:
   a free accept cycle instead of a held one, which the interface allows, and
   the window's row rate rises slightly.
 
+After the change to the csr reset (commit ``9fe2e8a``) the cluster's run gave
+30 of 30 mutants and 19 of 20 control mutants, lines 100% and branches 99.7%,
+on a draw that placed no mutant on the changed lines. The testbench is two-state,
+so the reset values that the core domain uses while the csr synchronizer's
+output is low are seen only by the four-state reset simulation: a mutant that
+held that selection at the registers would pass the testbench.
+
 
 Scan shift and four-state reset simulations
 -------------------------------------------
@@ -418,18 +425,11 @@ checked. The run passes when
 
 - no control output is X or Z at the falling edge of any ``core_clk`` cycle
   from the release of ``csr_rst_n`` in step 1 to the end
-- in step 1 the core domain's control outputs of each part are known in the
-  part's reset window, the edges from ``5 + p`` after ``core_rst_n`` falls to
-  ``3 + p`` after it rises (see "Reset windows")
+- in step 1 the core domain's control outputs of each part are known from the
+  edge ``5 + p`` after ``core_rst_n`` falls on (see "Reset windows")
 - every traffic period after a reset has at least one transfer of a query, a
   row, a result, a write response and a read response
 - no assertion of the RTL fails
-
-Between the release of the core domain and that of the csr domain in step 1,
-a control output is not checked. There ``CONTROL`` waits for the csr reset,
-which takes effect only once ``csr_clk`` runs after the core release, so
-``query_ready`` depends on engine enables that no reset has set yet. The
-simulation prints each such unknown output as a note.
 
 Results
 ~~~~~~~
@@ -454,10 +454,10 @@ scan, engine CTS     pass, 7 chains of 1,469 and one of 1,470 (not        4 min 
                      inverted), 11,753 as in the netlist, 3,152 cycles
 scan, two engines    pass, 8 chains of 2,939 flops, 23,512 as in the      13 min 16 s
                      netlists, 3,297-bit pattern, 6,237 cycles
-reset, seed 1        pass, 2,856 cycles, 1,916 queries, 3,648 rows, 1,760 2 min 56 s
-                     results, 48 writes and 140 reads
-reset, seed 2        pass, 2,856 cycles, 1,909 queries, 3,618 rows, 1,746 2 min 56 s
-                     results, 49 writes and 140 reads
+reset, seed 1        pass, 2,856 cycles, 1,912 queries, 3,616 rows, 1,737 2 min 15 s
+                     results, 48 writes and 137 reads
+reset, seed 2        pass, 2,856 cycles, 1,913 queries, 3,635 rows, 1,751 3 min 25 s
+                     results, 48 writes and 137 reads
 ==================== ==================================================== ==============
 
 The time is wall clock for the whole command, on one thread each. The scan
@@ -467,14 +467,16 @@ least 8,814 flops (about 19,000 cycles), would take at least 2.2 hours, and
 longer with the buffers that clock tree synthesis and hold repair add. This is
 an estimate, since the top has not been run.
 
-In step 1 ``query_ready`` was X in one cycle, cycle 11, the first after the
-core reset ends at the top, and the run printed it as a note. Icarus counts a
-change of ``csr_clk`` to or from X as an edge, so the csr synchronizer had
-taken its reset from the unknown pulses of ``csr_clk`` before the core reset
-stopped it. With real edges the engine enables stay unknown until about the
-fourth ``csr_clk`` edge after the core release, about eight cycles. A query
-accepted then goes to an engine that the unknown enables name, and after the
-core reset every engine has all of its slots free.
+Before commit ``9fe2e8a`` the core domain's control outputs were checked only
+up to the release of ``core_rst_n``, and in step 1 ``query_ready`` was X in
+cycle 11, the first after the core reset ends at the top, because the engine
+enables waited for a csr reset that only a running ``csr_clk`` applies. Icarus
+counts a change of ``csr_clk`` to or from X as an edge, so there the csr
+synchronizer had taken its reset from the unknown pulses before the core reset
+stopped ``csr_clk``; with real edges the enables stay unknown until about the
+fourth ``csr_clk`` edge after the core release. With the check extended to the
+whole of step 1, the RTL before that commit fails (``FAIL cycle 11:
+query_ready is x``), and the RTL after it passes.
 
 The same treatment of X clock edges applies everywhere, and a memory write
 whose enable is X is skipped. In those places the simulation can show a known

@@ -66,3 +66,17 @@ A netlist that does not exist, and a run without yosys on the path::
 
     PATH=/usr/bin:/bin python3 scripts/reset_sim/run_reset_sim.py
     reset_sim: FAIL yosys is not installed
+
+Reset simulation on the RTL before the csr reset change
+-------------------------------------------------------
+
+Once the check covered the whole of step 1, it was run on a copy of the RTL
+of commit ``e45010d`` (before ``9fe2e8a``)::
+
+    scripts/reset_sim/run_reset_sim.py --rtl old_rtl
+
+    FAIL cycle 11: query_ready is x
+    reset_sim: FAIL 1 failed checks (unknown control outputs, ports without a transfer)
+
+The bad input of "Control output without reset" above still fails in the same
+way on the changed RTL (``FAIL cycle 26: axil_bvalid is x``).
