@@ -76,3 +76,6 @@ export PRE_GLOBAL_ROUTE_TCL = $(ENGINE_FLOW)/pre_global_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export SKIP_REPORT_METRICS = 0
+
+# detail routing
+export PRE_DETAIL_ROUTE_TCL = $(ENGINE_FLOW)/pre_detail_route.tcl

@@ -41,6 +41,7 @@ ENGINE_FLOORPLAN_INPUTS = $(ENGINE_SDC_FILES) \
 ENGINE_PLACE_INPUTS = $(addprefix $(ENGINE_FLOW_DIR)/,post_global_place.tcl scan_stitch.tcl post_detail_place.tcl checks.tcl)
 ENGINE_CTS_SETTINGS = $(call engine_settings,clock.tree)
 ENGINE_ROUTE_SETTINGS = $(call engine_settings,global.and.detailed.route)
+ENGINE_DETAIL_ROUTE_SETTINGS = $(call engine_settings,detail.routing)
 ENGINE_CTS_INPUTS = $(addprefix $(ENGINE_FLOW_DIR)/,pre_cts.tcl post_cts.tcl macro_clocks.tcl checks.tcl)
 
 # From the clock tree on, timing is repaired at the slow and the fast corner
@@ -102,7 +103,10 @@ $(ENGINE_RESULTS)/4_cts.odb: $(ENGINE_RESULTS)/3_place.odb $(ENGINE_STAMPS)/cts.
 $(ENGINE_RESULTS)/5_1_grt.odb: $(ENGINE_RESULTS)/4_cts.odb $(ENGINE_STAMPS)/route.stamp
 	$(ENGINE_LATE_ORFS) do-5_1_grt
 
-$(ENGINE_RESULTS)/5_route.odb: $(ENGINE_RESULTS)/5_1_grt.odb
+$(ENGINE_STAMPS)/drt.stamp: ENGINE_STAMP_ARGS = --text "$(ENGINE_LATE_TEXT)" --text '$(ENGINE_DETAIL_ROUTE_SETTINGS)' \
+  $(ENGINE_FLOW_DIR)/pre_detail_route.tcl $(ENGINE_FLOW_DIR)/pdn.tcl $(ENGINE_FLOW_DIR)/checks.tcl
+
+$(ENGINE_RESULTS)/5_route.odb: $(ENGINE_RESULTS)/5_1_grt.odb $(ENGINE_STAMPS)/drt.stamp
 	$(ENGINE_LATE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(ENGINE_RESULTS)/6_final.odb: $(ENGINE_RESULTS)/5_route.odb
