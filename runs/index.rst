@@ -233,3 +233,23 @@ column.
      - not routed in detail
      - —
      - engine-route-5.rst
+   * - engine-route-6
+     - gse_engine
+     - global routing after the tree, clock on M2 to M5, repair stopped
+     - -38.5 after setup repair (-102.9 before)
+     - —
+     - -73.8 when stopped (fast corner)
+     - 0
+     - not routed in detail
+     - —
+     - engine-route-6.rst
+   * - engine-route-7
+     - gse_engine
+     - global routing after the tree, clock on M4 and M5; detailed routing stopped at DRT-0255
+     - -39.2 after repair, -78.1 in the stage report
+     - -1,988
+     - met with the 8 ps margin
+     - 0
+     - stopped in the first iteration (filter bank pins off track)
+     - —
+     - engine-route-7.rst
