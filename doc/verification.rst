@@ -328,9 +328,9 @@ held that selection at the registers would pass the testbench.
 Scan shift and four-state reset simulations
 -------------------------------------------
 
-Two short simulations in Icarus Verilog cover what ``signoff`` does not run:
-the shift of every scan chain through a netlist, and the cluster RTL with
-four-state values through each reset. Each is one command that exits with 0
+Two short simulations cover what ``signoff`` does not run: the shift of
+every scan chain through a netlist, in Verilator, and the cluster RTL with
+four-state values through each reset, in Icarus Verilog. Each is one command that exits with 0
 only when it passes, prints one summary line and fails on a tool that is
 missing, exits with an error, runs past its time-out or ends without its
 verdict.
@@ -347,36 +347,46 @@ the netlists of the blocks that it instantiates, and the name of the level::
        build/flow_top/results/asap7/gse_cluster/base/6_final.v \
        build/flow_engine/results/asap7/gse_engine/base/6_final.v
 
-Standard cells are simulated with the kit's RVT models, which the script
-copies under the L and SL names of the cells used, since each threshold
-voltage has the same function. Macros use the models in ``rtl/macros``. The
-models and the clock buffers have no delay, so a flop behind more clock
-buffers than its neighbour would capture the neighbour's new output. The
-script therefore gives the output buffer of each flop model a delay of 10 ps.
-No other delay is simulated: the run checks connectivity and order, and the
-shift mode's timing is left to ``signoff``.
+The script first traces every chain in the netlist, from ``scan_out[i]`` back
+through ``SDFH`` flops (``QN`` to ``SI``), buffers, inverters and block
+instances to its scan input. The trace fails on any other cell, an undriven
+net, a loop, a chain that starts at another chain's ``scan_in`` or passes
+through an odd number of inverters, and on a total that differs from the
+number of ``SDFH`` flops in the netlist, a block counted once for each
+instance.
 
-``scan_mode`` and ``scan_enable`` are held high, ``core_clk`` runs at
-100 MHz, the resets are held high and every other input low. The shift mode
-constrains neither reset. No flop has an asynchronous reset, and every flop in
-a chain is an ``SDFH`` that takes ``SI`` while ``scan_enable`` is high, so
-their level does not matter.
+The simulation is built with ``verilator --binary --timing``. Standard cells
+are the functions of the kit's TT Liberty files, written as Verilog by
+``read_liberty`` in yosys for each threshold voltage used. The clock gates
+have a model of their own, a latch that is open while ``CLK`` is low and takes
+``ENA | SE``, since ``read_liberty`` leaves out cells described by a state
+table. Macros use the models in ``rtl/macros``.
 
-All chains are fed at once. Each gets eight zeros, a one, then bits that
-change in about one cycle in 32, from a seed of its own. The pattern is longer
-than an even share of the ``SDFH`` flops by a tenth, plus 64 bits
-(``--pattern`` sets it for chains of unequal length). The first change of a
-known level at ``scan_out[i]`` gives the length ``L`` of chain ``i``. The run
-passes when for every chain
+Only the fan-in of the shift is simulated: every ``SDFH`` flop and clock gate,
+and every cell that drives, through any logic, an ``SI``, ``SE`` or ``CLK``
+pin of a flop, a ``CLK`` or ``SE`` pin of a clock gate, or a scan output. The
+``D`` pin of each ``SDFH`` and the ``ENA`` pin of each clock gate are tied low,
+because neither is read while ``SE`` is high. A flop or clock gate whose
+``SE`` is not high therefore loses its pattern or its clock, and the chain
+fails. This cuts the top from 534,523 cells to 123,027, six engines included.
 
-- ``scan_out[i]`` shows the whole pattern exactly ``L`` cycles after
-  ``scan_in[i]``, inverted when ``L`` is odd, since every ``SDFH`` inverts
-  from ``SI`` to ``QN``
-- ``L`` is shorter than the pattern
+``core_clk`` runs at 100 MHz, ``scan_enable`` and ``scan_mode`` are held
+high, the resets are held high and every other input low. Each chain gets
+random bits from a seed of its own. The simulation has no X, so a chain's
+length is found by trying every length up to the longest traced chain plus a
+tenth and 64 bits, and comparing the whole pattern at each. The pattern has
+that many bits too (``--pattern`` sets another length). The run passes when
+for every chain
 
-and the lengths add up to the number of ``SDFH`` flops in the netlist, a block
-counted once for each instance. A broken or crossed chain shows no edge or
-wrong bits, and a chain that bypasses a flop gives a wrong total.
+- ``scan_out[i]`` shows the whole pattern at exactly one length ``L``,
+  inverted when ``L`` is odd, since every ``SDFH`` inverts from ``SI`` to
+  ``QN``
+- ``L`` equals the traced length
+
+and the lengths add up to the number of ``SDFH`` flops in the netlist. A
+broken, stuck or crossed chain matches at no length, and a chain that bypasses
+a flop gives a wrong total. The summary line also gives the number of other
+flops and latches, which are not in any chain.
 
 Four-state reset
 ~~~~~~~~~~~~~~~~
@@ -434,38 +444,41 @@ checked. The run passes when
 Results
 ~~~~~~~
 
-The scan shift was run on netlists written with ``write_verilog`` from two
-engine databases, not on a final netlist, which did not exist yet: the placed
-database of engine-place-5 (``3_place.odb``, chains stitched at placement), and
-the database after clock tree synthesis of the engine run that followed it
-(``4_cts.odb``, with its clock tree and 7,890 hold buffers). The top's stitched netlist did
-not exist either, so the script has not run on ``gse_cluster``. Its handling
-of hierarchy was run on a two-engine netlist written for the purpose (eight
-``SDFH`` flops of its own, then two instances of the placed engine in series).
-The reset simulation was run on the RTL of this checkout with Icarus 13.0 and
-yosys 0.69, with seeds 1 and 2 of the traffic.
+The scan shift was run with Verilator 5.046 on netlists written with
+``write_verilog``, not on final netlists, which did not exist yet: the
+engine after clock tree synthesis (``4_cts.odb`` of engine-cts-3), and two
+tops with six instances of that engine, the placed top of the flow (whose
+5,069 own flops were not yet in the chains, so its chains run through the
+engines only) and a top after clock tree synthesis from a development run on a
+stand-in engine view, whose chains run through the top's 7,759 scan flops
+first. The reset simulation was run on the RTL of this checkout with Icarus
+13.0 and yosys 0.69, with seeds 1 and 2 of the traffic.
 
 ==================== ==================================================== ==============
 run                  result                                               time
 ==================== ==================================================== ==============
-scan, engine placed  pass, 8 chains of 1,469 flops, 11,752 as in the      3 min 50 s
-                     netlist, 1,680-bit pattern, 3,150 cycles
-scan, engine CTS     pass, 7 chains of 1,469 and one of 1,470 (not        4 min 14 s
-                     inverted), 11,753 as in the netlist, 3,152 cycles
-scan, two engines    pass, 8 chains of 2,939 flops, 23,512 as in the      13 min 16 s
-                     netlists, 3,297-bit pattern, 6,237 cycles
+scan, engine CTS     pass, 8 chains of 1,469 to 1,470 flops, 11,753 as    67 s
+                     in the netlist (18,923 of 81,889 cells simulated)
+scan, top placed     pass, 8 chains of 8,814 to 8,820 flops, 70,518 as    224 s
+                     in the netlists
+scan, top CTS        pass, 8 chains of 9,783 to 9,790 flops, 78,277 as    239 to 384 s
+                     in the netlists (123,027 of 534,523 cells
+                     simulated), 4 plain flops outside the chains (the
+                     reset synchronizers)
 reset, seed 1        pass, 2,856 cycles, 1,912 queries, 3,616 rows, 1,737 2 min 15 s
                      results, 48 writes and 137 reads
 reset, seed 2        pass, 2,856 cycles, 1,913 queries, 3,635 rows, 1,751 3 min 25 s
                      results, 48 writes and 137 reads
 ==================== ==================================================== ==============
 
-The time is wall clock for the whole command, on one thread each. The scan
-simulation takes about 0.065 s a cycle for each engine's cells in both runs.
-At that rate the top, with about 6.4 engines' worth of cells and chains of at
-least 8,814 flops (about 19,000 cycles), would take at least 2.2 hours, and
-longer with the buffers that clock tree synthesis and hold repair add. This is
-an estimate, since the top has not been run.
+The time is wall clock for the whole command, the scan runs on two threads,
+most of it Verilator's build (213 to 345 s for the top, depending on the
+machine's load). Whole-netlist simulation of the top in Verilator had not
+finished building after 18 minutes and was not used. The scan check sees
+connectivity, order, clocking and the scan enable in shift only: logic off
+the shift is not simulated, there is no X and no timing, and flops outside the
+chains are counted in its summary but do not fail it. A lockup latch or a
+multiplexer on a chain would make the trace fail until the script knows it.
 
 Before commit ``9fe2e8a`` the core domain's control outputs were checked only
 up to the release of ``core_rst_n``, and in step 1 ``query_ready`` was X in

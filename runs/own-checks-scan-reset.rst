@@ -80,3 +80,21 @@ of commit ``e45010d`` (before ``9fe2e8a``)::
 
 The bad input of "Control output without reset" above still fails in the same
 way on the changed RTL (``FAIL cycle 26: axil_bvalid is x``).
+
+Scan shift in Verilator
+-----------------------
+
+The scan shift simulation was rewritten to trace each chain through the
+netlist and to simulate only the shift's fan-in in Verilator. It was run on
+bad copies of the engine's netlist after the tree (``4_cts.odb`` of
+engine-cts-3) and of a top after its tree, each failing with exit code 1::
+
+    flop bypassed        FAIL netlist: the traced chains hold 11752 flops, the netlist has 11753 SDFH flops
+    scan output inverted FAIL netlist: chain 3 of gse_engine passes through an odd number of inverters (1)
+                         FAIL chain 3 gives 791 of 1682 bits wrong at its best length 1612
+    chains crossed       FAIL netlist: scan_out[0] of gse_engine starts at scan_in[1]
+    one flop's SE low    FAIL chain 3 gives 824 of 1682 bits wrong at its best length 13
+    a clock gate's SE low FAIL chain 2 gives 795 of 1682 bits wrong at its best length 92
+    top flop bypassed    FAIL netlist: the traced chains hold 78276 flops, the netlist has 78277 SDFH flops
+    netlist missing      scan_shift: FAIL netlist .../flow_top/results/asap7/gse_cluster/base/6_final.v is missing
+    no verilator on PATH scan_shift: FAIL verilator is not installed

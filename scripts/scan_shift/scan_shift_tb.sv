@@ -3,9 +3,10 @@
 module scan_shift_tb;
 
   parameter int CHAINS = 8;
-  parameter int LEAD = 8;
   parameter int PATTERN = 2000;
-  parameter int CYCLES = 4200;
+  parameter int LONGEST = 2000;
+
+  localparam int CYCLES = LONGEST + PATTERN;
 
   logic              clock;
   logic [CHAINS-1:0] scan_in;
@@ -26,30 +27,15 @@ module scan_shift_tb;
     end
   end
 
-  // Each chain gets LEAD zeros, a one, then bits that change in about one
-  // cycle in 32, from a seed of its own. Few changes keep the logic that the
-  // flops drive quiet, and the seeds tell the chains apart.
+  // random bits, from a seed of each chain's own
   logic [CHAINS-1:0] pattern [PATTERN];
-  logic [CHAINS-1:0] seen [CYCLES];
-  logic [CHAINS-1:0] later;
-  logic [CHAINS-1:0] earlier;
-  logic              invert;
-  integer            chain;
-  integer            step;
-  integer            cycle;
-  integer            edge_cycle;
-  integer            length;
-  integer            mismatches;
-
   logic [31:0]       state [CHAINS];
   logic [31:0]       word;
-  logic [CHAINS-1:0] bits;
 
   initial begin
     for (int source = 0; source < CHAINS; source++) begin
       state[source] = 32'h1234_5678 ^ (32'h9E37_79B9 * (source + 1));
     end
-    bits = '0;
     for (int position = 0; position < PATTERN; position++) begin
       for (int source = 0; source < CHAINS; source++) begin
         word = state[source];
@@ -57,68 +43,57 @@ module scan_shift_tb;
         word = word ^ (word >> 17);
         word = word ^ (word << 5);
         state[source] = word;
-        if (position == LEAD || position > LEAD && word[4:0] == 5'd0) begin
-          bits[source] = !bits[source];
-        end
+        pattern[position][source] = word[0];
       end
-      pattern[position] = bits;
     end
   end
 
-  // Drive and sample between the edges. The first change of a known
-  // scan_out gives the chain length, and the run ends once every chain has
-  // shown the whole pattern.
-  integer edge_found [CHAINS];
-  integer last_needed;
+  // The simulation has no X, so what a chain held before the pattern cannot
+  // be told from the pattern, and the length is not taken from a first edge.
+  // Every length up to LONGEST is tried against the whole pattern instead,
+  // inverted at odd lengths since each SDFH inverts from SI to QN. A sound
+  // chain matches at exactly one length.
+  logic [CHAINS-1:0] seen [CYCLES];
+  logic              invert;
+  integer            length;
+  integer            step;
+  integer            mismatches;
+  integer            best_length;
+  integer            best_mismatches;
+  integer            matching_lengths;
 
   initial begin
-    for (chain = 0; chain < CHAINS; chain++) begin
-      edge_found[chain] = -1;
-    end
-    last_needed = CYCLES - 1;
     scan_in = '0;
-    for (cycle = 0; cycle < CYCLES && cycle <= last_needed; cycle++) begin
+    for (int cycle = 0; cycle < CYCLES; cycle++) begin
       @(negedge clock);
       seen[cycle] = scan_out;
       scan_in = cycle < PATTERN ? pattern[cycle] : '0;
-      if (cycle > 0) begin
-        later = seen[cycle];
-        earlier = seen[cycle - 1];
-        last_needed = 0;
-        for (chain = 0; chain < CHAINS; chain++) begin
-          if (edge_found[chain] < 0 && !$isunknown(later[chain]) && !$isunknown(earlier[chain]) && later[chain] != earlier[chain]) begin
-            edge_found[chain] = cycle;
-          end
-          if (edge_found[chain] < 0) begin
-            last_needed = CYCLES - 1;
-          end else if (edge_found[chain] - LEAD + PATTERN > last_needed) begin
-            last_needed = edge_found[chain] - LEAD + PATTERN;
-          end
-        end
-      end
     end
-    @(negedge clock);
-    $display("CYCLES %0d", cycle);
+    $display("CYCLES %0d", CYCLES);
 
-    // Each flop inverts, so the pattern comes out inverted after an odd length.
-    for (chain = 0; chain < CHAINS; chain++) begin
-      edge_cycle = edge_found[chain];
-      if (edge_cycle < 0) begin
-        $display("CHAIN %0d no_edge", chain);
-      end else begin
-        // scan_in set after sample t reaches scan_out by sample t + length
-        length = edge_cycle - LEAD;
-        invert = length % 2;
+    // scan_in set after sample t reaches scan_out by sample t + length
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      best_length = 0;
+      best_mismatches = PATTERN + 1;
+      matching_lengths = 0;
+      for (length = 1; length <= LONGEST; length++) begin
+        invert = length[0];
         mismatches = 0;
-        for (step = 0; step < PATTERN; step++) begin
-          later = step + length < cycle ? seen[step + length] : 'x;
-          earlier = pattern[step];
-          if (later[chain] !== (earlier[chain] ^ invert)) begin
-            mismatches = mismatches + 1;
+        for (step = 0; step < PATTERN && mismatches <= best_mismatches; step++) begin
+          if (seen[step + length][chain] != (pattern[step][chain] ^ invert)) begin
+            mismatches++;
           end
         end
-        $display("CHAIN %0d length %0d inverted %0d mismatches %0d", chain, length, invert, mismatches);
+        if (mismatches == 0) begin
+          matching_lengths++;
+        end
+        if (mismatches < best_mismatches) begin
+          best_mismatches = mismatches;
+          best_length = length;
+        end
       end
+      $display("CHAIN %0d length %0d inverted %0d mismatches %0d matches %0d", chain, best_length, best_length % 2,
+               best_mismatches, matching_lengths);
     end
     $display("SCAN_SHIFT DONE");
     $finish;
