@@ -23,19 +23,17 @@ engine's clock tree database, `placement`, `grid`, `macros`, `size`,
 The open items, each with its figure, are in `signoff/pending`. State of the
 layout:
 
-- Engine: three floorplans with the context banks in the middle of the
-  engine did not route on M2 to M5. The last of them, after its clock tree,
-  ended global routing with M3 at 82.5% of its derated tracks and most of the
-  overflow over the banks (engine-route-3). With the banks moved into columns
-  under the filter banks, so that the middle holds no macro, global routing of
-  the placed engine overflowed 23 times less (2,814 against 65,034,
-  engine-route-4). After the flow's timing-driven placement and clock tree
-  that floorplan routed globally without overflow, M3 at 59.7%
-  (engine-route-5); its timing repair, detailed routing, GDS and views were
-  still running when the session closed.
-- Top: scan, clock trunk and global routing without overflow (top-route-1),
-  on a stand-in of the engine's timing view, since the engine's routed views
-  do not exist yet. Detailed routing of the top was started and not finished.
+- Engine: with the context banks in columns under the filter banks the
+  engine routes globally after its tree without overflow. With the clock
+  routed on M4 and M5 only (on M2 and M3 its branches came 150 ps late,
+  engine-route-6), repair at global routing left setup at -39.2 ps and met
+  hold with its 8 ps margin (engine-route-7). Detailed routing first stopped
+  at the filter banks' pins, 12 nm off the M4 tracks; a hook before detailed
+  routing now moves them onto the tracks. That detailed routing was running
+  at the end of the session, down to 130 violations after 43,399 in its first
+  iteration; its final report, GDS and views had not been made.
+- Top: routed in a trial on the views of the engine's clock-tree database;
+  its flow changes were not committed and the top has no GDS.
 
 Known misses and weaknesses:
 
@@ -45,9 +43,6 @@ Known misses and weaknesses:
   (top-route-1), so `core_clk`'s 595 ps target is missed by far. The tree
   builder balances the ungated registers against the deepest clock-gated
   branch with chains of delay buffers (engine-cts-1).
-- `query_ready` is unknown for one cycle after the core reset at power-up,
-  while the csr reset has not yet reached the control register
-  (doc/verification.rst, four-state reset simulation).
 - The workload figure has no margin: 3,000 is the port's full rate. Its
   window opens 1,000 cycles after every engine has had 32 active slots
   (doc/verification.rst).
@@ -58,9 +53,11 @@ Known misses and weaknesses:
 RTL freeze
 ----------
 
-The RTL was frozen at commit `e45010d`; no file in `rtl/` has changed since.
-From here on an RTL change needs a reason from a report, a review or a failing
-test, named in its commit message.
+The RTL was frozen at commit `e45010d`. One change followed, with its reason
+in the commit message (`9fe2e8a`): the four-state reset simulation found
+`query_ready` unknown after the power-up core reset, so the csr reset is now
+synchronized on `core_clk` and the core domain uses the control registers'
+reset values until it ends. The engine's RTL is unchanged since the freeze.
 
 Targets and measured results
 ----------------------------
