@@ -50,7 +50,7 @@ ENGINE_LATE_ORFS = $(ENGINE_ORFS) DONT_USE_CELLS="$(ENGINE_DONT_USE)" CORNERS="s
   SLOW_LIB_FILES='$$(WC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' FAST_LIB_FILES='$$(BC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
 
 .PHONY: engine-synth engine-floorplan engine-place-gp engine-place engine-cts engine-grt engine-route \
-  engine-final engine-gds engine-views engine-placed-views engine-check engine-image FORCE
+  engine-final engine-gds engine-views engine-placed-views engine-tree-views engine-check engine-image FORCE
 
 engine-synth: $(ENGINE_RESULTS)/1_synth.odb
 engine-floorplan: $(ENGINE_RESULTS)/2_floorplan.odb
@@ -90,6 +90,7 @@ engine-final: $(ENGINE_RESULTS)/6_final.odb
 engine-gds: $(ENGINE_RESULTS)/6_final.gds
 engine-views: $(ENGINE_RESULTS)/gse_engine.lef
 engine-placed-views: $(ENGINE_PLACED_VIEWS)/gse_engine.lef
+engine-tree-views: $(ENGINE_TREE_VIEWS)/gse_engine.lef
 
 # ENGINE_LATE_TEXT names the late stages' command-line settings in their stamps
 ENGINE_LATE_TEXT = $(ENGINE_DONT_USE) corners slow fast
@@ -135,6 +136,14 @@ $(ENGINE_RESULTS)/gse_engine.lef: $(ENGINE_RESULTS)/6_final.odb $(ENGINE_FLOW_DI
 
 $(ENGINE_PLACED_VIEWS)/gse_engine.lef: $(ENGINE_RESULTS)/$(ENGINE_PLACED_SOURCE).odb $(ENGINE_FLOW_DIR)/views.tcl
 	$(call engine_views,$(ENGINE_PLACED_SOURCE),$(ENGINE_PLACED_VIEWS))
+
+# The top is laid out on the views of the engine's clock-tree database, so
+# that it can be built while the engine routes. Sign-off reads the routed
+# engine's views.
+ENGINE_TREE_VIEWS = $(ENGINE_RESULTS)/cts4_views
+
+$(ENGINE_TREE_VIEWS)/gse_engine.lef: $(ENGINE_RESULTS)/4_cts.odb $(ENGINE_FLOW_DIR)/views.tcl
+	$(call engine_views,4_cts,$(ENGINE_TREE_VIEWS))
 
 engine-check: $(ENGINE_RESULTS)/3_3_place_gp.odb
 	openroad -python -exit -no_splash $(ENGINE_ROOT)/scripts/check_floorplan.py \
