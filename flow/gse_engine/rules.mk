@@ -90,6 +90,7 @@ engine-final: $(ENGINE_RESULTS)/6_final.odb
 engine-gds: $(ENGINE_RESULTS)/6_final.gds
 engine-views: $(ENGINE_RESULTS)/gse_engine.lef
 engine-placed-views: $(ENGINE_PLACED_VIEWS)/gse_engine.lef
+ENGINE_TREE_VIEWS = $(ENGINE_RESULTS)/cts4_views
 engine-tree-views: $(ENGINE_TREE_VIEWS)/gse_engine.lef
 
 # ENGINE_LATE_TEXT names the late stages' command-line settings in their stamps
@@ -140,8 +141,6 @@ $(ENGINE_PLACED_VIEWS)/gse_engine.lef: $(ENGINE_RESULTS)/$(ENGINE_PLACED_SOURCE)
 # The top is laid out on the views of the engine's clock-tree database, so
 # that it can be built while the engine routes. Sign-off reads the routed
 # engine's views.
-ENGINE_TREE_VIEWS = $(ENGINE_RESULTS)/cts4_views
-
 $(ENGINE_TREE_VIEWS)/gse_engine.lef: $(ENGINE_RESULTS)/4_cts.odb $(ENGINE_FLOW_DIR)/views.tcl
 	$(call engine_views,4_cts,$(ENGINE_TREE_VIEWS))
 
