@@ -236,7 +236,8 @@ point three stems run to the x of that engine and of both its neighbours. At
 the end of every stem a tap buffer, 2 um below the engine's clock pin, drives
 that pin, and a feed buffer drives the strip's subtrees of that column. Every
 engine tap lies about 680 um of repeated trunk from the pin. The trunk nets
-carry a non-default rule of double width and double spacing on M4 to M7.
+carry a non-default rule of double spacing on M4 to M7 at the minimum width,
+since the kit's deck refuses a width of twice the minimum (M4.W.3 to M7.W.3).
 
 The top's registers are grouped by the engine column nearest them. Each
 column's registers hang on one tap buffer at their centroid, and every clock
@@ -244,15 +245,30 @@ gate has a tap buffer of its own, so that its gated registers are balanced
 apart from the free ones. ``clock_tree_synthesis -clk_nets`` builds the trees
 below the column taps and below the clock gates' outputs, and nothing else.
 
-Balancing adds pad buffers (``BUFx2``) ahead of tap buffers. Before the
-subtrees exist the engine taps are padded to the latest engine. After them
-every engine tap and every register group is padded to one register arrival.
-An engine's registers count at its clock pin plus the mean of the view's
-``min_clock_tree_path`` and ``max_clock_tree_path``, because the timer adds
-that path behind the pin, and a group's at the mean arrival of its registers.
-A view written from a database without a clock tree gives no usable path, and
-the flow then stops unless ``ENGINE_CLOCK_LATENCY`` gives the figure. Wires
-are estimated at M5's resistance while the tree is built.
+Balancing adds pad buffers (``BUFx12f``, SLVT) ahead of tap buffers. Before
+the subtrees exist the engine taps are padded to the latest engine. After
+them every engine tap and every register group is padded until, at the slow
+and at the fast corner, it reaches the latest register arrival as it stood
+before padding. An engine's registers count at its clock pin plus the mean of
+the view's ``min_clock_tree_path`` and ``max_clock_tree_path`` at that
+corner, because the timer adds that path behind the pin, and a group's at the
+mean arrival of its registers. Wires are estimated at M5's resistance while
+the tree is built.
+
+The engine's tree is mostly wire, so its delay at the fast corner is about
+77% of that at the slow corner, while a buffer's is 55 to 67%. The pads, the
+strip's subtree buffers and the clock gates are therefore SLVT (the
+wrapper's RVT ``ICGx1`` is swapped for an SLVT ``ICGx4`` before the tree is
+built), and still the fast corner binds: on the engine's clock-tree views
+the strip's registers end level with the engines' registers at the fast
+corner and about 75 ps later at the slow one. The hold buffers that the
+platform bars are freed for the repair after the tree, since the engines'
+row inputs need hold delay at the fast corner.
+
+A view whose clock tree path exceeds one ``core_clk`` period was written
+before the engine's tree was built (the unbuffered clock net gives 2.3 to
+6.6 ns), and the flow then stops with FLW-0152 unless
+``ENGINE_CLOCK_LATENCY`` gives the figures, one for each corner, slow first.
 
 Routing and final stages
 ------------------------

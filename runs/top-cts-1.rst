@@ -27,7 +27,7 @@ not committed: the same LEF, a clock pin of 5 fF, clock tree paths of 230 and
 arc on ``core_clk`` moved by the mean path (240 ps at the slow corner), later
 for outputs and earlier for setup, as a view written from a built tree would
 give. Figures from these runs are estimates of the engine's side. The clock
-step now stops with FLW-0152 on a view whose clock tree path is over 400 ps,
+step now stops with FLW-0152 on a view whose clock tree path is over one ``core_clk`` period,
 unless ``ENGINE_CLOCK_LATENCY`` gives the figure.
 
 Scan

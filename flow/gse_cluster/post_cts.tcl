@@ -11,6 +11,11 @@ set ::clock_tree_built 1
 source $::env(CLUSTER_SDC)
 source $::env(CLUSTER_FLOW)/flow_exceptions.tcl
 
+# The engines' row inputs need hold delay at the fast corner, where their
+# registers lie later behind the pin than the strip's. The platform bars the
+# hold buffers with its *xp* pattern, so they are freed for this repair.
+unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_SL}]
+
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
@@ -22,3 +27,4 @@ report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+report_corner_slack

@@ -107,14 +107,19 @@ dict for {index iterms} $columns {
   foreach iterm $iterms {
     $iterm connect $tap
   }
-  lappend tree_nets clock_strip_tap_$index
+  lappend tree_nets clock_strip_tap_${index}_out
   dict set ::clock_groups clock_strip_tap_$index \
     [lmap iterm $iterms {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
 }
 
+# The clock gates become SLVT ICGx4, whose delay falls from the slow to the
+# fast corner about as the pads' does; the RVT ICGx1 of the wrapper falls
+# to 40%.
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
 set gate_index 0
 foreach iterm $gates {
   set inst [$iterm getInst]
+  $inst swapMaster $gate_master
   lassign [pin_location $iterm] x y
   set tap_name clock_gate_tap_$gate_index
   set tap [clock_buffer $tap_name $::gate_tap_cell $x $y [lindex $feeds [nearest_column $iterm $engine_x]]]
@@ -137,8 +142,10 @@ foreach iterm $gates {
 utl::info FLW 158 "trunk of [llength $::trunk_nets] buffers to [llength $engines] engine taps,\
  [dict size $columns] strip taps and [llength $gates] clock gate taps"
 
-# double width and spacing on the trunk
-create_ndr -name clock_trunk -width {M4 0.048 M5 0.048 M6 0.064 M7 0.064} -spacing {M4 0.048 M5 0.048 M6 0.064 M7 0.064}
+# Double spacing on the trunk, at the minimum width. The deck refuses a
+# width of an even multiple of the minimum (M4.W.3 to M7.W.3), and the
+# router left Rect Only errors on M4 wherever the double width met a pin.
+create_ndr -name clock_trunk -width {M4 0.024 M5 0.024 M6 0.032 M7 0.032} -spacing {M4 0.048 M5 0.048 M6 0.064 M7 0.064}
 foreach net $::trunk_nets {
   if {[regexp {^clock_(root|trunk|west|east|stem)} [$net getName]]} {
     assign_ndr -ndr clock_trunk -net [$net getName]
@@ -150,19 +157,22 @@ foreach net $::trunk_nets {
 # builder; without the list it would buffer the trunk again.
 set_propagated_clock [all_clocks]
 # stops here on a view without a built tree
-engine_clock_latency
+set zero {}
+foreach corner $::env(CORNERS) {
+  engine_clock_latency $corner
+  dict set zero $corner 0.0
+}
 estimate_parasitics -placement
 
 # arrivals along the trunk to engine 0
 foreach net $::trunk_nets {
-  set name [$net getName]
-  if {[regexp {^clock_(root|trunk_\d+|west_\d+|stem_0_\d+|engine_tap_0)$} $name]} {
+  if {[regexp {^(clock_(?:root|trunk_\d+|west_\d+|stem_0_\d+|engine_tap_0))_out$} [$net getName] -> name]} {
     utl::info FLW 164 [format "%s at %.1f ps" $name [arrival $name/Y]]
   }
 }
 set items {}
 foreach engine $::clock_engines tap $::clock_engine_taps {
-  lappend items [list $tap [list $engine/core_clk] 0.0]
+  lappend items [list $tap [list $engine/core_clk] $zero]
 }
 pad_clock $items
 foreach engine $::clock_engines {
@@ -170,4 +180,4 @@ foreach engine $::clock_engines {
 }
 
 set ::env(CTS_ARGS) [list -clk_nets $tree_nets -sink_clustering_enable -apply_ndr none \
-  -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L}]
+  -buf_list {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}]
