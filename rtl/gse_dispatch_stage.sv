@@ -73,8 +73,17 @@ module gse_dispatch_stage #(
     end
   end
 
+  // assertions hold once a reset has acted, not from the power-up state
+  logic checking = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (!reset_n) begin
+      checking <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_n && checking) begin
       assert (!(load_valid && !load_ready));
     end
   end

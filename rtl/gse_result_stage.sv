@@ -94,8 +94,17 @@ module gse_result_stage #(
     skid_result <= accept_result;
   end
 
+  // assertions hold once a reset has acted, not from the power-up state
+  logic checking = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (!reset_n) begin
+      checking <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_n && checking) begin
       assert (!(skid_valid && accept));
       assert (!(west_taken && !west_valid));
     end
