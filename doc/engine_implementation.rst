@@ -220,7 +220,10 @@ target                  result under ``build/flow_engine/results/asap7/gse_engin
 ``engine-cts``          ``4_cts.odb``: clock tree, macro clocks joined, repair at both corners
 ``engine-grt``          ``5_1_grt.odb``: global routing and its repair
 ``engine-route``        ``5_route.odb``: detailed routing and fill cells
+``engine-eco``          ``5_4_eco_grt.odb``: repair on the extracted routed wires
+``engine-eco-route``    ``5_5_eco_route.odb``: its detailed routing (not in the build path)
 ``engine-final``        ``6_final.odb``, ``.v``, ``.def``, ``.spef``
+``engine-tree-views``   the views of ``4_cts`` in ``cts4_views/``
 ``engine-gds``          ``6_final.gds``
 ``engine-views``        ``gse_engine.lef`` and ``gse_engine_{fast,typical,slow}.lib``
 ``engine-placed-views`` the same views of ``3_place`` (or ``ENGINE_PLACED_SOURCE``) in
@@ -260,11 +263,39 @@ Routing
 -------
 
 ``pre_global_route.tcl`` takes the tree's double-spaced rule off the clock
-nets and lets them use M2 to M5, since with the rule they took most of the
-north-south tracks over the context column (engine-route-3). Global routing
-keeps its result when overflow remains (``-allow_congestion``), so that the
-detailed router can judge it. The views are written by ``views.tcl``, one
-corner in each session, from the constraints without the driving cell.
+nets, since with the rule they took most of the north-south tracks over the
+context column (engine-route-3), and keeps the clock on M4 and M5: on M2 and
+M3 the tree's branches had twice the resistance it was built for
+(engine-route-6). It also sets a false path from ``scan_enable`` for the
+flow's repair only; both sign-off modes hold that port by case analysis.
+Global routing keeps its result when overflow remains
+(``-allow_congestion``), so that the detailed router can judge it.
+
+``pre_detail_route.tcl`` moves every macro whose M4 pins lie off the M4
+tracks onto them, within half a track pitch, and builds the supply grid
+again (engine-route-7).
+
+``eco.tcl`` (``make engine-eco``) and ``eco_route.tcl``
+(``make engine-eco-route``) repair the routed database, since extraction of
+the routed wires gives far more slew than the global route's estimate did
+(engine-route-8):
+
+1. extraction, with one SPEF read into both corners;
+2. clock nets: a register or macro clock pin over 57 ps at the slow corner
+   (sign-off allows 60 ps at the typical one), or any clock pin over 150 ps,
+   gets a copy of its net's driver beside it, fed from the driver's inputs;
+   the clock port gets a buffer halfway to its loads;
+3. ``repair_design``, then setup and hold repair with the flow's margins;
+4. legalization, and the wires of every net of a new, changed, moved or
+   removed cell are deleted and routed again globally;
+5. in a session of its own, detailed routing, fill, supplies, extraction
+   and the report after the repair.
+
+It writes ``5_5_eco_route.odb``. Its detailed routing reported 808,076
+violations in the first iteration (engine-eco-1) and was stopped, so these
+targets are outside the build path and the final database is made from
+``5_route.odb``. The views are written by ``views.tcl``, one corner in each session,
+from the constraints without the driving cell.
 
 Placement results
 -----------------

@@ -50,7 +50,7 @@ ENGINE_LATE_ORFS = $(ENGINE_ORFS) DONT_USE_CELLS="$(ENGINE_DONT_USE)" CORNERS="s
   SLOW_LIB_FILES='$$(WC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' FAST_LIB_FILES='$$(BC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
 
 .PHONY: engine-synth engine-floorplan engine-place-gp engine-place engine-cts engine-grt engine-route \
-  engine-final engine-gds engine-views engine-placed-views engine-tree-views engine-check engine-image FORCE
+  engine-eco engine-eco-route engine-final engine-gds engine-views engine-placed-views engine-tree-views engine-check engine-image FORCE
 
 engine-synth: $(ENGINE_RESULTS)/1_synth.odb
 engine-floorplan: $(ENGINE_RESULTS)/2_floorplan.odb
@@ -86,6 +86,8 @@ $(ENGINE_RESULTS)/3_place.odb: $(ENGINE_RESULTS)/3_3_place_gp.odb
 engine-cts: $(ENGINE_RESULTS)/4_cts.odb
 engine-grt: $(ENGINE_RESULTS)/5_1_grt.odb
 engine-route: $(ENGINE_RESULTS)/5_route.odb
+engine-eco: $(ENGINE_RESULTS)/5_4_eco_grt.odb
+engine-eco-route: $(ENGINE_RESULTS)/5_5_eco_route.odb
 engine-final: $(ENGINE_RESULTS)/6_final.odb
 engine-gds: $(ENGINE_RESULTS)/6_final.gds
 engine-views: $(ENGINE_RESULTS)/gse_engine.lef
@@ -113,6 +115,18 @@ $(ENGINE_RESULTS)/5_route.odb: $(ENGINE_RESULTS)/5_1_grt.odb $(ENGINE_STAMPS)/dr
 
 $(ENGINE_RESULTS)/6_final.odb: $(ENGINE_RESULTS)/5_route.odb
 	$(ENGINE_LATE_ORFS) do-finish
+
+# Repair on the extracted routed wires, outside the build path: its detailed
+# routing reported 808,076 violations in the first iteration (engine-eco-1),
+# so the final database is still made from 5_route.odb.
+$(ENGINE_STAMPS)/eco.stamp: ENGINE_STAMP_ARGS = --text "$(ENGINE_LATE_TEXT)" \
+  $(ENGINE_FLOW_DIR)/eco.tcl $(ENGINE_FLOW_DIR)/eco_reports.tcl $(ENGINE_FLOW_DIR)/checks.tcl
+
+$(ENGINE_RESULTS)/5_4_eco_grt.odb: $(ENGINE_RESULTS)/5_route.odb $(ENGINE_STAMPS)/eco.stamp
+	$(ENGINE_LATE_ORFS) RUN_SCRIPT=$(ENGINE_FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+
+$(ENGINE_RESULTS)/5_5_eco_route.odb: $(ENGINE_RESULTS)/5_4_eco_grt.odb $(ENGINE_FLOW_DIR)/eco_route.tcl
+	$(ENGINE_LATE_ORFS) RUN_SCRIPT=$(ENGINE_FLOW_DIR)/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route run
 
 $(ENGINE_RESULTS)/6_final.gds: $(ENGINE_RESULTS)/6_final.odb
 	$(ENGINE_LATE_ORFS) do-gds

@@ -1,0 +1,21 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_4_eco_grt.odb 5_route.sdc
+source $::env(ENGINE_FLOW)/checks.tcl
+set_thread_count $::env(NUM_CORES)
+source $::env(ENGINE_FLOW)/eco_reports.tcl
+
+# a session of its own, as the stock flow routes in detail
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 30 -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+check_supplies placed
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+if {![design_is_routed]} {
+  utl::error FLW 102 "unrouted nets after the repair"
+}
+
+extract_corners $::env(RESULTS_DIR)/5_4_eco_after.spef
+report_eco after
+
+orfs_write_db $::env(RESULTS_DIR)/5_5_eco_route.odb
