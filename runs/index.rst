@@ -253,3 +253,33 @@ column.
      - stopped in the first iteration (filter bank pins off track)
      - —
      - engine-route-7.rst
+   * - engine-route-8
+     - gse_engine
+     - detailed routing, final report, GDS, views; first full signoff run (extracted, signoff's figures)
+     - -106.4 (118 endpoints)
+     - -2,877
+     - -13.9 at the fast corner (9 endpoints)
+     - —
+     - 6 M4 spacing markers at stacked beam banks; the kit's deck passes
+     - 16,923 um² of cells, 62%
+     - engine-route-8.rst
+   * - engine-eco-1
+     - gse_engine
+     - repair on the extracted routed wires; detailed routing stopped at 808,076 violations in its first iteration
+     - -7.8 after repair on wire-less new nets (estimate)
+     - —
+     - -32.5 after repair (estimate)
+     - —
+     - stopped
+     - —
+     - engine-eco-1.rst
+   * - top-route-2
+     - gse_cluster
+     - through the final report on the engine's clock-tree views; CTS runs on the routed views
+     - -84.2 (final, extracted)
+     - -4,570.6
+     - -21.6 on row_data (fast)
+     - 0
+     - 0 after the sixth iteration
+     - 196,632 um² die, 167,326 instances
+     - top-route-2.rst
