@@ -14,41 +14,47 @@ filters in eight `fakeregfile_128x64` banks.
 
 ![placed gse_engine](runs/engine_placed.png)
 
-The design is **not signed off**. RTL is frozen (see below). Neither level
-has been routed in detail, so there is no GDS, no hand-off view of a routed
-engine and no full `signoff run` on either level; only `lock`, `design`,
-`bench`, `coverage`, `mutants`, the early constraint checks and, on the
-engine's clock tree database, `placement`, `grid`, `macros`, `size`,
-`structure` and `crossings` have results, all passing (signoff-partial-1).
-The open items, each with its figure, are in `signoff/pending`. State of the
-layout:
+The design is **not signed off**. The engine is routed, with GDS and views,
+and `signoff run` on it fails on slack, clocks, electrical, routing and rtl
+(22 checks pass; engine-route-8, `runs/signoff.csv`); every other check of the engine passes,
+DRC, LVS, IR drop and the gate-level runs among them. The top has no full
+`signoff run`. The open items, each with its figure, are in `signoff/pending`.
+State of the layout:
 
-- Engine: with the context banks in columns under the filter banks the
-  engine routes globally after its tree without overflow. With the clock
-  routed on M4 and M5 only (on M2 and M3 its branches came 150 ps late,
-  engine-route-6), repair at global routing left setup at -39.2 ps and met
-  hold with its 8 ps margin (engine-route-7). Detailed routing first stopped
-  at the filter banks' pins, 12 nm off the M4 tracks; a hook before detailed
-  routing now moves them onto the tracks. That detailed routing was running
-  at the end of the session, down to 130 violations after 43,399 in its first
-  iteration; its final report, GDS and views had not been made.
-- Top: routed in a trial on the views of the engine's clock-tree database;
-  its flow changes were not committed and the top has no GDS.
+- Engine: detailed routing took 4 h 14 min and left six M4 spacing markers,
+  one at the lowest pin of each beam bank that stands on another, since the
+  banks are stacked with no gap. Extraction of the routed wires gives setup
+  -106.4 ps and hold -13.9 ps, and 629 pins over the slew limit, where the
+  global route's estimate had shown ten. A repair on the routed database
+  (`make engine-eco`, engine-eco-1) fixed most of that on paper, but its
+  detailed routing reported 808,076 violations in the first iteration and was
+  stopped; it is outside the build path.
+- Top: on the routed engine's views its tree leaves setup at -64.5 ps, led
+  by `row_req_ready`, and row inputs meet hold (top-route-2). It has been
+  through its final report only on the engine's clock-tree views
+  (top-route-2); it has no GDS and no full `signoff run`.
 
 Known misses and weaknesses:
 
-- Insertion delay. The engine's own tree is 506 to 541 ps at the slow corner
-  (engine-cts-2, estimated wires) against the 250 ps that the plan gives it,
-  and the top's trunk reaches the engine pins at 372 to 390 ps against 330 ps
-  (top-route-1), so `core_clk`'s 595 ps target is missed by far. The tree
-  builder balances the ungated registers against the deepest clock-gated
-  branch with chains of delay buffers (engine-cts-1).
+- Insertion delay and skew. The engine's registers are 271.8 to 509.0 ps
+  behind its clock pin at the slow corner (its slow view); the tree builder
+  balances the ungated registers against the deepest clock-gated branch with
+  chains of delay buffers. With the top's trunk the 595 ps target of
+  `core_clk` is missed by far, and sign-off's port-skew rule fails on 33 of
+  the engine's 3,894 port registers.
+- `rtl`: synthesis turned the engine's 5-bit `stage6_old_position` into
+  sixteen registers, which sign-off's register pairing cannot match, and the
+  registers that read it differ. The gate-level runs pass from all starts.
+- `row_req_ready` has no room at the top: the engine's budget on that input
+  has to be tightened (top-route-2).
+- Paths between `csr_clk` and `core_clk` miss hold when each corner is timed
+  alone (-26.1 ps slow and -31.3 ps fast after the top's tree, top-route-2).
 - The workload figure has no margin: 3,000 is the port's full rate. Its
   window opens 1,000 cycles after every engine has had 32 active slots
   (doc/verification.rst).
 - Mutant survivors that no port shows are listed in doc/verification.rst.
-- Not run: the scan shift simulation and flat timing on final netlists (none
-  exist), IR drop, DRC and LVS.
+- Not run on final netlists of both levels: flat timing and the targets
+  script. The scan shift simulation passes on the engine's final netlist.
 
 RTL freeze
 ----------
@@ -57,29 +63,33 @@ The RTL was frozen at commit `e45010d`. One change followed, with its reason
 in the commit message (`9fe2e8a`): the four-state reset simulation found
 `query_ready` unknown after the power-up core reset, so the csr reset is now
 synchronized on `core_clk` and the core domain uses the control registers'
-reset values until it ends. The engine's RTL is unchanged since the freeze.
+reset values until it ends. A second (`b680edc`) touches assertions only:
+those of `gse_dispatch_stage` and `gse_result_stage` start after the first
+reset, since from a random power-up state they judged the registered reset
+before any reset had acted and failed every gate-level run. The engine's RTL
+is unchanged since the freeze.
 
 Targets and measured results
 ----------------------------
 
-Figures name the run that made them (records in `runs/`). Timing before
-detailed routing rests on estimated parasitics and the typical-only SRAM
-models, and the top's on a stand-in of the engine's view, so every timing
-figure here is an estimate.
+Figures name the run that made them (records in `runs/`). The engine's
+figures from engine-route-8 are sign-off's, on extracted parasitics; timing
+before detailed routing rests on estimated parasitics, and all timing on the
+typical-only SRAM models.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| `core_clk` at SS, 0.63 V, 100 C, 5% OCV | 909 ps, setup slack >= 0 | engine -31.7 ps after the tree, at a request-queue clock gate's enable fed from `row_req_ready`; top -5.9 ps at global routing | engine-cts-3, top-route-1 |
-| hold at SS and FF | >= 0 | engine -20.4 ps after the tree with the 8 ps margin included, on a scan input; top +11.9 ps at global routing | engine-cts-3, top-route-1 |
-| insertion delay | 595 ps `core_clk`, 715 ps `csr_clk` | missed: engine tree 506 to 541 ps alone, top trunk 372 to 390 ps to the engine pins, top registers 604 to 673 ps on a 240 ps stand-in of the engine's tree | engine-cts-2, top-route-1 |
-| skew | 100 ps | engine registers 362 to 469 ps before repair (107 ps); top and engine registers within 69 ps on the stand-in | engine-cts-2, top-route-1 |
+| `core_clk` at SS, 0.63 V, 100 C, 5% OCV | 909 ps, setup slack >= 0 | missed: engine -106.4 ps extracted after detailed routing, 118 endpoints, at the code bank's inputs; top -64.5 ps after its tree on the routed engine's views | engine-route-8 (signoff), top-route-2 |
+| hold at SS and FF | >= 0 | missed: engine -13.9 ps at FF, 9 endpoints at filter bank 0; top row inputs +13.7 ps after its tree, paths between `csr_clk` and `core_clk` -31.3 ps | engine-route-8 (signoff), top-route-2 |
+| insertion delay | 595 ps `core_clk`, 715 ps `csr_clk` | missed: engine registers 271.8 to 509.0 ps behind the engine pin (slow view), engine pins 387 to 401 ps from the top's port | engine-route-8, top-route-2 |
+| skew | 100 ps | missed: engine setup skew 266.1 ps in the final report; sign-off's port skew 84.7 ps against 45.45 | engine-route-8 |
 | hop, row accepted to next row request | 12 cycles at most | 9 cycles | rebank-traces-1, workload run |
 | throughput | 3,000 expansions per 1,000 cycles (3.3 G/s) | 3,000 | bench, workload run |
 | SLVT share | 35% of cells at most | 2.17% of the engine's 78,533 cells after the tree | engine-cts-3 |
 | engine starting utilization | 52% | 51.93% | engine-route-4 |
 | top channels | 12 um at most | 11.64 um | top-route-1 |
 | routing layers | engine M1 to M5, top to M7, M8 and M9 supply | engine global routing on M2 to M5 without overflow; top on M2 to M7 with its mesh on M8 and M9 | engine-route-5, top-route-1 |
-| static IR drop | 3% per rail (1% engine, 2% top) | not measured: no routed grid | — |
+| static IR drop | 3% per rail (1% engine, 2% top) | engine 0.626% VDD, 0.630% VSS (signoff); top not measured | engine-route-8 |
 | engine size | about 25,000 cells planned; 75,000 at synthesis (1.5 x the locked 50,000), buffers and ties aside | 58,313 (65,467 with buffers and ties), the size check passes; the beam depth stays 16 | signoff-partial-1 |
 | top size | 30,000 cells at synthesis (1.5 x 20,000), buffers and ties aside | 27,731 (31,988 with buffers and ties), the size check passes | signoff-partial-1 |
 | SRAM macros | 96 | 96 (16 in each of six engines) | engine-cts-3 |
