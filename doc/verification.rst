@@ -441,11 +441,15 @@ checked. The run passes when
   row, a result, a write response and a read response
 - no assertion of the RTL fails
 
+The assertions of ``gse_dispatch_stage`` and ``gse_result_stage`` start after
+the first reset: sign-off's gate-level runs start from random register
+values, in which the registered reset may read 1 before any reset has acted.
+
 Results
 ~~~~~~~
 
-The scan shift was run with Verilator 5.046 on netlists written with
-``write_verilog``, not on final netlists, which did not exist yet: the
+The scan shift was run with Verilator 5.046 on the engine's final netlist
+and on netlists written with ``write_verilog`` before the final ones: the
 engine after clock tree synthesis (``4_cts.odb`` of engine-cts-3), and two
 tops with six instances of that engine, the placed top of the flow (whose
 5,069 own flops were not yet in the chains, so its chains run through the
@@ -459,6 +463,9 @@ run                  result                                               time
 ==================== ==================================================== ==============
 scan, engine CTS     pass, 8 chains of 1,469 to 1,470 flops, 11,753 as    67 s
                      in the netlist (18,923 of 81,889 cells simulated)
+scan, engine final   pass, 8 chains of 1,469 to 1,470 flops, 11,753 as    65 s
+                     in the netlist (19,442 of 80,280 cells simulated),
+                     on ``6_final.v`` of engine-route-8
 scan, top placed     pass, 8 chains of 8,814 to 8,820 flops, 70,518 as    224 s
                      in the netlists
 scan, top CTS        pass, 8 chains of 9,783 to 9,790 flops, 78,277 as    239 to 384 s

@@ -283,3 +283,13 @@ column.
      - 0 after the sixth iteration
      - 196,632 um² die, 167,326 instances
      - top-route-2.rst
+   * - top-route-3
+     - gse_cluster
+     - committed flow on the routed engine's views; stopped in hold repair at global routing
+     - -113.3 at global routing (2,626 endpoints)
+     - -80,095 at the endpoints
+     - -25.1 when stopped (-45.9 before repair)
+     - 0
+     - not routed in detail
+     - —
+     - top-route-3.rst

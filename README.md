@@ -29,10 +29,12 @@ State of the layout:
   (`make engine-eco`, engine-eco-1) fixed most of that on paper, but its
   detailed routing reported 808,076 violations in the first iteration and was
   stopped; it is outside the build path.
-- Top: on the routed engine's views its tree leaves setup at -64.5 ps, led
-  by `row_req_ready`, and row inputs meet hold (top-route-2). It has been
-  through its final report only on the engine's clock-tree views
-  (top-route-2); it has no GDS and no full `signoff run`.
+- Top: on the routed engine's views the committed flow routes globally
+  without overflow, but repair leaves setup at -113.3 ps on 2,626 endpoints,
+  led by `row_req_ready`, and hold repair stalled at -25.1 ps on the result
+  chain's skid registers (top-route-3, stopped). It has been through its final
+  report only on the engine's clock-tree views (top-route-2); it has no GDS
+  and no full `signoff run`.
 
 Known misses and weaknesses:
 
