@@ -72,7 +72,7 @@ module gse_filter (
   logic [7:0][5:0] stage1_bit_a;
   logic [7:0][5:0] stage1_bit_b;
   logic [7:0][1:0] stage1_first_word;
-  logic [7:0]      stage1_in_bank [8];
+  logic [7:0][7:0] stage1_in_bank;
   logic [4:0]      stage1_filter;
   logic [31:0]     stage1_filter_valid;
   logic [7:0]      stage1_second;

@@ -102,3 +102,7 @@ hold = { scan_enable = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "SDFH scan flip-flops are swapped in after the floorplan and stitched into eight chains after global placement"
+
+[[retimed]]
+registers = ["u_sorter.after_first[42]", "u_sorter.after_first[52]", "u_sorter.after_first[62]", "u_sorter.after_first[72]"]
+reason = "the exchanges of sorter layers one and two stay inside each group of four lanes, so bit 2 of the lane field at positions 4 to 7 is always 1 there and synthesis replaces these four registers by a constant"

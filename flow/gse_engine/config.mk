@@ -23,7 +23,7 @@ export ABC_CLOCK_PERIOD_IN_PS = 909
 export CORNER = WC
 export ASAP7_USE_VT = LVT SLVT RVT
 export ADDER_MAP_FILE =
-export SYNTH_ARGS = -noabc
+export SYNTH_ARGS = -noabc -nofsm
 export SYNTH_HIERARCHICAL = 0
 
 # outline, pins, scan cells
