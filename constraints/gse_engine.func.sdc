@@ -30,6 +30,10 @@ set row_inputs [get_ports {row_valid row_data[*] row_req_ready}]
 set row_outputs [get_ports {row_ready row_req_valid row_req_data[*]}]
 set_input_delay {*}$outside -max 500 $row_inputs
 set_input_delay {*}$outside -min 0 $row_inputs
+# row_req_ready is budgeted 25 ps tighter than the other row inputs: at the
+# top its setup and hold window lacked 28.8 ps (top-route-2), and the engine's
+# own path from it is short.
+set_input_delay {*}$outside -max 525 [get_ports row_req_ready]
 set_output_delay {*}$outside -max 455 $row_outputs
 set_output_delay {*}$outside -min 0 $row_outputs
 

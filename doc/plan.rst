@@ -435,7 +435,8 @@ in the middle (in two rows of four, in a column of facing pairs, and back to
 back), and each left the buses that cross the middle too few tracks, since
 over a bank only M5 runs and then only north and south (engine-route-1 to 3).
 With the banks at the edges, global routing of the placed engine overflowed
-23 times less (engine-route-4). The north band, 30 um under the row pins, is
+23 times less (engine-route-4). The north band, 28.38 um under the row pins
+(30 um less the three 0.54 um gaps between the context banks of a column), is
 kept free of macros so that the 704 row wires enter the row register, the
 scorers and the hashes directly. The sort, the merge and the load and result
 logic sit in the middle and the south of the engine.

@@ -10,8 +10,8 @@ import odb
 UTILIZATION = 52.0
 UTILIZATION_TOLERANCE = 1.0
 WIDTH = 105.0
-NORTH_BAND = 30.0
-SOUTH_BAND = 12.0
+NORTH_BAND = 28.38
+SOUTH_BAND = 11.0
 MIDDLE = 60.0
 CHAINS = 8
 NORTH_BUSES = ("row_data", "row_valid", "row_ready", "row_req_valid", "row_req_ready", "row_req_data")

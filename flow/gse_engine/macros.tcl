@@ -9,8 +9,13 @@ set site_width 0.054
 set row_height 0.27
 
 # Positions follow the core, so the plan holds for any height that synthesis gives.
-set north_band 30.0
-set south_band_minimum 12.0
+# The context banks stand two rows apart: stacked with no gap, the wire to
+# the lowest pin of each bank passed within the M4 spacing of the next bank's
+# obstruction (six markers in engine-route-8). The north band gives up the
+# three gaps.
+set context_gap [expr {2 * $row_height}]
+set north_band [expr {30.0 - 3 * $context_gap}]
+set south_band_minimum 11.0
 
 # banks by master, in hierarchy order
 proc find_banks {block master_name count} {
@@ -67,13 +72,13 @@ for {set i 0} {$i < 4} {incr i} {
 # Banks in the middle, in rows or in a column, left the buses crossing them
 # only M5 over the banks and narrow gaps beside them (engine-route-1 to 3).
 set context_top $column_bottom
-set context_bottom [expr {$context_top - 4 * $context_height}]
+set context_bottom [expr {$context_top - 4 * $context_height - 3 * $context_gap}]
 if {$context_bottom < $core_bottom + $south_band_minimum} {
   utl::error FLW 34 "context columns reach into the south band"
 }
 set context_east_x [expr {$core_left + floor(($core_right - $context_width - $core_left) / $site_width) * $site_width}]
 for {set i 0} {$i < 4} {incr i} {
-  set y [snap [expr {$context_top - ($i + 1) * $context_height}] $core_bottom $row_height]
+  set y [snap [expr {$context_top - ($i + 1) * $context_height - $i * $context_gap}] $core_bottom $row_height]
   put [lindex $context_banks $i] $core_left $y MY
   put [lindex $context_banks [expr {$i + 4}]] $context_east_x $y R0
 }
@@ -81,3 +86,10 @@ set x [expr {$core_left + $context_width}]
 set middle [expr {$context_east_x - $x}]
 utl::info FLW 35 [format "middle %.2f um wide between the context columns, south band %.2f um" \
   $middle [expr {$context_bottom - $core_bottom}]]
+
+# The macros' M4 pins lie on every third M4 track when a macro's origin is a
+# multiple of 48 nm, and the row grid leaves the filter banks 12 nm off
+# (DRT-0255 in engine-route-7). Every macro is moved onto the tracks by less
+# than half a pitch, inside its halo, before the supply grid is built.
+source $::env(ENGINE_FLOW)/macro_tracks.tcl
+move_macros_onto_m4_tracks
