@@ -63,7 +63,10 @@ setting                  value                                      reason
 ``DONT_USE_CELLS``       platform list, ``DFFHQx4``, and for        ``DFFHQx4`` has no scan twin; given on make's command
                          synthesis also SLVT and RVT                line because the platform sets it with ``=``
 ``ADDER_MAP_FILE``       empty                                      the stock adder map is slow at this clock
-``SYNTH_ARGS``           ``-noabc``                                 no difference in cells or area against the default
+``SYNTH_ARGS``           ``-noabc -nofsm``                          ``-noabc`` made no difference in cells or area;
+                                                                    without ``-nofsm`` synthesis recoded
+                                                                    ``stage6_old_position`` into 16 registers that
+                                                                    sign-off's rtl check cannot pair (engine-route-8)
 ``SYNTH_HIERARCHICAL``   0                                          instance names keep the hierarchy, which the
                                                                     macro placement reads
 ======================== ========================================== =================================================
@@ -99,20 +102,26 @@ Macro placement
 
 ``flow/gse_engine/macros.tcl`` finds the banks by master, sorts each kind by
 instance name, and derives every position from the core. Every bank is R0 or
-MY and fixed. Rows are cut 0.54 um around every macro.
+MY and fixed. Rows are cut 0.54 um around every macro. Every macro is then
+moved onto the M4 tracks by less than half a pitch (``macro_tracks.tcl``):
+the pins lie on every third M4 track, and off the tracks the router found
+no way into them (engine-route-7).
 
 * The filter banks stand in two columns of four (134.4 um tall) that hang from
   the north band, the west column mirrored with its pins facing east at the
   core's west edge, the east column at R0 with its pins facing west at the
   east edge.
-* The north band is the top 30 um of the core, under the row pins, and holds
-  no macro.
+* The north band is the top 28.38 um of the core, under the row pins, and
+  holds no macro.
 * The context banks stand in two columns of four under the filter columns,
   the west column mirrored at the core's west edge and the east column at R0
-  at the east edge, so that their pins face the middle. The middle is about
+  at the east edge, so that their pins face the middle. The banks of a column
+  stand two rows (0.54 um) apart: stacked without a gap, the wire to the
+  lowest pin of each bank passed within the M4 spacing of the next bank
+  (engine-route-8). The middle is about
   70.5 um wide between the context columns and 87 um between the filter
   columns, and holds no macro.
-* The rest of the south of the core, at least 12 um under the context
+* The rest of the south of the core, at least 11 um under the context
   columns, is left to the load and result logic.
 
 The three floorplans before this one, with the context banks in the middle of
@@ -243,21 +252,42 @@ placement, for CI.
 Clock tree
 ----------
 
-``pre_cts.tcl`` moves every macro pin on a net that clocks flip-flops to a net
-of its own, so that the tree builder does not give the macros a tree apart
-from their registers, and sets the clock wires' estimate to M5. The tree is
-built from SLVT buffers (``BUFx12f``, ``BUFx8``, ``BUFx4f``). ``post_cts.tcl``
-then hangs each macro pin on the leaf net of the ungated register tree nearest
-to it, reads the constraints again with the tree built, frees the hold
-buffers (``HB*xp67``) that the platform bars, and repairs setup and hold at
-the slow and fast corners together with margins of 5 and 8 ps. From the tree
-on, the flow reads both corners (``CORNERS = slow fast``); placement keeps
-the slow corner alone.
+Synthesis gives 123 clock gates (``gse_clock_gate``, one ``ICGx1`` each), and
+most of them reach registers all over the engine: the stage 2 gate clocks
+1,006 registers in a box of 79 x 231 um, a slot gate 36 registers over 110 um.
+The stock tree builder then built a subtree from each gate's place to all its
+registers and delayed the ungated registers to match the deepest one, so the
+registers lay 271.8 to 509.0 ps behind the clock pin at the slow corner
+(engine-route-8).
 
-The builder treats each clock gate as a sink of the root tree and delays the
-ungated registers and the shallow gated branches to match the deepest gated
-branch, so the tree reaches the registers in 506 to 541 ps at the slow corner
-(engine-cts-2), against the 250 ps that the clocking plan gives it.
+``pre_cts.tcl`` therefore does the following before the tree is built:
+
+1. Every macro pin on a net that clocks flip-flops is moved to a net of its
+   own, so that the builder does not give the macros a tree apart from their
+   registers.
+2. Each gate is split (``clone_gates.tcl``). Its registers are cut in halves
+   along the longer side of their box until a part has at most 24 registers
+   and spans at most 30 um in width plus height, and each part gets a copy of
+   the gate at its centre, fed by the same clock, enable and test enable. A
+   copy has the function of the original, so no register's next state
+   changes.
+3. Every gate becomes ``ICGx4`` in SLVT, which drives its part directly.
+4. The clock wires are estimated on M5.
+
+Only the clock port's net gets a tree (``CTS_ARGS`` with ``-clk_nets
+core_clk``), built from SLVT buffers (``BUFx12f``, ``BUFx8``, ``BUFx4f``);
+the gates are its sinks. ``post_cts.tcl`` then gives each macro clock pin a
+copy of the nearest leaf buffer of the ungated tree, fed from that buffer's
+input, reads the constraints again with the tree built, gives every clock
+pin over 57 ps of slew at the slow corner a copy of its driver beside it
+(``clock_slew.tcl``), frees the hold buffers (``HB*xp67``) that the platform
+bars, and repairs setup and hold at the slow and fast corners together with
+margins of 5 and 8 ps. A false path from ``scan_enable`` holds for this
+repair only, since both sign-off modes hold that port by case analysis. From
+the tree on, the flow reads both corners (``CORNERS = slow fast``); placement
+keeps the slow corner alone.
+
+The trials that chose these settings are in engine-cts-4.
 
 Routing
 -------
@@ -271,9 +301,11 @@ flow's repair only; both sign-off modes hold that port by case analysis.
 Global routing keeps its result when overflow remains
 (``-allow_congestion``), so that the detailed router can judge it.
 
-``pre_detail_route.tcl`` moves every macro whose M4 pins lie off the M4
-tracks onto them, within half a track pitch, and builds the supply grid
-again (engine-route-7).
+``pre_detail_route.tcl`` repeats the move onto the M4 tracks as a guard and
+builds the supply grid again if any macro moved. ``pre_global_route.tcl``
+also sets a slew margin of 20% and a capacitance margin of 10% for the
+repair after global routing: at global routing ten pins were over the slew
+limit and after extraction of the routed wires 629 (engine-route-8).
 
 ``eco.tcl`` (``make engine-eco``) and ``eco_route.tcl``
 (``make engine-eco-route``) repair the routed database, since extraction of

@@ -63,7 +63,8 @@ export TNS_END_PERCENT = 100
 export PRE_CTS_TCL = $(ENGINE_FLOW)/pre_cts.tcl
 export POST_CTS_TCL = $(ENGINE_FLOW)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -clk_nets core_clk \
+  -buf_list {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
 export HOLD_SLACK_MARGIN = 8
 export SETUP_SLACK_MARGIN = 5
 

@@ -64,8 +64,12 @@ proc ungated_clock_net {net} {
   }
 }
 
-# Each parked pin joins the leaf net of the ungated register tree whose buffer
-# stands nearest. A gated leaf would gate the macro's clock with it.
+# Each parked pin gets a copy of the leaf buffer of the ungated register tree
+# that stands nearest, fed from that buffer's input and placed beside the pin,
+# so that the macro sits at the leaves' level of the tree. A gated leaf would
+# gate the macro's clock with it. Hung on the leaf net itself, a filter bank's
+# read clock had 190 ps of slew at the typical corner, against 60 ps allowed
+# (engine-route-8).
 proc join_macro_clocks {} {
   set block [ord::get_db_block]
   set leaves {}
@@ -82,10 +86,11 @@ proc join_macro_clocks {} {
     foreach term [$net getITerms] {
       if {[$term isOutputSignal] && [regexp {^(BUF|INV|CKINV|CLK)} [[[$term getInst] getMaster] getName]]} {
         set location [[$term getInst] getLocation]
+        set driver $term
       }
     }
     if {$location ne "" && [ungated_clock_net $net]} {
-      dict set leaves [$net getName] [list $net {*}$location]
+      dict set leaves [$net getName] [list $driver {*}$location]
     }
   }
   if {![dict size $leaves]} {
@@ -110,11 +115,24 @@ proc join_macro_clocks {} {
           set best_distance $distance
         }
       }
+      set source [$best getInst]
+      set copy [odb::dbInst_create $block [$source getMaster] macro_clkbuf_$count]
+      $copy setOrient R0
+      $copy setLocation $x $y
+      $copy setPlacementStatus PLACED
+      foreach term [$source getITerms] {
+        if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
+          [$copy findITerm [[$term getMTerm] getName]] connect [$term getNet]
+        }
+      }
+      set output [odb::dbNet_create $block macro_clk_$count]
+      $output setSigType CLOCK
+      [$copy findITerm [[$best getMTerm] getName]] connect $output
       $iterm disconnect
-      $iterm connect $best
+      $iterm connect $output
       incr count
     }
     odb::dbNet_destroy $net
   }
-  utl::info FLW 83 "$count macro clock pins joined to the register tree"
+  utl::info FLW 83 "$count macro clock pins joined to the register tree, each by a copy of its nearest leaf buffer"
 }

@@ -21,3 +21,11 @@ set_routing_layers -clock M4-M5
 # flow-only exception the repair after global routing buffered hundreds of
 # enable pins for hold against late gated branches.
 set_false_path -from [get_ports scan_enable]
+
+# At global routing ten pins were over the 150 ps slew limit; after detailed
+# routing and extraction 629 were (engine-route-8), on long nets whose routed
+# wires came out longer and more capacitive than the estimate. The repair
+# after global routing therefore aims 20% under the slew limit and 10% under
+# the capacitance limits.
+set ::env(SLEW_MARGIN) 20
+set ::env(CAP_MARGIN) 10

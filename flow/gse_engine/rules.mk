@@ -37,12 +37,12 @@ ENGINE_FLOORPLAN_SETTINGS = $(call engine_settings,outline macro.placement power
 ENGINE_PLACE_SETTINGS = $(call engine_settings,routing placement)
 ENGINE_FLOORPLAN_INPUTS = $(ENGINE_SDC_FILES) \
   $(addprefix $(ENGINE_FLOW_DIR)/,outline.tcl pins.tcl post_floorplan.tcl scan_swap.tcl \
-  macros.tcl post_macro_place.tcl pdn.tcl check_grid.tcl checks.tcl)
+  macros.tcl macro_tracks.tcl post_macro_place.tcl pdn.tcl check_grid.tcl checks.tcl)
 ENGINE_PLACE_INPUTS = $(addprefix $(ENGINE_FLOW_DIR)/,post_global_place.tcl scan_stitch.tcl post_detail_place.tcl checks.tcl)
 ENGINE_CTS_SETTINGS = $(call engine_settings,clock.tree)
 ENGINE_ROUTE_SETTINGS = $(call engine_settings,global.and.detailed.route)
 ENGINE_DETAIL_ROUTE_SETTINGS = $(call engine_settings,detail.routing)
-ENGINE_CTS_INPUTS = $(addprefix $(ENGINE_FLOW_DIR)/,pre_cts.tcl post_cts.tcl macro_clocks.tcl checks.tcl)
+ENGINE_CTS_INPUTS = $(addprefix $(ENGINE_FLOW_DIR)/,pre_cts.tcl post_cts.tcl macro_clocks.tcl clone_gates.tcl clock_slew.tcl checks.tcl)
 
 # From the clock tree on, timing is repaired at the slow and the fast corner
 # together. Placement keeps the single slow corner it was built with.
@@ -91,6 +91,8 @@ engine-eco-route: $(ENGINE_RESULTS)/5_5_eco_route.odb
 engine-final: $(ENGINE_RESULTS)/6_final.odb
 engine-gds: $(ENGINE_RESULTS)/6_final.gds
 engine-views: $(ENGINE_RESULTS)/gse_engine.lef
+ENGINE_PLACED_VIEWS = $(ENGINE_RESULTS)/placed_views
+ENGINE_PLACED_SOURCE ?= 3_place
 engine-placed-views: $(ENGINE_PLACED_VIEWS)/gse_engine.lef
 ENGINE_TREE_VIEWS = $(ENGINE_RESULTS)/cts4_views
 engine-tree-views: $(ENGINE_TREE_VIEWS)/gse_engine.lef
@@ -108,7 +110,7 @@ $(ENGINE_RESULTS)/5_1_grt.odb: $(ENGINE_RESULTS)/4_cts.odb $(ENGINE_STAMPS)/rout
 	$(ENGINE_LATE_ORFS) do-5_1_grt
 
 $(ENGINE_STAMPS)/drt.stamp: ENGINE_STAMP_ARGS = --text "$(ENGINE_LATE_TEXT)" --text '$(ENGINE_DETAIL_ROUTE_SETTINGS)' \
-  $(ENGINE_FLOW_DIR)/pre_detail_route.tcl $(ENGINE_FLOW_DIR)/pdn.tcl $(ENGINE_FLOW_DIR)/checks.tcl
+  $(ENGINE_FLOW_DIR)/pre_detail_route.tcl $(ENGINE_FLOW_DIR)/macro_tracks.tcl $(ENGINE_FLOW_DIR)/pdn.tcl $(ENGINE_FLOW_DIR)/checks.tcl
 
 $(ENGINE_RESULTS)/5_route.odb: $(ENGINE_RESULTS)/5_1_grt.odb $(ENGINE_STAMPS)/drt.stamp
 	$(ENGINE_LATE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
@@ -120,7 +122,7 @@ $(ENGINE_RESULTS)/6_final.odb: $(ENGINE_RESULTS)/5_route.odb
 # routing reported 808,076 violations in the first iteration (engine-eco-1),
 # so the final database is still made from 5_route.odb.
 $(ENGINE_STAMPS)/eco.stamp: ENGINE_STAMP_ARGS = --text "$(ENGINE_LATE_TEXT)" \
-  $(ENGINE_FLOW_DIR)/eco.tcl $(ENGINE_FLOW_DIR)/eco_reports.tcl $(ENGINE_FLOW_DIR)/checks.tcl
+  $(ENGINE_FLOW_DIR)/eco.tcl $(ENGINE_FLOW_DIR)/eco_reports.tcl $(ENGINE_FLOW_DIR)/clock_slew.tcl $(ENGINE_FLOW_DIR)/checks.tcl
 
 $(ENGINE_RESULTS)/5_4_eco_grt.odb: $(ENGINE_RESULTS)/5_route.odb $(ENGINE_STAMPS)/eco.stamp
 	$(ENGINE_LATE_ORFS) RUN_SCRIPT=$(ENGINE_FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
@@ -135,8 +137,6 @@ $(ENGINE_RESULTS)/6_final.gds: $(ENGINE_RESULTS)/6_final.odb
 # corners loaded the fast view would get the slow clock-to-output. The views of
 # the placed engine let the top start before the engine is routed.
 ENGINE_VIEW_CORNERS = BC:fast TC:typical WC:slow
-ENGINE_PLACED_VIEWS = $(ENGINE_RESULTS)/placed_views
-ENGINE_PLACED_SOURCE ?= 3_place
 
 engine_views = for view in $(ENGINE_VIEW_CORNERS); do \
 	  set -- $$(echo $$view | tr : ' '); \

@@ -1,0 +1,109 @@
+# Sign-off allows 60 ps of slew at a register's or macro's clock pin at the
+# typical corner. Clock pins over the given limit, and any pin over its
+# max_slew, are the candidates.
+proc slew_violators {limit} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set report [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $report "\n"] {
+    if {[regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} {
+      lappend pins [get_pins [sta_name $name]]
+    }
+  }
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew > $limit && $slew <= 150} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+proc sta_name {name} {
+  string map {[ {\[} ] {\]}} $name
+}
+
+proc center {box} {
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# A slow clock net gets a copy of its driver beside its slow loads, fed from
+# the driver's inputs, so that they keep their place in the tree. A port
+# gets a buffer halfway to them.
+proc clock_slew_port_first {block a b} {
+  expr {[llength [[$block findNet $b] getBTerms]] - [llength [[$block findNet $a] getBTerms]]}
+}
+
+proc repair_clock_slew {limit} {
+  set block [ord::get_db_block]
+  set loads [dict create]
+  foreach pin [slew_violators $limit] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [$iterm isOutputSignal]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    dict lappend loads [$net getName] [list $pin $iterm]
+  }
+  # port nets first, since insert_buffer refuses to run once the odb edits
+  # below have left the estimated parasitics stale (EST-0104)
+  set names [lsort -command [list clock_slew_port_first $block] [dict keys $loads]]
+  set count 0
+  foreach name $names {
+    set pins [dict get $loads $name]
+    set net [$block findNet $name]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    set xs {}
+    set ys {}
+    foreach pair $pins {
+      lassign [center [[lindex $pair 1] getBBox]] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set x [expr {([tcl::mathop::+ {*}$xs]) / [llength $xs]}]
+    set y [expr {([tcl::mathop::+ {*}$ys]) / [llength $ys]}]
+    if {$driver eq ""} {
+      lassign [center [[lindex [$net getBTerms] 0] getBBox]] px py
+      set mx [ord::dbu_to_microns [expr {($x + $px) / 2}]]
+      set my [ord::dbu_to_microns [expr {($y + $py) / 2}]]
+      set first [lindex [$net getITerms] 0]
+      insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -net [get_nets $name] \
+        -location [list $mx $my] -buffer_name eco_port_$count -net_name eco_port_$count
+      [$first getNet] setSigType CLOCK
+      utl::info FLW 103 "$name: buffer halfway from the port"
+    } else {
+      set source [$driver getInst]
+      set copy [odb::dbInst_create $block [$source getMaster] eco_clock_$count]
+      $copy setOrient [$source getOrient]
+      $copy setLocation $x $y
+      $copy setPlacementStatus PLACED
+      foreach iterm [$source getITerms] {
+        set input [$iterm getNet]
+        if {$input ne "NULL" && [$iterm isInputSignal]} {
+          [$copy findITerm [[$iterm getMTerm] getName]] connect $input
+        }
+      }
+      set output [odb::dbNet_create $block eco_clock_$count]
+      $output setSigType CLOCK
+      [$copy findITerm [[$driver getMTerm] getName]] connect $output
+      foreach pair $pins {
+        set iterm [lindex $pair 1]
+        $iterm disconnect
+        $iterm connect $output
+      }
+      utl::info FLW 105 "$name: [[$source getMaster] getName] copied beside [llength $pins] loads"
+    }
+    incr count
+  }
+  utl::info FLW 106 "$count clock nets repaired for slew"
+}
+
