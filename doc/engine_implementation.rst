@@ -278,9 +278,9 @@ Only the clock port's net gets a tree (``CTS_ARGS`` with ``-clk_nets
 core_clk``), built from SLVT buffers (``BUFx12f``, ``BUFx8``, ``BUFx4f``);
 the gates are its sinks. ``post_cts.tcl`` then gives each macro clock pin a
 copy of the nearest leaf buffer of the ungated tree, fed from that buffer's
-input, reads the constraints again with the tree built, gives every clock
-pin over 57 ps of slew at the slow corner a copy of its driver beside it
-(``clock_slew.tcl``), frees the hold buffers (``HB*xp67``) that the platform
+input, reads the constraints again with the tree built, gives every leaf
+net with a clock pin over 57 ps of slew at the slow corner a copy of its
+driver beside the slow pins (``clock_slew.tcl``), frees the hold buffers (``HB*xp67``) that the platform
 bars, and repairs setup and hold at the slow and fast corners together with
 margins of 5 and 8 ps. A false path from ``scan_enable`` holds for this
 repair only, since both sign-off modes hold that port by case analysis. From

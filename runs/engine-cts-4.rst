@@ -75,3 +75,11 @@ then spent over 1,100 iterations on ``scan_enable``'s paths to the test
 enables of the 1,059 gates (-82.4 ps, 1,402 endpoints), which both sign-off
 modes hold by case analysis, so the stage's repair now has the same
 flow-only false path from ``scan_enable`` as the global-route stage.
+
+The stage's second run ended with setup +4.25 ps and hold met, but global
+routing of it then showed hold at -120.4 ps on scan paths into
+``u_filter.word_valid[2][12]``: the slew repair had copied two drivers of the
+tree's upper levels beside their slow loads, which moved the long wires to
+the copies' inputs (278 and 353 ps of slew at global routing). The repair now
+takes only leaf nets, whose loads are clock pins of registers and the tree's
+dummy loads, and the port's net.

@@ -31,12 +31,26 @@ proc center {box} {
 # A slow clock net gets a copy of its driver beside its slow loads, fed from
 # the driver's inputs, so that they keep their place in the tree. A port
 # gets a buffer halfway to them.
+# the tree builder's dummy loads drive nothing
+proc clock_slew_dummy_load {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return 0
+    }
+  }
+  return 1
+}
+
 proc clock_slew_port_first {block a b} {
   expr {[llength [[$block findNet $b] getBTerms]] - [llength [[$block findNet $a] getBTerms]]}
 }
 
 proc repair_clock_slew {limit} {
   set block [ord::get_db_block]
+  set sinks [dict create]
+  foreach pin [all_registers -clock_pins] {
+    dict set sinks [sta::sta_to_db_pin $pin] 1
+  }
   set loads [dict create]
   foreach pin [slew_violators $limit] {
     set iterm [sta::sta_to_db_pin $pin]
@@ -57,10 +71,20 @@ proc repair_clock_slew {limit} {
     set pins [dict get $loads $name]
     set net [$block findNet $name]
     set driver ""
+    set leaf 1
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         set driver $iterm
+      } elseif {![dict exists $sinks $iterm] && ![clock_slew_dummy_load [$iterm getInst]]} {
+        set leaf 0
       }
+    }
+    # A copy on a net of the tree's upper levels moved the long wire to the
+    # copy's input: at global routing two such copies in a row had 353 ps of
+    # slew. Only leaf nets and the port's net are repaired.
+    if {$driver ne "" && !$leaf} {
+      utl::info FLW 107 "$name: not a leaf net, left to the tree"
+      continue
     }
     set xs {}
     set ys {}
