@@ -293,3 +293,33 @@ column.
      - not routed in detail
      - —
      - top-route-3.rst
+   * - engine-place-6
+     - gse_engine
+     - synthesis without FSM recoding, context banks two rows apart, macros on the M4 tracks; placement and repair
+     - +1.29 (ideal clocks)
+     - 0
+     - no violation
+     - —
+     - —
+     - 9,054 um² of cells at synthesis, 51.83% at the start
+     - engine-place-6.rst
+   * - engine-cts-4
+     - gse_engine
+     - trials of the tree alone with split clock gates (placement parasitics, no repair)
+     - —
+     - —
+     - —
+     - —
+     - —
+     - —
+     - engine-cts-4.rst
+   * - engine-route-9
+     - gse_engine
+     - clock tree with split gates, global routing and repair
+     - +9.8 after repair
+     - 0
+     - met with the 8 ps margin
+     - 0
+     - not yet routed in detail
+     - 16,563 um², 60%
+     - engine-route-9.rst
