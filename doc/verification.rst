@@ -325,6 +325,34 @@ output is low are seen only by the four-state reset simulation: a mutant that
 held that selection at the registers would pass the testbench.
 
 
+After ``stage1_in_bank`` of the filter was declared as a packed array (see
+*Netlist against the RTL* below), the engine's run with three jobs passed
+again: lock, design, bench, coverage and mutants, with the same two
+survivors (a filter bank's write clock inverted, and the engine's reset gate
+on ``result_valid``).
+
+Netlist against the RTL
+-----------------------
+
+Sign-off's rtl check pairs the netlist's registers with the RTL's by name.
+On the engine it failed twice for reasons in synthesis, not in the logic:
+
+- Without ``-nofsm``, synthesis recoded ``stage6_old_position`` into 16
+  registers (engine-route-8).
+- Synthesis widened the unpacked array ``stage1_in_bank`` into two words of
+  32 bits, so the check paired the filter's bank 1 registers with bits of
+  other banks and 111 registers and 3 macro inputs differed (first placement
+  of engine-place-6). The array is now packed, with the same indexing.
+
+The sorter's lane bit 2 at positions 4 to 7 after layer two is always 1,
+since the first two layers exchange keys only inside each group of four
+lanes. Synthesis replaces those four registers (``after_first[42]``,
+``[52]``, ``[62]``, ``[72]``) by a constant, and the engine's sign-off
+configuration lists them under ``[[retimed]]``, so what they feed rests on
+the check's random runs. On the synthesized netlist of engine-place-6 the
+check passed, with 56 of 37,716 compare points on random cycles. The top's
+synthesized netlist (on the placed engine's views) passed the same check.
+
 Scan shift and four-state reset simulations
 -------------------------------------------
 
