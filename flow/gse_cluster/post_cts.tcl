@@ -3,6 +3,12 @@ source $::env(CLUSTER_FLOW)/clock_trunk.tcl
 # pads on the engine taps and the strip groups, now that the subtrees exist
 set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
+# With both corners loaded, csr_clk's insertion up to its gate is the latest
+# of the two corners for late arrivals and the earliest for early ones, so
+# the csr registers would be balanced on the wrong figures. The tree is
+# measured on core_clk through the gate instead, and csr_clk comes back with
+# the constraints below.
+delete_generated_clock [get_clocks csr_clk]
 balance_clock
 detailed_placement
 

@@ -57,11 +57,16 @@ set root [clock_buffer clock_root $::trunk_cell 1.0 $port_y $root_net]
 set middle [clock_wire clock_trunk $root [list [list 1.0 $port_y] [list 1.0 $trunk_y] [list $middle_x $trunk_y]]]
 set west [clock_wire clock_west $middle [list [list $middle_x $trunk_y] [list $west_x $trunk_y]]]
 set east [clock_wire clock_east $middle [list [list $middle_x $trunk_y] [list $east_x $trunk_y]]]
+# Every stem has a driver of its own at the branch point, so that the branch
+# net stays short. When one branch net ran on to the stems on both sides,
+# global routing made those stems about 30 ps slower at the fast corner than
+# the tree's estimate, and only the columns behind them.
 set stems {}
 foreach index {0 1 2 3 4 5} {
   set branch [expr {$index < 3 ? $west : $east}]
   set branch_x [expr {$index < 3 ? $west_x : $east_x}]
-  lappend stems [clock_wire clock_stem_$index $branch \
+  set driver [clock_buffer clock_stem_${index}_0 $::trunk_cell $branch_x $trunk_y $branch]
+  lappend stems [clock_wire clock_stem_$index $driver \
     [list [list $branch_x $trunk_y] [list [lindex $engine_x $index] $trunk_y]]]
 }
 

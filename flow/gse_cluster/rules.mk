@@ -51,16 +51,19 @@ CLUSTER_PLACE_INPUTS = $(CLUSTER_WORK)/floorplan.stamp $(CLUSTER_FLOW_DIR)/post_
   --text "$(CLUSTER_DONT_USE)" $(call cluster_settings,routing placement)
 CLUSTER_CTS_INPUTS = $(CLUSTER_WORK)/place.stamp $(CLUSTER_SDC) $(ENGINE_FAST_LIB) \
   $(CLUSTER_FLOW_DIR)/pre_cts.tcl $(CLUSTER_FLOW_DIR)/post_cts.tcl $(CLUSTER_FLOW_DIR)/clock_trunk.tcl \
-  $(CLUSTER_FLOW_DIR)/flow_exceptions.tcl \
+  $(CLUSTER_FLOW_DIR)/flow_exceptions.tcl $(CLUSTER_FLOW_DIR)/corner_repair.tcl \
   $(CLUSTER_LATE_TEXT) $(call cluster_settings,clock.tree)
-CLUSTER_ROUTE_INPUTS = $(CLUSTER_WORK)/cts.stamp $(CLUSTER_FLOW_DIR)/post_global_route.tcl \
-  $(CLUSTER_FLOW_DIR)/clock_trunk.tcl $(CLUSTER_LATE_TEXT) \
+CLUSTER_GRT_INPUTS = $(CLUSTER_WORK)/cts.stamp $(CLUSTER_FLOW_DIR)/post_global_route.tcl \
+  $(CLUSTER_FLOW_DIR)/clock_trunk.tcl $(CLUSTER_FLOW_DIR)/flow_exceptions.tcl \
+  $(CLUSTER_FLOW_DIR)/corner_repair.tcl $(CLUSTER_LATE_TEXT) \
+  $(call cluster_settings,routing global.and.detailed.route)
+CLUSTER_ROUTE_INPUTS = $(CLUSTER_WORK)/grt.stamp $(CLUSTER_LATE_TEXT) \
   $(call cluster_settings,routing global.and.detailed.route)
 CLUSTER_FINAL_INPUTS = $(CLUSTER_WORK)/route.stamp $(CLUSTER_FLOW_DIR)/layer_rc.tcl \
   $(CLUSTER_FLOW_DIR)/picture.tcl $(ENGINE_GDS) $(CLUSTER_LATE_TEXT) \
   $(call cluster_settings,power.grid final)
 
-.PHONY: cluster-synth cluster-floorplan cluster-place cluster-cts cluster-route cluster-final cluster-bumps
+.PHONY: cluster-synth cluster-floorplan cluster-place cluster-cts cluster-grt cluster-route cluster-final cluster-bumps
 
 cluster-synth:
 	@$(CLUSTER_STAMP) check $(CLUSTER_WORK)/synth.stamp $(CLUSTER_SYNTH_INPUTS) || { \
@@ -85,17 +88,38 @@ cluster-place: cluster-floorplan
 	    $(CLUSTER_PICTURE) > $(CLUSTER_WORK)/picture.log 2>&1 && \
 	  $(CLUSTER_STAMP) write $(CLUSTER_WORK)/place.stamp $(CLUSTER_PLACE_INPUTS); }
 
+# Paths between core_clk and csr_clk are repaired with one corner loaded a
+# session, since with both loaded csr_clk takes its latency from the wrong
+# corner: hold at the fast corner, then setup and hold at the slow one, then
+# the fast corner's hold again.
+# arguments: corner, source stage, target stage, repair_timing flags, parasitics
+cluster_corner = $(CLUSTER_ORFS) DONT_USE_CELLS="$(CLUSTER_DONT_USE)" CORNERS=$(1) \
+  CORNER_SOURCE=$(2) CORNER_TARGET=$(3) CORNER_REPAIR="$(4)" CORNER_STAGE=$(5) \
+  RUN_SCRIPT=$(CLUSTER_FLOW_DIR)/corner_repair.tcl RUN_LOG_NAME_STEM=$(3) run && \
+  test -s $(CLUSTER_RESULTS)/$(3).odb
+cluster_corners = $(call cluster_corner,fast,$(1),$(1)_fast,-hold,$(2)) && \
+  $(call cluster_corner,slow,$(1)_fast,$(1)_slow,,$(2)) && \
+  $(call cluster_corner,fast,$(1)_slow,$(1)_fast_again,-hold,$(2)) && \
+  cp $(CLUSTER_RESULTS)/$(1)_fast_again.odb $(CLUSTER_RESULTS)/$(1).odb
+
 # the trunk, the engine taps and the strip's subtrees, balanced and repaired
 cluster-cts: cluster-place
 	@$(CLUSTER_STAMP) check $(CLUSTER_WORK)/cts.stamp $(CLUSTER_CTS_INPUTS) || { \
 	  $(CLUSTER_ORFS) clean_cts && \
 	  $(CLUSTER_LATE_ORFS) do-cts && \
+	  $(call cluster_corners,4_cts,placement) && \
 	  $(CLUSTER_STAMP) write $(CLUSTER_WORK)/cts.stamp $(CLUSTER_CTS_INPUTS); }
 
-cluster-route: cluster-cts
-	@$(CLUSTER_STAMP) check $(CLUSTER_WORK)/route.stamp $(CLUSTER_ROUTE_INPUTS) || { \
+cluster-grt: cluster-cts
+	@$(CLUSTER_STAMP) check $(CLUSTER_WORK)/grt.stamp $(CLUSTER_GRT_INPUTS) || { \
 	  $(CLUSTER_ORFS) clean_route && \
-	  $(CLUSTER_LATE_ORFS) do-route && \
+	  $(CLUSTER_LATE_ORFS) do-5_1_grt && \
+	  $(call cluster_corners,5_1_grt,global_routing) && \
+	  $(CLUSTER_STAMP) write $(CLUSTER_WORK)/grt.stamp $(CLUSTER_GRT_INPUTS); }
+
+cluster-route: cluster-grt
+	@$(CLUSTER_STAMP) check $(CLUSTER_WORK)/route.stamp $(CLUSTER_ROUTE_INPUTS) || { \
+	  $(CLUSTER_LATE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
 	  $(CLUSTER_STAMP) write $(CLUSTER_WORK)/route.stamp $(CLUSTER_ROUTE_INPUTS); }
 
 # 6_final.odb, .v and .spef from the final report, then the GDS merged with
