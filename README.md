@@ -14,49 +14,47 @@ filters in eight `fakeregfile_128x64` banks.
 
 ![placed gse_engine](runs/engine_placed.png)
 
-The design is **not signed off**. The engine is routed, with GDS and views,
-and `signoff run` on it fails on slack, clocks, electrical, routing and rtl
-(22 checks pass; engine-route-8, `runs/signoff.csv`); every other check of the engine passes,
-DRC, LVS, IR drop and the gate-level runs among them. The top has no full
-`signoff run`. The open items, each with its figure, are in `signoff/pending`.
-State of the layout:
+The design is **not signed off**. The last full `signoff run` of the engine
+(engine-route-8, `runs/signoff.csv`) failed on slack, clocks, electrical,
+routing and rtl, with 22 checks passing, DRC, LVS, IR drop and the gate-level
+runs among them. The top has no full `signoff run`. The open items, each with
+its figure, are in `signoff/pending`. State of the layout:
 
-- Engine: detailed routing took 4 h 14 min and left six M4 spacing markers,
-  one at the lowest pin of each beam bank that stands on another, since the
-  banks are stacked with no gap. Extraction of the routed wires gives setup
-  -106.4 ps and hold -13.9 ps, and 629 pins over the slew limit, where the
-  global route's estimate had shown ten. A repair on the routed database
-  (`make engine-eco`, engine-eco-1) fixed most of that on paper, but its
-  detailed routing reported 808,076 violations in the first iteration and was
-  stopped; it is outside the build path.
-- Top: on the routed engine's views the committed flow routes globally
-  without overflow, but repair leaves setup at -113.3 ps on 2,626 endpoints,
-  led by `row_req_ready`, and hold repair stalled at -25.1 ps on the result
-  chain's skid registers (top-route-3, stopped). It has been through its final
-  report only on the engine's clock-tree views (top-route-2); it has no GDS
-  and no full `signoff run`.
+- Engine: rebuilt from synthesis with the fixes for those five checks
+  (engine-place-6, engine-cts-4, engine-route-9). The rtl check now passes on
+  the synthesized netlist; the context banks stand apart and every macro is
+  on the M4 tracks; the clock gates are split into local copies, which brings
+  the registers to 267 to 341 ps behind the clock pin at the slow corner
+  (from 271.8 to 509.0 ps); and global routing with repair ends with setup
+  +9.8 ps, hold met and no overflow. Detailed routing, extraction and the
+  sign-off run of this layout were not finished in the session that built it.
+- Top: on the engine's clock-tree views the flow now repairs the crossings
+  between `csr_clk` and `core_clk` one corner at a time and no longer stalls
+  on the result chain's skid registers, but after global routing setup
+  misses by up to 58.5 ps at the row ports and hold by 14.1 ps at
+  `row_req_ready` (top-route-4). It has no detailed route, GDS or sign-off
+  run.
 
 Known misses and weaknesses:
 
-- Insertion delay and skew. The engine's registers are 271.8 to 509.0 ps
-  behind its clock pin at the slow corner (its slow view); the tree builder
-  balances the ungated registers against the deepest clock-gated branch with
-  chains of delay buffers. With the top's trunk the 595 ps target of
-  `core_clk` is missed by far, and sign-off's port-skew rule fails on 33 of
-  the engine's 3,894 port registers.
-- `rtl`: synthesis turned the engine's 5-bit `stage6_old_position` into
-  sixteen registers, which sign-off's register pairing cannot match, and the
-  registers that read it differ. The gate-level runs pass from all starts.
-- `row_req_ready` has no room at the top: the engine's budget on that input
-  has to be tightened (top-route-2).
-- Paths between `csr_clk` and `core_clk` miss hold when each corner is timed
-  alone (-26.1 ps slow and -31.3 ps fast after the top's tree, top-route-2).
+- Insertion delay. The engine's registers lie 267 to 341 ps behind its clock
+  pin at the slow corner after its tree (estimate), against the 250 ps of the
+  clocking plan, and the top's trunk took 387 to 401 ps to the engine pins
+  (top-route-2), so the 595 ps target of `core_clk` is missed.
+- The top's strip is clocked 55 to 70 ps behind the engines' registers at the
+  slow corner, which costs the row ports setup; the tighter `-max` budget on
+  `row_req_ready` did not open its window at the top, whose hold side comes
+  from a short path to late registers in the engine (top-route-4).
+- The engine's hold repair after the tree puts about 3,300 buffers on its
+  inputs, whose minimum input delay of 0 ps counts from the mean clock
+  arrival.
 - The workload figure has no margin: 3,000 is the port's full rate. Its
   window opens 1,000 cycles after every engine has had 32 active slots
   (doc/verification.rst).
 - Mutant survivors that no port shows are listed in doc/verification.rst.
 - Not run on final netlists of both levels: flat timing and the targets
-  script. The scan shift simulation passes on the engine's final netlist.
+  script. The scan shift simulation passed on the engine's final netlist of
+  engine-route-8.
 
 RTL freeze
 ----------
@@ -68,8 +66,11 @@ synchronized on `core_clk` and the core domain uses the control registers'
 reset values until it ends. A second (`b680edc`) touches assertions only:
 those of `gse_dispatch_stage` and `gse_result_stage` start after the first
 reset, since from a random power-up state they judged the registered reset
-before any reset had acted and failed every gate-level run. The engine's RTL
-is unchanged since the freeze.
+before any reset had acted and failed every gate-level run. A third
+(`074fd1f`) declares the filter's `stage1_in_bank` as a packed array with the
+same indexing: synthesis had widened the unpacked array into two 32-bit
+words, and sign-off's rtl check then paired registers by wrong names. The
+engine's bench, coverage and mutants passed again after it.
 
 Targets and measured results
 ----------------------------
@@ -83,8 +84,8 @@ typical-only SRAM models.
 |---|---|---|---|
 | `core_clk` at SS, 0.63 V, 100 C, 5% OCV | 909 ps, setup slack >= 0 | missed: engine -106.4 ps extracted after detailed routing, 118 endpoints, at the code bank's inputs; top -64.5 ps after its tree on the routed engine's views | engine-route-8 (signoff), top-route-2 |
 | hold at SS and FF | >= 0 | missed: engine -13.9 ps at FF, 9 endpoints at filter bank 0; top row inputs +13.7 ps after its tree, paths between `csr_clk` and `core_clk` -31.3 ps | engine-route-8 (signoff), top-route-2 |
-| insertion delay | 595 ps `core_clk`, 715 ps `csr_clk` | missed: engine registers 271.8 to 509.0 ps behind the engine pin (slow view), engine pins 387 to 401 ps from the top's port | engine-route-8, top-route-2 |
-| skew | 100 ps | missed: engine setup skew 266.1 ps in the final report; sign-off's port skew 84.7 ps against 45.45 | engine-route-8 |
+| insertion delay | 595 ps `core_clk`, 715 ps `csr_clk` | missed: engine registers 267.2 to 340.7 ps behind the engine pin at SS after the tree with split clock gates (estimate; 271.8 to 509.0 ps in the routed engine of engine-route-8), engine pins 387 to 401 ps from the top's port | engine-route-9, top-route-2 |
+| skew | 100 ps | engine registers within 48.4 ps from 1% to 99% and 73.5 ps in all after the tree (estimate, engine-route-9); sign-off's port skew was 84.7 ps against 45.45 in engine-route-8 | engine-route-9, engine-route-8 |
 | hop, row accepted to next row request | 12 cycles at most | 9 cycles | rebank-traces-1, workload run |
 | throughput | 3,000 expansions per 1,000 cycles (3.3 G/s) | 3,000 | bench, workload run |
 | SLVT share | 35% of cells at most | 2.17% of the engine's 78,533 cells after the tree | engine-cts-3 |
