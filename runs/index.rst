@@ -323,3 +323,33 @@ column.
      - not yet routed in detail
      - 16,563 um², 60%
      - engine-route-9.rst
+   * - top-route-4
+     - gse_cluster
+     - crossings repaired one corner at a time, a driver per trunk stem; global routing on the engine's tree views
+     - -58.5 (one corner at a time)
+     - -3,522.5
+     - -14.1 at the fast corner (row_req_ready)
+     - 0
+     - not routed in detail
+     - —
+     - top-route-4.rst
+   * - top-route-5
+     - gse_cluster
+     - tree balanced at the slow corner and padded again on the routed wires; global routing
+     - -21.6 (one corner at a time, row_req_ready)
+     - -99.0
+     - -53.2 at the fast corner (row_req_ready)
+     - 0
+     - not routed in detail
+     - —
+     - top-route-5.rst
+   * - engine-route-10
+     - gse_engine
+     - detailed routing of engine-route-9, stopped at 154 markers after 17 iterations
+     - —
+     - —
+     - —
+     - —
+     - 154 after the seventeenth iteration
+     - —
+     - engine-route-10.rst

@@ -96,51 +96,89 @@ proc arrival {pin_name} {
   return [get_property [sta_pin $pin_name] arrival_max_rise]
 }
 
-# late arrival of the rising clock at one corner (a path tag's second word
-# names its corner); the property brings the arrivals up to date first
-proc corner_arrival {pin_name corner} {
+# late (max) or early (min) arrival of the rising clock at one corner (a
+# path tag's second word names its corner); the property brings the
+# arrivals up to date first
+proc corner_arrival {pin_name corner {side max}} {
   arrival $pin_name
   set vertex [lindex [[sta_pin $pin_name] vertices] 0]
-  set latest ""
-  set paths [$vertex path_iterator rise max]
+  set found ""
+  set paths [$vertex path_iterator rise $side]
   while {[$paths has_next]} {
     set path [$paths next]
     if {[lindex [$path tag] 1] eq $corner} {
       set time [sta::time_sta_ui [$path arrival]]
-      if {$latest eq "" || $time > $latest} {
-        set latest $time
+      if {$found eq "" || [tcl::mathfunc::$side $time $found] == $time} {
+        set found $time
       }
     }
   }
   $paths finish
-  if {$latest eq ""} {
+  if {$found eq ""} {
     utl::error FLW 165 "no clock arrival at $pin_name at the $corner corner"
   }
-  return $latest
+  return $found
 }
 
+# Mean over the pins of the midpoint of early and late arrival, as the
+# port budgets count it.
 proc mean_arrival {pin_names corner} {
   set sum 0.0
   foreach name $pin_names {
-    set sum [expr {$sum + [corner_arrival $name $corner]}]
+    set sum [expr {$sum + ([corner_arrival $name $corner max] + [corner_arrival $name $corner min]) / 2.0}]
   }
   return [expr {$sum / [llength $pin_names]}]
 }
 
-# Adds pad buffers ahead of tap buffers until every item's mean arrival at
-# its measured pins, plus its offset, reaches at every corner the latest
-# of them as they stood before padding. Items are {tap measured offsets},
-# the offsets by corner. The pads stand at their tap. A count rounds up only
-# from three quarters of a pad, and the targets stay fixed, so that the
-# latest arrival does not creep. Pads do not scale across corners as the
-# engine's tree does, so one corner binds and the other ends later.
-proc pad_clock {items} {
+# The corners whose arrivals set the pad counts; the others end where the
+# pads' scaling puts them.
+proc balance_corners {} {
+  if {[info exists ::env(CLOCK_BALANCE_CORNERS)] && $::env(CLOCK_BALANCE_CORNERS) ne ""} {
+    return $::env(CLOCK_BALANCE_CORNERS)
+  }
+  return $::env(CORNERS)
+}
+
+# Removes the pad that drives tap, if there is one, and joins the tap to
+# the pad's input net.
+proc remove_pad {tap} {
+  set block [ord::get_db_block]
+  set input [[$block findInst $tap] findITerm A]
+  set net [$input getNet]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![string match ${tap}_pad_* [$driver getName]] || [llength [$net getITerms]] != 2} {
+    return 0
+  }
+  set upstream [[$driver findITerm A] getNet]
+  $input disconnect
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+  $input connect $upstream
+  return 1
+}
+
+# Adds pad buffers ahead of tap buffers, or takes them away, until every
+# item's mean arrival at its measured pins, plus its offset, comes to the
+# latest engine tap item's as it stood before padding, at the corners that
+# balance_corners gives. Items are {tap measured offsets}, the offsets by
+# corner. The pads stand at their tap. A count changes only from three
+# quarters of a pad, and the targets stay fixed, so that the latest
+# arrival does not creep. Pads do not scale across corners as the engine's
+# tree does, so the other corners end apart from the engines.
+proc pad_clock {items {parasitics placement}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
+  set deciding [balance_corners]
   set added 0
+  set removed 0
   set targets {}
   for {set round 0} {$round < 5} {incr round} {
-    estimate_parasitics -placement
+    estimate_parasitics -$parasitics
     set times {}
     foreach item $items {
       lassign $item tap measured offsets
@@ -148,23 +186,38 @@ proc pad_clock {items} {
       dict for {corner offset} $offsets {
         set value [expr {[mean_arrival $measured $corner] + $offset}]
         dict set time $corner $value
-        if {$round == 0 && (![dict exists $targets $corner] || $value > [dict get $targets $corner])} {
+        if {$round == 0 && [string match clock_engine_tap_* $tap]
+            && (![dict exists $targets $corner] || $value > [dict get $targets $corner])} {
           dict set targets $corner $value
         }
       }
       lappend times $time
     }
+    if {![dict size $targets]} {
+      utl::error FLW 168 "pad_clock has no engine tap among its items"
+    }
     set inserted 0
+    set taken 0
     foreach item $items time $times {
-      set deficit 0.0
-      dict for {corner value} $time {
-        set deficit [expr {max($deficit, ([dict get $targets $corner] - $value) / [dict get $::pad_step $corner])}]
+      set deficit ""
+      foreach corner $deciding {
+        set value [expr {([dict get $targets $corner] - [dict get $time $corner]) / [dict get $::pad_step $corner]}]
+        if {$deficit eq "" || $value > $deficit} {
+          set deficit $value
+        }
+      }
+      set tap [lindex $item 0]
+      if {$deficit < 0} {
+        set count [expr {int(ceil($deficit - 0.25))}]
+        for {set index 0} {$index < -$count} {incr index} {
+          incr taken [remove_pad $tap]
+        }
+        continue
       }
       set count [expr {int(floor($deficit + 0.25))}]
       if {$count <= 0} {
         continue
       }
-      set tap [lindex $item 0]
       set inst [$block findInst $tap]
       set input [$inst findITerm A]
       lassign [$inst getLocation] x y
@@ -177,13 +230,14 @@ proc pad_clock {items} {
       incr inserted $count
     }
     set text [join [lmap {corner value} $targets {format "%s %.1f ps" $corner $value}] ", "]
-    utl::info FLW 163 "round $round: targets $text, $inserted pads"
-    if {!$inserted} {
+    utl::info FLW 163 "round $round: targets $text, $inserted pads added, $taken removed"
+    if {!$inserted && !$taken} {
       break
     }
     incr added $inserted
+    incr removed $taken
   }
-  return $added
+  return [list $added $removed]
 }
 
 # min and max clock tree path of an engine view
@@ -230,36 +284,91 @@ proc engine_clock_latency {corner} {
   return [expr {($min_path + $max_path) / 2.0}]
 }
 
-# Pads every engine tap and strip group to one register arrival at each
-# corner: the latest of the engine registers and the strip groups as they
-# stand.
-proc balance_clock {} {
+# Pads every engine tap and strip group to the latest engine's register
+# arrival at the balancing corners. CLOCK_STRIP_LEAD (ps) puts the strip's
+# registers that much ahead of the engines', because the row ports' budgets
+# count from the strip's mean arrival and the engine's row inputs need it
+# early at the slow corner.
+proc balance_clock {{parasitics placement}} {
   set latencies {}
-  set zero {}
+  set lead {}
+  set lead_ps [expr {[info exists ::env(CLOCK_STRIP_LEAD)] && $::env(CLOCK_STRIP_LEAD) ne "" ? $::env(CLOCK_STRIP_LEAD) : 0.0}]
   foreach corner $::env(CORNERS) {
     dict set latencies $corner [engine_clock_latency $corner]
-    dict set zero $corner 0.0
+    dict set lead $corner $lead_ps
   }
   set items {}
   foreach engine $::clock_engines tap $::clock_engine_taps {
     lappend items [list $tap [list $engine/core_clk] $latencies]
   }
   dict for {tap pins} $::clock_groups {
-    lappend items [list $tap $pins $zero]
+    lappend items [list $tap $pins $lead]
   }
-  set added [pad_clock $items]
+  lassign [pad_clock $items $parasitics] added removed
   set text [join [lmap {corner value} $latencies {format "%s %.1f ps" $corner $value}] ", "]
-  utl::info FLW 153 "clock balanced with $added pad buffers (engine latency $text)"
+  utl::info FLW 153 "clock balanced on [balance_corners]: $added pads added, $removed removed (engine latency $text, strip lead $lead_ps ps)"
   report_clock_balance
+}
+
+# The engine taps and the strip's groups that pre_cts.tcl built, found
+# again by name: each group is the registers below its tap, through the
+# tree's buffers and, for a clock gate's tap, through the gate.
+proc find_clock_items {} {
+  set block [ord::get_db_block]
+  set ::clock_engines {}
+  set ::clock_engine_taps {}
+  foreach index {0 1 2 3 4 5} {
+    if {[$block findInst clock_engine_tap_$index] eq "NULL"} {
+      utl::error FLW 169 "no clock_engine_tap_$index in the database"
+    }
+    lappend ::clock_engines u_engine_$index
+    lappend ::clock_engine_taps clock_engine_tap_$index
+  }
+  set ::clock_groups {}
+  foreach inst [$block getInsts] {
+    # new pads are numbered on from the last
+    if {[regexp {^clock_\w+_tap_\d+_pad_(\d+)$} [$inst getName] -> number]} {
+      set ::clock_pads [expr {max($::clock_pads, $number)}]
+    }
+    if {[regexp {^clock_(strip|gate)_tap_\d+$} [$inst getName]]} {
+      set pins [clock_sinks [[$inst findITerm Y] getNet]]
+      if {[llength $pins]} {
+        dict set ::clock_groups [$inst getName] $pins
+      }
+    }
+  }
+}
+
+proc clock_sinks {net} {
+  set pins {}
+  if {$net eq "NULL"} {
+    return $pins
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[string match BUF* [$master getName]]} {
+      lappend pins {*}[clock_sinks [[$inst findITerm Y] getNet]]
+    } elseif {[string match ICG* [$master getName]]} {
+      lappend pins {*}[clock_sinks [[$inst findITerm GCLK] getNet]]
+    } elseif {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "CLK"} {
+      # the tree builder's dummy loads are left out
+      lappend pins [string cat [$inst getName] / [[$iterm getMTerm] getName]]
+    }
+  }
+  return $pins
 }
 
 proc report_clock_balance {} {
   foreach corner $::env(CORNERS) {
     foreach engine $::clock_engines {
-      utl::info FLW 154 [format "%s: %s clock pin at %.1f ps" $corner $engine [corner_arrival $engine/core_clk $corner]]
+      utl::info FLW 154 [format "%s: %s clock pin at %.1f ps" $corner $engine [mean_arrival [list $engine/core_clk] $corner]]
     }
     dict for {tap pins} $::clock_groups {
-      set times [lmap pin $pins {corner_arrival $pin $corner}]
+      set times [lmap pin $pins {mean_arrival [list $pin] $corner}]
       utl::info FLW 155 [format "%s: %s: %d registers, mean %.1f ps, %.1f to %.1f ps" $corner $tap [llength $pins] \
         [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
     }

@@ -76,6 +76,12 @@ export TNS_END_PERCENT = 100
 export PRE_CTS_TCL = $(CLUSTER_FLOW)/pre_cts.tcl
 export POST_CTS_TCL = $(CLUSTER_FLOW)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+# The slow corner sets the pads. Pads fall further from slow to fast than
+# the engine's own tree, so the fast corner would leave the strip late at
+# the slow one, where the row inputs' setup binds; hold at the fast corner
+# is repaired instead.
+export CLOCK_BALANCE_CORNERS = slow
+export CLOCK_STRIP_LEAD = 5
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ENGINE_LIB)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ENGINE_FAST_LIB)
 export HOLD_SLACK_MARGIN = 12
@@ -83,6 +89,9 @@ export SETUP_SLACK_MARGIN = 5
 export SKIP_REPORT_METRICS = 1
 
 # global and detailed route
+# the stage routes only; grt_balance.tcl pads the tree again on the routed
+# wires and grt_repair.tcl repairs
+export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(CLUSTER_FLOW)/post_global_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5

@@ -54,6 +54,7 @@ CLUSTER_CTS_INPUTS = $(CLUSTER_WORK)/place.stamp $(CLUSTER_SDC) $(ENGINE_FAST_LI
   $(CLUSTER_FLOW_DIR)/flow_exceptions.tcl $(CLUSTER_FLOW_DIR)/corner_repair.tcl \
   $(CLUSTER_LATE_TEXT) $(call cluster_settings,clock.tree)
 CLUSTER_GRT_INPUTS = $(CLUSTER_WORK)/cts.stamp $(CLUSTER_FLOW_DIR)/post_global_route.tcl \
+  $(CLUSTER_FLOW_DIR)/grt_balance.tcl $(CLUSTER_FLOW_DIR)/grt_repair.tcl \
   $(CLUSTER_FLOW_DIR)/clock_trunk.tcl $(CLUSTER_FLOW_DIR)/flow_exceptions.tcl \
   $(CLUSTER_FLOW_DIR)/corner_repair.tcl $(CLUSTER_LATE_TEXT) \
   $(call cluster_settings,routing global.and.detailed.route)
@@ -110,10 +111,18 @@ cluster-cts: cluster-place
 	  $(call cluster_corners,4_cts,placement) && \
 	  $(CLUSTER_STAMP) write $(CLUSTER_WORK)/cts.stamp $(CLUSTER_CTS_INPUTS); }
 
+# The tree is padded again on the routed wires, and the repairs follow in
+# a session of their own: after the padding's edits, repair_design in the
+# same session stops with EST-0104.
 cluster-grt: cluster-cts
 	@$(CLUSTER_STAMP) check $(CLUSTER_WORK)/grt.stamp $(CLUSTER_GRT_INPUTS) || { \
 	  $(CLUSTER_ORFS) clean_route && \
 	  $(CLUSTER_LATE_ORFS) do-5_1_grt && \
+	  mv $(CLUSTER_RESULTS)/5_1_grt.odb $(CLUSTER_RESULTS)/5_1_grt_routed.odb && \
+	  $(CLUSTER_LATE_ORFS) RUN_SCRIPT=$(CLUSTER_FLOW_DIR)/grt_balance.tcl RUN_LOG_NAME_STEM=5_1_grt_balance run && \
+	  test -s $(CLUSTER_RESULTS)/5_1_grt_balanced.odb && \
+	  $(CLUSTER_LATE_ORFS) RUN_SCRIPT=$(CLUSTER_FLOW_DIR)/grt_repair.tcl RUN_LOG_NAME_STEM=5_1_grt_repair run && \
+	  test -s $(CLUSTER_RESULTS)/5_1_grt.odb && \
 	  $(call cluster_corners,5_1_grt,global_routing) && \
 	  $(CLUSTER_STAMP) write $(CLUSTER_WORK)/grt.stamp $(CLUSTER_GRT_INPUTS); }
 
