@@ -256,14 +256,22 @@ mean arrival of its registers. Wires are estimated at M5's resistance while
 the tree is built.
 
 The engine's tree is mostly wire, so its delay at the fast corner is about
-77% of that at the slow corner, while a buffer's is 55 to 67%. The pads, the
+77% of that at the slow corner, while a pad's is about 66%. The pads, the
 strip's subtree buffers and the clock gates are therefore SLVT (the
 wrapper's RVT ``ICGx1`` is swapped for an SLVT ``ICGx4`` before the tree is
-built), and still the fast corner binds: on the engine's clock-tree views
-the strip's registers end level with the engines' registers at the fast
-corner and about 75 ps later at the slow one. The hold buffers that the
-platform bars are freed for the repair after the tree, since the engines'
-row inputs need hold delay at the fast corner.
+built). The pads are set at the slow corner (``CLOCK_BALANCE_CORNERS``), with
+the strip's registers 5 ps ahead of the engines' (``CLOCK_STRIP_LEAD``) and
+arrivals counted at the midpoint of early and late, as the port budgets
+count them, since the row inputs' setup binds at the slow corner and hold at
+the fast one is repaired. Balanced at the fast corner, the strip ended about
+40 to 75 ps behind the engines at the slow one (top-route-2, top-route-4).
+Each trunk stem has its own driver at its branch point, so that no branch
+net runs on to the stems of both sides. While the tree is balanced,
+``csr_clk`` is deleted and its registers are measured on ``core_clk``
+through the divider's gate, because with both corners loaded OpenSTA gives
+``csr_clk`` the latest corner's latency up to the gate. The hold buffers that
+the platform bars are freed for the repair after the tree, since the
+engines' row inputs need hold delay at the fast corner.
 
 A view whose clock tree path exceeds one ``core_clk`` period was written
 before the engine's tree was built (the unbuffered clock net gives 2.3 to
@@ -274,16 +282,26 @@ Routing and final stages
 ------------------------
 
 Timing is repaired after the tree with the slow and the fast corner loaded,
-with 5 ps of setup and 12 ps of hold margin, and again after global routing.
-From the tree on, the flow adds exceptions of its own
-(``flow_exceptions.tcl``), which sign-off does not read. Setup from
-``scan_enable`` is not repaired, since both sign-off modes hold it constant
-and it changes only between shift and capture. Paths between ``core_clk`` and
-``csr_clk`` are not repaired either. With both corners loaded, OpenSTA takes
-``csr_clk``'s latency up to its clock gate from the other corner, so the csr
-registers looked about 230 ps early at the slow corner and late at the fast
-one, and the repair chased hold misses of up to 184 ps that do not exist.
-Sign-off times those paths one corner at a time.
+with 5 ps of setup and 12 ps of hold margin. From the tree on, the flow adds
+exceptions of its own (``flow_exceptions.tcl``), which sign-off does not
+read. Setup from ``scan_enable`` is not repaired, since both sign-off modes
+hold it constant and it changes only between shift and capture. In sessions
+with both corners loaded the paths between ``core_clk`` and ``csr_clk`` are
+cut, since OpenSTA then gives ``csr_clk`` the latest corner's latency up to
+its clock gate for late arrivals and the earliest for early ones. They are
+repaired in sessions of one corner each (``corner_repair.tcl``): hold at the
+fast corner, setup and hold at the slow one, and hold at the fast one again.
+In those sessions alone the paths inside each clock are cut, so that the
+repair works on the crossings only; they stay timed in the two-corner
+sessions and by sign-off.
+
+Global routing (``cluster-grt``) routes without the stock repair. The tree is
+then padded again on the routed wires (``grt_balance.tcl``, which also
+removes pads), because the strip came out about 45 ps later on them than on
+the placement estimate. The stock repairs follow in a session of their own
+(``grt_repair.tcl``), together with hold cells at engine inputs that miss
+fast hold and have setup room, which the stock repair leaves, and then the
+one-corner crossing repairs.
 
 Signals route on M2 to M7. Antennas are repaired after global and after
 detailed routing, filler cells close the rows, and the final GDS merges the
@@ -295,7 +313,7 @@ Running the flow
 
 The make fragment ``flow/gse_cluster/rules.mk`` has the targets
 ``cluster-synth``, ``cluster-floorplan``, ``cluster-place``, ``cluster-cts``,
-``cluster-route`` and ``cluster-final``, each of which runs the ones before
+``cluster-grt``, ``cluster-route`` and ``cluster-final``, each of which runs the ones before
 it, so ``make cluster-final`` builds the top from a clean checkout once the
 engine's views exist. ``cluster-final`` leaves ``6_final.odb``, ``.v``,
 ``.spef`` and ``.gds``. The work folder is ``build/flow_top`` unless

@@ -26,14 +26,17 @@ its figure, are in `signoff/pending`. State of the layout:
   on the M4 tracks; the clock gates are split into local copies, which brings
   the registers to 267 to 341 ps behind the clock pin at the slow corner
   (from 271.8 to 509.0 ps); and global routing with repair ends with setup
-  +9.8 ps, hold met and no overflow. Detailed routing, extraction and the
-  sign-off run of this layout were not finished in the session that built it.
-- Top: on the engine's clock-tree views the flow now repairs the crossings
-  between `csr_clk` and `core_clk` one corner at a time and no longer stalls
-  on the result chain's skid registers, but after global routing setup
-  misses by up to 58.5 ps at the row ports and hold by 14.1 ps at
-  `row_req_ready` (top-route-4). It has no detailed route, GDS or sign-off
-  run.
+  +9.8 ps, hold met and no overflow. Detailed routing stood at 154 markers
+  after 17 iterations, most of them in one patch of the beam logic, when the
+  session ended (engine-route-10), so this layout has no final database, GDS
+  or sign-off run.
+- Top: on the engine's clock-tree views the flow repairs the crossings
+  between `csr_clk` and `core_clk` one corner at a time, balances its tree at
+  the slow corner and pads it again on the routed wires. After global
+  routing every path meets, one corner at a time, except the engines'
+  `row_req_ready` (setup -21.6 ps, hold -53.2 ps) and `row_valid` (hold
+  -18.8 ps) inputs, which need a change in the engine (top-route-5). It has
+  no detailed route, GDS or sign-off run.
 
 Known misses and weaknesses:
 
@@ -41,10 +44,12 @@ Known misses and weaknesses:
   pin at the slow corner after its tree (estimate), against the 250 ps of the
   clocking plan, and the top's trunk took 387 to 401 ps to the engine pins
   (top-route-2), so the 595 ps target of `core_clk` is missed.
-- The top's strip is clocked 55 to 70 ps behind the engines' registers at the
-  slow corner, which costs the row ports setup; the tighter `-max` budget on
-  `row_req_ready` did not open its window at the top, whose hold side comes
-  from a short path to late registers in the engine (top-route-4).
+- The engines' `row_req_ready` and `row_valid` inputs cannot close at the
+  top: their hold arcs come from short paths to late registers in the engine,
+  whose constraints set `-min 0` at its own mean arrival (top-route-5).
+- Detailed routing of the rebuilt engine slows down in one patch of the beam
+  compare and merge logic, where its later iterations run on one thread
+  (engine-route-10).
 - The engine's hold repair after the tree puts about 3,300 buffers on its
   inputs, whose minimum input delay of 0 ps counts from the mean clock
   arrival.
