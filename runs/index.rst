@@ -353,3 +353,13 @@ column.
      - 154 after the seventeenth iteration
      - —
      - engine-route-10.rst
+   * - engine-cts-5
+     - gse_engine
+     - trial of wider row input budgets (-max 550, -min -65 and -30), stopped after the tree
+     - -7.9
+     - -20.3
+     - -40.6 (repair withdrawn)
+     - —
+     - —
+     - —
+     - engine-cts-5.rst

@@ -46,7 +46,10 @@ Known misses and weaknesses:
   (top-route-2), so the 595 ps target of `core_clk` is missed.
 - The engines' `row_req_ready` and `row_valid` inputs cannot close at the
   top: their hold arcs come from short paths to late registers in the engine,
-  whose constraints set `-min 0` at its own mean arrival (top-route-5).
+  whose constraints set `-min 0` at its own mean arrival (top-route-5). Wider
+  budgets in the engine left its request queue at -40.6 ps of hold, since
+  `row_req_ready`'s short and long paths share one cone (engine-cts-5); a
+  register on that input, an RTL change, was not made.
 - Detailed routing of the rebuilt engine slows down in one patch of the beam
   compare and merge logic, where its later iterations run on one thread
   (engine-route-10).
