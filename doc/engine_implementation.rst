@@ -307,10 +307,10 @@ also sets a slew margin of 20% and a capacitance margin of 10% for the
 repair after global routing: at global routing ten pins were over the slew
 limit and after extraction of the routed wires 629 (engine-route-8).
 
-Detailed routing of the rebuilt engine (engine-route-10) was not finished:
-after seventeen iterations 154 markers remained, most of them on M2 in one
-patch of the beam compare and merge logic west of the east context column,
-which held the router's later iterations to one thread.
+Detailed routing of the rebuilt engine (engine-route-10) ended without a
+violation after 32 iterations in 2 h 55 min at eleven threads. Its later
+iterations ran on one thread in one patch of the beam compare and merge
+logic west of the east context column.
 
 ``eco.tcl`` (``make engine-eco``) and ``eco_route.tcl``
 (``make engine-eco-route``) repair the routed database, since extraction of

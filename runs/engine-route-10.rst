@@ -1,41 +1,68 @@
-engine-route-10: detailed routing of engine-route-9, stopped with the session
-============================================================================
+engine-route-10: detailed routing of engine-route-9
+===================================================
 
-``make engine-route ENGINE_CORES=11`` on the global route of engine-route-9,
-from 01:04 to the end of the session; eleven threads, 29.1 GB at the peak.
-The router did not finish, so this layout has no final database, GDS, views
-or sign-off run. Violations after each iteration, with the iteration's wall
-time:
+``make engine-route ENGINE_CORES=11`` on the global route of engine-route-9:
+2 h 55 min, 29.1 GB at the peak, with four to fifteen threads of other runs
+beside it. The router ended with no violation after the 32nd iteration, and
+no antenna violation. Violations after each iteration:
 
-============ ============ ======== =========== ============ ========
-iteration    violations   wall     iteration   violations   wall
-============ ============ ======== =========== ============ ========
-0            43,346       9 min    10          372          6 min
-1            14,447       11 min   11          246          5 min
-2            14,014       10 min   12          202          7 min
-3            4,115        9 min    13          195          7 min
-4            2,211        5 min    14          179          7 min
-5            1,337        3 min    15          176          13 min
-6            1,015        3 min    16          193          7 min
-7            794          2 min    17          154          10 min
-8            693          2 min
-9            636          4 min
-============ ============ ======== =========== ============ ========
+    43,346  14,447  14,014  4,115  2,211  1,337  1,015  794  693  636
+    473  372  246  202  195  179  176  193  154  120  103  69  49  47
+    38  38  33  29  29  10  10  7  0
 
-From the ninth iteration the router's CPU time equals its wall time, so one
-region holds it back. The router's reports put 440 of the 473 markers of
-iteration 10 and 139 of the 179 of iteration 15 in one patch of the middle,
-x = 60 to 80 um and y = 40 to 60 um, mostly on M2 (end-of-line keep-out,
-shorts, spacing). That patch lies west of the east context column, where the
-banks' read data enters, and holds 1,292 cells at 56% (165 ``OA33x2``, the
-beam compare and merge logic: ``stage8_beam``, ``stage6_nearer``,
-``stage7_nearer``). Global routing showed no overflow there (M2 47.8% and M3
-58.4% over the engine). The context banks' former spacing markers are not
-among the markers.
+Iterations 0 to 3 took 9 to 11 minutes each. From the ninth iteration the
+router's CPU time equals its wall time, so one region held it back: the
+router's reports put 440 of the 473 markers of iteration 10 and 139 of the
+179 of iteration 15 in one patch of the middle, x = 60 to 80 um and y = 40
+to 60 um, mostly on M2 (end-of-line keep-out, shorts, spacing). That patch
+lies west of the east context column, where the banks' read data enters,
+and holds 1,292 cells at 56% (165 ``OA33x2``, the beam compare and merge
+logic: ``stage8_beam``, ``stage6_nearer``, ``stage7_nearer``). Global
+routing showed no overflow there. No marker lay at the context banks'
+edges, where engine-route-8 left six.
 
-engine-route-8 went from 43,399 through 187 at the thirteenth iteration to
-six markers in 4 h 14 min at eight threads; this run was at 154 after the
-seventeenth, 2 h 10 min in. The cause to take up before the next run is the
-pin density of that patch, judged at placement and global routing: a
-density screen or cell padding over the beam logic, or routability-driven
-global placement.
+engine-route-8 took 4 h 14 min at eight threads to six markers; this run
+took 2 h 55 min at eleven to none. A density screen or cell padding over the
+beam logic would shorten the later iterations; it was not tried.
+
+Final report and GDS
+--------------------
+
+``make engine-final engine-gds`` (final report about 8 minutes) and the views
+of each corner in a session of their own followed. The stock final report
+reads one SPEF for both corners; these are its figures, not sign-off's. No
+``signoff run`` was made on this database in the session that built it.
+
+=========================== ===================== ===========================
+figure, final report        engine-route-8        this run
+(extracted)
+=========================== ===================== ===========================
+setup, slow corner          -106.38 ps            +5.24 ps, TNS 0
+hold, fast corner           -18.31 ps             +0.92 ps
+setup skew                  266.1 ps              153.0 ps
+minimum period              1,015.38 ps           903.76 ps
+slew over 150 ps            629 pins, worst       119 pins, worst 303.6 ps
+                            334.3 ps
+capacitance, fanout         —                     no violation
+power (slow / fast)         147 / 186 mW          146 / 184 mW
+=========================== ===================== ===========================
+
+The slew misses are of three kinds: 32 pins of ``u_request_queue`` on the
+``scan_enable`` net (test enables of its clock gates and scan enables of its
+registers, about 215 ps), long data nets driven by placement buffers, and the
+inputs of two leaf buffers of the register tree (``clkbuf_leaf_88`` and
+``_89``, 295 and 304 ps). The flow's clock slew repair leaves nets of the
+tree's upper levels alone, so those two nets are not repaired; the
+``scan_enable`` net to the request queue's gates needs a buffer tree of its
+own.
+
+The picture of the final layout, from the final report, is
+``runs/engine-route-10.png``.
+
+The flow's clock slew repair had named a copied driver and its output net
+alike (``eco_clock_1``), and sign-off's netlist reader stopped on the
+written netlist. The net was renamed ``eco_clock_net_1`` in ``6_final.odb``
+by a one-off script, and ``6_final.def`` and ``6_final.v`` were written again
+from it; the flow now gives such nets that name, which reruns it from the
+clock tree. Scan shift on the final netlist passes: 8 chains of 1,467 to
+1,468 flops, 11,742 in all, no mismatch (``make scan-shift``'s engine step).

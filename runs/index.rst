@@ -345,13 +345,13 @@ column.
      - top-route-5.rst
    * - engine-route-10
      - gse_engine
-     - detailed routing of engine-route-9, stopped at 154 markers after 17 iterations
+     - detailed routing of engine-route-9, no violation after 32 iterations; final report, GDS, views
+     - +5.24 (final report, extracted)
+     - 0
+     - +0.92 at the fast corner (final report)
      - —
-     - —
-     - —
-     - —
-     - 154 after the seventeenth iteration
-     - —
+     - 0 after the 32nd iteration
+     - 119 slew misses in the final report
      - engine-route-10.rst
    * - engine-cts-5
      - gse_engine

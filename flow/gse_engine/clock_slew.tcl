@@ -116,7 +116,7 @@ proc repair_clock_slew {limit} {
           [$copy findITerm [[$iterm getMTerm] getName]] connect $input
         }
       }
-      set output [odb::dbNet_create $block eco_clock_$count]
+      set output [odb::dbNet_create $block eco_clock_net_$count]
       $output setSigType CLOCK
       [$copy findITerm [[$driver getMTerm] getName]] connect $output
       foreach pair $pins {

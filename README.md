@@ -12,7 +12,7 @@ the slow corner. Each engine keeps its 64-slot context store in eight
 `fakeram7_128x64` banks, since the 64x256 shape was withdrawn, and its visited
 filters in eight `fakeregfile_128x64` banks.
 
-![placed gse_engine](runs/engine_placed.png)
+![routed gse_engine, engine-route-10](runs/engine-route-10.png)
 
 The design is **not signed off**. The last full `signoff run` of the engine
 (engine-route-8, `runs/signoff.csv`) failed on slack, clocks, electrical,
@@ -26,10 +26,11 @@ its figure, are in `signoff/pending`. State of the layout:
   on the M4 tracks; the clock gates are split into local copies, which brings
   the registers to 267 to 341 ps behind the clock pin at the slow corner
   (from 271.8 to 509.0 ps); and global routing with repair ends with setup
-  +9.8 ps, hold met and no overflow. Detailed routing stood at 154 markers
-  after 17 iterations, most of them in one patch of the beam logic, when the
-  session ended (engine-route-10), so this layout has no final database, GDS
-  or sign-off run.
+  +9.8 ps, hold met and no overflow. Detailed routing ended without a
+  violation in 2 h 55 min, and the final report on the extracted wires gives
+  setup +5.24 ps and hold +0.92 ps, with 119 pins over the slew limit
+  (engine-route-10). The GDS and views are built; a full `signoff run` of
+  this layout was not made.
 - Top: on the engine's clock-tree views the flow repairs the crossings
   between `csr_clk` and `core_clk` one corner at a time, balances its tree at
   the slow corner and pads it again on the routed wires. After global
@@ -50,9 +51,11 @@ Known misses and weaknesses:
   budgets in the engine left its request queue at -40.6 ps of hold, since
   `row_req_ready`'s short and long paths share one cone (engine-cts-5); a
   register on that input, an RTL change, was not made.
-- Detailed routing of the rebuilt engine slows down in one patch of the beam
-  compare and merge logic, where its later iterations run on one thread
-  (engine-route-10).
+- The rebuilt engine has 119 slew misses in its final report: the
+  `scan_enable` net to the request queue's clock gates, long data nets, and
+  two leaf buffers of the register tree whose input nets the clock slew
+  repair leaves to the tree (engine-route-10). Its detailed routing runs on
+  one thread for its later iterations, in one patch of the beam logic.
 - The engine's hold repair after the tree puts about 3,300 buffers on its
   inputs, whose minimum input delay of 0 ps counts from the mean clock
   arrival.
