@@ -66,3 +66,32 @@ by a one-off script, and ``6_final.def`` and ``6_final.v`` were written again
 from it; the flow now gives such nets that name, which reruns it from the
 clock tree. Scan shift on the final netlist passes: 8 chains of 1,467 to
 1,468 flops, 11,742 in all, no mismatch (``make scan-shift``'s engine step).
+
+Sign-off, in part
+-----------------
+
+``signoff run signoff/gse_engine.toml --only
+rtl,slack,clocks,electrical,sdc,constrained -j 8`` on the final database
+(18 minutes, with a CI run beside it):
+
+============ ======= ==========================================================
+check        verdict item text (shortened)
+============ ======= ==========================================================
+slack        pass    36 of 36 items; setup slack 5.24 ps, hold 1.29 ps
+rtl          pass    7 of 7; 60 of 37,716 points rest on 20,000 random cycles
+sdc,         pass
+constrained
+clocks       fail    port skew 90.0 ps at SS (at most 45.45), 8 of 3,893 port
+                     registers over, led by ``event_filter_overflows[0]`` at
+                     385.5 ps against a mean of 295.5 ps; the same at TT and FF;
+                     clock-pin slew passes
+electrical   fail    slew: 119 pins at SS, 46 at TT, 31 at FF, worst
+                     ``clkbuf_leaf_89_core_clk_regs/A`` (303.5 ps at SS)
+============ ======= ==========================================================
+
+Both failures share one cause: the event registers hang on the two leaf
+buffers whose input nets, on the tree's upper levels, carry about 300 ps of
+slew, which the flow's clock slew repair leaves alone. A buffer halfway along
+those nets, in place of a copy of their driver, is the next fix. The other
+checks (drc, lvs, ir, power, gatesim, mutants and the rest) were not run on
+this database.

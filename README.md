@@ -29,8 +29,11 @@ its figure, are in `signoff/pending`. State of the layout:
   +9.8 ps, hold met and no overflow. Detailed routing ended without a
   violation in 2 h 55 min, and the final report on the extracted wires gives
   setup +5.24 ps and hold +0.92 ps, with 119 pins over the slew limit
-  (engine-route-10). The GDS and views are built; a full `signoff run` of
-  this layout was not made.
+  (engine-route-10). The GDS and views are built. `signoff run --only` on
+  it passes slack, rtl, sdc and constrained and fails clocks (port skew
+  90.0 ps, 8 of 3,893 port registers) and electrical (119 slew pins), both
+  from two clock leaf buffers whose input nets carry about 300 ps of slew; a
+  full `signoff run` of this layout was not made.
 - Top: on the engine's clock-tree views the flow repairs the crossings
   between `csr_clk` and `core_clk` one corner at a time, balances its tree at
   the slow corner and pads it again on the routed wires. After global
