@@ -162,7 +162,10 @@ and meets the M7 pair in the middle of each channel, which rises to the M8
 mesh. The channel and band positions are found from the placed engines. The
 M6 to M7 and M5 to M8 connections use a cut pitch of 0.078 um, since the
 default V6 arrays break the 45 nm cut spacing, and the M8 to M9 connection
-uses 0.114 um for the same reason on V8. The platform has no resistance for M8
+uses 0.114 um for the same reason on V8. Each M5 to M8 stack has at most
+eight rows of cuts, because a full array under a 1.6 um M8 strap lands
+1.54 um of M6 and the deck allows 0.64 um of vertical width on M6 (M6.W.2);
+eight rows land 0.60 um. The platform has no resistance for M8
 and M9, so the final report's power analysis reads the extraction rules'
 values from ``layer_rc.tcl``.
 

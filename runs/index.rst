@@ -413,3 +413,23 @@ column.
      - 0
      - —
      - top-route-8.rst
+   * - engine-eco-3
+     - gse_engine
+     - detailed routing of the engine-eco-2 repair; a trial without guides on routed nets stopped, routing started again
+     - —
+     - —
+     - —
+     - —
+     - 11,303 after ten iterations (trial)
+     - —
+     - engine-eco-3.rst
+   * - top-pdn-1
+     - gse_cluster
+     - grid of the floorplan only; M5-to-M8 stacks held to eight rows of cuts
+     - —
+     - —
+     - —
+     - —
+     - M6.W.2 160 to 0 in a window, M4 and up
+     - —
+     - top-pdn-1.rst

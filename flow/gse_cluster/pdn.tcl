@@ -39,7 +39,10 @@ add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 2.0 -pitch 10.8 -offset 2
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.078 0.078}
+# each stack is held to eight rows of cuts (0.60 um of M6), since a full array
+# under the 1.6 um M8 strap lands 1.54 um of M6, over the 0.64 um limit of its
+# vertical width (M6.W.2)
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 8
 # V6 cuts at the default 34 nm spacing break the 45 nm rule
 add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid top -layers {M7 M8}
