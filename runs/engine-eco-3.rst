@@ -42,9 +42,7 @@ Routing as planned
 ------------------
 
 ``eco_route.tcl`` went back to the committed script (all guides kept), and
-``make engine-eco-route`` was started again at ten threads, with the final,
-GDS and view stages chained behind it
-(``make engine-final engine-gds engine-views``).
+``make engine-eco-route`` was started again at ten threads.
 
 ================ ======================== =========================== ===========================
 iteration        engine-route-10 (full)   guides removed              all guides
@@ -52,7 +50,18 @@ iteration        engine-route-10 (full)   guides removed              all guides
 0                43,346                   52,897                      51,915
 1                14,447                   21,474                      20,931
 2                14,014                   16,780                      16,913
+3                4,115                    15,126                      13,915
+4                2,211                    13,948                      12,462
+5                1,337                    13,273                      11,901
+6                1,015                    12,628                      11,272
 ================ ======================== =========================== ===========================
 
-With the guides the first three iterations follow the trial's, so the
-guides were not the cause of the slow repair either.
+With the guides the router follows the trial's course, a little lower, so
+the guides were not the cause of the slow repair either. At 11,272
+violations after the seventh iteration (two hours and ten minutes) it could
+not end within the session, and its work would not survive it, since the
+router writes nothing until it ends, so it was stopped.
+``5_5_eco_route.odb`` was not written, and the engine's final database and
+views are still those of engine-route-10. The read-back violations are the
+next thing to find: a router run on the unchanged ``5_route.odb`` would show
+whether reading routed wires alone makes them.

@@ -415,12 +415,12 @@ column.
      - top-route-8.rst
    * - engine-eco-3
      - gse_engine
-     - detailed routing of the engine-eco-2 repair; a trial without guides on routed nets stopped, routing started again
+     - detailed routing of the engine-eco-2 repair, stopped twice (11,303 and 11,272 violations left)
      - —
      - —
      - —
      - —
-     - 11,303 after ten iterations (trial)
+     - 11,272 after seven iterations
      - —
      - engine-eco-3.rst
    * - top-pdn-1

@@ -23,9 +23,10 @@ a full `signoff run`:
   clocks (port skew 90.0 ps, at most 45.45, on 8 of 3,893 port registers)
   and electrical (119 pins over the 150 ps slew limit at SS). The ECO that
   splits those nets and repairs slew and hold on the extracted wires is in
-  the build path (engine-eco-2), but its detailed routing, which routes the
-  whole block again in about three hours at 30 GB, was killed twice for
-  memory beside sign-off runs and has not finished.
+  the build path (engine-eco-2), but its detailed routing has not finished:
+  the router reads the kept wires back with about 52,000 violations and
+  works over the whole block; it was stopped with 11,272 left after seven
+  iterations (engine-eco-3).
 - Top (top-route-7, on engine-route-10's views): routed in detail without a
   violation and merged into one GDS. Its sign-off failed structure,
   crossings, equiv, rtl, slack (setup -21.1 ps on the result chain, hold
@@ -33,7 +34,9 @@ a full `signoff run`:
   inputs), electrical (105 slew pins), clocks (clock-pin slew 61.4 ps on 2
   pins) and gatesim, and could not run power and ir; LVS, routing, bench,
   coverage and mutants passed; drc failed on M6 width and V7 enclosure at
-  the grid's via stacks in the strip. The top was then synthesized without
+  the grid's via stacks in the strip. Those stacks now hold eight rows of
+  cuts, which clears the M6 width rule in a window of the floorplan
+  (top-pdn-1); no top has been routed with them yet. The top was then synthesized without
   state machine recoding and routed again (top-route-8, the database in the
   build): there structure, crossings and equiv pass with the configuration
   corrected, functional hold is met, and rtl is down to 20 registers of an
@@ -60,11 +63,15 @@ Known misses and weaknesses:
   not close that input in the engine (engine-cts-6); a register slice on
   the row request path in the top, at one hop cycle, is the remaining
   change.
-- The final netlist's workload run reads 2,999.95 expansions per kcycle
-  from two of four random start states (3,000.00 in RTL), so gatesim fails
-  1 of 18 and sign-off's power and IR-drop checks, which take their
-  activity from that run, cannot run on the top. The cause is not known.
-  The workload figure has no margin: 3,000 is the port's full rate.
+- The routed top's workload run read 2,999.95 expansions per kcycle with
+  two of four seeds, so gatesim failed 2 of 18 and sign-off's power and
+  IR-drop checks, which take their activity from that run, could not run on
+  the top. The start state plays no part: the seed sets the graph memories'
+  return order, and with 10 of 200 seeds the RTL lost a row too, when an
+  engine waited several cycles at its result stage. The stages now
+  alternate under short contention, and seeds 1 to 400 read 3,000.00 in RTL;
+  no top has been synthesized with the change yet. The workload figure has
+  no margin: 3,000 is the port's full rate.
 - Extraction in OpenROAD moves routed wires (OpenROAD issue 11471), so no
   flow session writes a database after extracting.
 - The engine's detailed routing spends its later iterations on one thread,
