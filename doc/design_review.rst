@@ -3,8 +3,9 @@ Design review
 
 Each row below is one fault found in the plan, with its failing case, the fix
 now in the plan (or the reason for none) and the check that covers it. The
-first fourteen rows come from the design review of the plan, the last five from
-a second review of cases. Bench runs are those of *Verification*, "Runs". A
+first fourteen rows come from the design review of the plan, the next five
+from a second review of cases and the last from a seed sweep of the workload
+run. Bench runs are those of *Verification*, "Runs". A
 check that is not built yet is marked planned.
 
 .. list-table::
@@ -209,3 +210,15 @@ check that is not built yet is marked planned.
      - directed (node 0 as a neighbor while the beam has empty entries;
        expansion limit 1, which leaves at least eight empty entries in each
        result)
+   * - Result chain share costs a row
+     - With the weighted share applied from the first cycle of contention,
+       three queries of one engine that finished in consecutive expansions
+       waited up to five cycles at the engine's stage. Its two-entry result
+       buffer filled, the next finishing query drained and held
+       ``row_ready`` low for one row, and the workload read 2,999.95 with 10
+       of 200 seeds (engines 0 to 2, which give the east the largest share).
+     - moderate
+     - Each stage alternates between its engine and the east until both have
+       waited seven cycles in a row, and only then applies the ``5 - e``
+       share. A three-bit counter in each stage.
+     - workload (seeds 1 to 400, 3,000 each); fairness (each engine 0.1667)

@@ -177,9 +177,11 @@ Results
 ~~~~~~~
 
 Each query gives exactly one result. Under back-pressure the result path
-shares the port between engines: where engine ``e`` and the engines east of it
-both have results waiting, engine ``e`` gets one turn for every ``5 - e`` turns
-of the traffic from the east, so every engine gets a sixth of the port.
+shares the port between engines. Where engine ``e`` and the engines east of it
+both have results waiting, engine ``e`` and the traffic from the east take
+turns, and once both have waited for seven cycles in a row engine ``e`` gets
+one turn for every ``5 - e`` turns of the traffic from the east, so every
+engine gets a sixth of the port.
 
 Rows
 ~~~~

@@ -289,7 +289,8 @@ four-entry load buffer.
 
 Result collection is a pipelined westward chain, so only one 448-bit bus runs
 along the strip. At each engine a stage merges the engine's result with the
-traffic from the east, and when both wait, stage ``e`` gives the east input
+traffic from the east. When both wait, the stage alternates between them, and
+once both have waited seven cycles in a row stage ``e`` gives the east input
 ``5 - e`` turns for each local turn (*Interface*, "Results"). Each stage holds
 its output register and one skid register, takes a new result whenever the
 skid register is empty, and so passes one result a cycle with its ready
@@ -297,7 +298,13 @@ coming from its own flip-flops. A stage that could take a result only every
 second cycle held an engine's ``result_ready`` low long enough, now and then,
 for its two-entry result buffer to fill as a query finished; that query then
 drained and its beam read took a row (three rows in the 20,000-cycle workload
-window, 2,999.85 expansions a thousand cycles).
+window, 2,999.85 expansions a thousand cycles). With the weighted share
+applied from the first cycle of contention, an engine whose queries finished
+in consecutive expansions waited up to five cycles for its turn, its result
+buffer filled in the same way, and the workload lost a row with 10 of 200
+seeds (2,999.95). Alternating until the contention has lasted seven cycles
+removed the loss in 400 of 400 seeds and keeps every engine's sixth under
+sustained back-pressure.
 
 The control registers are on ``csr_clk`` (*Interface*, "Control registers").
 The per-engine counters count the engines' event outputs on ``core_clk``, and

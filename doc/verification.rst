@@ -257,8 +257,8 @@ for the simulation alone, without the build, 19.3 s for the nine runs.
 ============= ======== ========== ==================================================
 run           result   time (s)   figures and notes
 ============= ======== ========== ==================================================
-workload      fail     4.5        ``expansions_per_kcycle`` 2999.85 (3000.00
-                                  without a seed), ``hop_max_cycles`` 9,
+workload      pass     4.5        ``expansions_per_kcycle`` 3000.00 (also with
+                                  seeds 1 to 400), ``hop_max_cycles`` 9,
                                   ``filter_overflow_pct`` 1.79,
                                   ``expansions_with_overflow_pct`` 13.04
 directed      pass     1.0
@@ -272,11 +272,14 @@ reset_length  pass     4.0
 ============= ======== ========== ==================================================
 
 The workload's figure depends on the order in which the graph memories return
-rows. With seeds 1 to 3 an engine leaves a row untaken for two cycles next to
-a finishing query, one to three times in the window (with seed 1 engine 1 at
-cycles 15,850 and 15,851, engine 0 at 20,437 and 20,438 and engine 2 at 21,029
-and 21,030), which gives 2999.85 to 2999.95 and fails the run. Gate-level runs
-were not made.
+rows, which each build draws from the seed in its own way. Before the result
+stages alternated under short contention (*Design review*, "Result chain share
+costs a row"), 10 of seeds 1 to 200 lost one row next to a finishing query
+and read 2999.95, as did seed 3 on the synthesized top and seed 1 on the
+routed top of top-route-8; with the change every seed of 1 to 400 reads
+3000.00, with Verilator's random start state. The gate-level runs of the
+change wait for the next top synthesis. The time column and the other rows
+are those of the earlier table.
 
 Coverage and mutants
 --------------------
@@ -293,6 +296,12 @@ level         wall time    lines    branches   mutants caught    control mutants
 gse_engine    8 to 10 min  100%     100%       29                17
 gse_cluster   18 to 24 min 100%     99.6%      29                18
 ============= ============ ======== ========== ================= ================
+
+With the result stages' alternation under short contention the workload
+passes unchanged, and ``signoff run --only lock,design,bench,coverage,mutants``
+with three jobs gave on the top lines 844 of 844, branches 294 of 295,
+mutants 30 of 30 and control mutants 19 of 20, the survivor being engine 5's
+``load_window`` listed below.
 
 The one branch that no run reaches is a read address that is withdrawn while
 ``arready`` is high, which an AXI4-Lite master never does.

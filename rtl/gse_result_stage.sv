@@ -20,8 +20,10 @@ module gse_result_stage #(
 );
 
   localparam int EastShare = LAST_POSITION - POSITION;
+  localparam int BurstShare = EastShare < 1 ? EastShare : 1;
 
   logic [2:0]   east_turns;
+  logic [2:0]   contention;
   logic         local_turn;
   logic         accept;
   logic [447:0] accept_result;
@@ -37,7 +39,13 @@ module gse_result_stage #(
   // stage comes from its own flip-flops and no ready path runs along the
   // chain. A result that arrives while the west register is held waits in
   // the skid register.
-  assign local_turn = east_turns == 3'(EastShare);
+  //
+  // The weighted share applies once both inputs have waited for seven cycles,
+  // and the stage alternates before that. An engine whose queries finish in
+  // consecutive expansions fills its two-entry result buffer when it gets no
+  // turn for two cycles, and its next finishing query then drains and costs a
+  // row.
+  assign local_turn = east_turns >= (contention == 3'd7 ? 3'(EastShare) : 3'(BurstShare));
   assign engine_ready = !skid_valid && (!east_valid || local_turn) && reset_n;
   assign engine_taken = engine_ready && engine_valid;
   assign east_taken = !skid_valid && east_valid && !engine_taken && reset_n;
@@ -69,6 +77,15 @@ module gse_result_stage #(
       east_turns <= '0;
     end else if (east_taken && engine_valid) begin
       east_turns <= east_turns + 3'd1;
+    end
+  end
+
+  // cycles that both inputs have waited
+  always_ff @(posedge clk) begin
+    if (!reset_n || !(engine_valid && east_valid)) begin
+      contention <= '0;
+    end else if (contention != 3'd7) begin
+      contention <= contention + 3'd1;
     end
   end
 
