@@ -92,7 +92,11 @@ before any reset had acted and failed every gate-level run. A third
 (`074fd1f`) declares the filter's `stage1_in_bank` as a packed array with the
 same indexing: synthesis had widened the unpacked array into two 32-bit
 words, and sign-off's rtl check then paired registers by wrong names. The
-engine's bench, coverage and mutants passed again after it.
+engine's bench, coverage and mutants passed again after it. A fourth
+(`ca6e98b`) comes from the top's failing gate-level workload run: a result stage
+now alternates between its engine and the east until both have waited seven
+cycles, because the weighted share from the first cycle let an engine's
+result buffer fill and cost a row with 10 of 200 seeds.
 
 Targets and measured results
 ----------------------------
