@@ -251,35 +251,43 @@ Results
 -------
 
 Measured with Verilator 5.046 on the RTL of this checkout, with
-``+verilator+seed+1`` as ``signoff`` runs the bench. The times are wall clock
-for the simulation alone, without the build, 19.3 s for the nine runs.
+``+verilator+seed+1`` as ``signoff`` runs the bench (the bench check of
+``signoff run signoff/gse_cluster.toml --only
+lock,design,bench,coverage,mutants``), after the top's request slice was
+added. The times are wall clock for the simulation alone, without the build,
+13.6 s for the nine runs, two at a time.
 
 ============= ======== ========== ==================================================
 run           result   time (s)   figures and notes
 ============= ======== ========== ==================================================
-workload      pass     4.5        ``expansions_per_kcycle`` 3000.00 (also with
-                                  seeds 1 to 400), ``hop_max_cycles`` 9,
+workload      pass     4.0        ``expansions_per_kcycle`` 3000.00 (also with
+                                  seeds 1 to 400 before the slice),
+                                  ``hop_max_cycles`` 10,
                                   ``filter_overflow_pct`` 1.79,
-                                  ``expansions_with_overflow_pct`` 13.04
-directed      pass     1.0
-drain         pass     1.8        longest query 3,953 cycles (bound 6,000)
-fairness      pass     2.6        every engine 0.1667 of the results
-deadlock      pass     1.4        167 rows accepted while requests were held
-registers     pass     1.7
-core_reset    pass     1.3
-csr_reset     pass     1.1
-reset_length  pass     4.0
+                                  ``expansions_with_overflow_pct`` 13.04,
+                                  24,294 cycles
+directed      pass     0.6
+drain         pass     1.1        longest query 3,483 cycles (bound 6,000)
+fairness      pass     1.1        every engine 0.1667 of the results
+deadlock      pass     1.2
+registers     pass     1.3
+core_reset    pass     0.7
+csr_reset     pass     0.9
+reset_length  pass     2.6
 ============= ======== ========== ==================================================
 
 The workload's figure depends on the order in which the graph memories return
 rows, which each build draws from the seed in its own way. Before the result
-stages alternated under short contention (*Design review*, "Result chain share
-costs a row"), 10 of seeds 1 to 200 lost one row next to a finishing query
-and read 2999.95, as did seed 3 on the synthesized top and seed 1 on the
-routed top of top-route-8; with the change every seed of 1 to 400 reads
-3000.00, with Verilator's random start state. The gate-level runs of the
-change wait for the next top synthesis. The time column and the other rows
-are those of the earlier table.
+stages took a result in every cycle (*Plan*, "Top"), an engine left a row
+untaken for two cycles next to a finishing query, one to three times in the
+window, which gave 2999.85 to 2999.95 with seeds 1 to 3. Before the result
+stages alternated under short contention (*Design review*, "Result chain
+share costs a row"), 10 of seeds 1 to 200 lost one row next to a finishing
+query and read 2999.95, as did seed 3 on the synthesized top and seed 1 on
+the routed top of top-route-8; with the change every seed of 1 to 400 reads
+3000.00, with Verilator's random start state. On the RTL above, seeds 2 and
+3 give 3000.00 as well, with the same hop of 10 cycles. Gate-level runs of
+this RTL were not made.
 
 Coverage and mutants
 --------------------
@@ -340,6 +348,20 @@ again: lock, design, bench, coverage and mutants, with the same two
 survivors (a filter bank's write clock inverted, and the engine's reset gate
 on ``result_valid``).
 
+With the top's request slice and the packed slot credits, the cluster's run
+(``--only lock,design,bench,coverage,mutants``, two jobs, 22 minutes for the
+mutants) passed every check with the workload at its full bound: lines 100%
+(861 of 861), branches 99.7% (302 of 303, the same AXI4-Lite branch), 30 of 30
+mutants and 19 of 20 control mutants. The one survivor is the code-write
+window stuck closed in engine 5, already listed above. The draw put four
+mutants on the changed modules (the slice's ``port_ready``, the dispatch's
+engine select and round-robin search, and a load return of the strip), and
+the bench caught all four. The engine's run, whose bench is the cluster
+testbench and so sees the slice, passed as well with two jobs (10 minutes for
+the mutants): lines and branches 100%, 29 of 30 mutants and 19 of 20 control
+mutants, with the same two survivors (a filter bank's write clock inverted,
+and the engine's reset gate on ``result_valid``).
+
 Netlist against the RTL
 -----------------------
 
@@ -361,6 +383,20 @@ configuration lists them under ``[[retimed]]``, so what they feed rests on
 the check's random runs. On the synthesized netlist of engine-place-6 the
 check passed, with 56 of 37,716 compare points on random cycles. The top's
 synthesized netlist (on the placed engine's views) passed the same check.
+
+On the top's routed netlist of top-route-8 the check failed on 20 registers
+for the same reason. Synthesis merged the dispatch's unpacked array
+``slot_credit`` into three words of 14 bits, each holding the credits of two
+engines, so the netlist's ``slot_credit[1][0]`` to ``[6]`` hold engine 2's
+credit and ``slot_credit[0][7]`` to ``[13]`` engine 1's, which no RTL register
+pairs with. Every register whose next state reads those credits then differed
+or had no partner: ``slot_free`` and ``slot_spare`` of engines 1 and 2, and
+``u_csr.axil_rdata[1]`` and ``[2]``, which load ``engine_idle`` (a credit
+count of 64) when ``STATUS`` is read. The control registers themselves were
+not at fault. The array is now packed with the same indexing, and the top's
+synthesis names the credits ``slot_credit[0]`` to ``[41]``, engine ``e`` in
+bits ``7e`` to ``7e + 6``, as the check reads the RTL. The check has not been
+run again, since it needs a routed database of this RTL.
 
 Scan shift and four-state reset simulations
 -------------------------------------------
@@ -497,8 +533,10 @@ tops with six instances of that engine, the placed top of the flow (whose
 5,069 own flops were not yet in the chains, so its chains run through the
 engines only) and a top after clock tree synthesis from a development run on a
 stand-in engine view, whose chains run through the top's 7,759 scan flops
-first. The reset simulation was run on the RTL of this checkout with Icarus
-13.0 and yosys 0.69, with seeds 1 and 2 of the traffic.
+first. The reset simulation was run with Icarus
+13.0 and yosys 0.69, with seeds 1 and 2 of the traffic before the top's
+request slice was added, and with seed 1 (``make reset-sim``) on the RTL of
+this checkout.
 
 ==================== ==================================================== ==============
 run                  result                                               time
@@ -518,6 +556,8 @@ reset, seed 1        pass, 2,856 cycles, 1,912 queries, 3,616 rows, 1,737 2 min 
                      results, 48 writes and 137 reads
 reset, seed 2        pass, 2,856 cycles, 1,913 queries, 3,635 rows, 1,751 3 min 25 s
                      results, 48 writes and 137 reads
+reset, seed 1, with  pass, 2,856 cycles, 1,915 queries, 3,643 rows, 1,758 1 min 39 s
+the request slice    results, 48 writes and 138 reads
 ==================== ==================================================== ==============
 
 The time is wall clock for the whole command, the scan runs on two threads,

@@ -17,19 +17,19 @@ module gse_dispatch #(
 
   localparam int CreditWidth = $clog2(SLOTS + 1);
 
-  logic [CreditWidth-1:0] slot_credit [ENGINES];
-  logic [CreditWidth-1:0] next_credit [ENGINES];
-  logic [ENGINES-1:0]     slot_free;
-  logic [ENGINES-1:0]     slot_spare;
-  logic [ENGINES-1:0]     load_free;
-  logic [2:0]             last_engine;
-  logic [ENGINES-1:0]     candidate;
-  logic [2:0]             next_engine;
-  logic                   next_found;
-  logic [ENGINES-1:0]     dispatch_select;
-  logic [ENGINES-1:0]     open_engine;
-  logic                   open_seen;
-  logic                   open_pair;
+  logic [ENGINES-1:0][CreditWidth-1:0] slot_credit;
+  logic [ENGINES-1:0][CreditWidth-1:0] next_credit;
+  logic [ENGINES-1:0]                  slot_free;
+  logic [ENGINES-1:0]                  slot_spare;
+  logic [ENGINES-1:0]                  load_free;
+  logic [2:0]                          last_engine;
+  logic [ENGINES-1:0]                  candidate;
+  logic [2:0]                          next_engine;
+  logic                                next_found;
+  logic [ENGINES-1:0]                  dispatch_select;
+  logic [ENGINES-1:0]                  open_engine;
+  logic                                open_seen;
+  logic                                open_pair;
 
   function automatic logic [2:0] wrap(input logic [3:0] index);
     return (index >= 4'(ENGINES)) ? 3'(index - 4'(ENGINES)) : 3'(index);

@@ -173,6 +173,16 @@ column.
      - —
      - traces identical
      - rebank-traces.rst
+   * - rebank-traces-2
+     - gse_cluster
+     - RTL simulation, nine testbench runs, with the request slice
+     - —
+     - —
+     - —
+     - —
+     - —
+     - traces identical, hop 10 cycles
+     - rebank-traces-2.rst
    * - top-cts-1
      - gse_cluster
      - scan, clock trunk and tree on a stand-in engine view

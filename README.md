@@ -60,9 +60,12 @@ Known misses and weaknesses:
   enables, and hold -18.4 to -20.6 ps at the fast corner from
   `row_req_ready` into each engine's request queue, which the engine's
   timing views do not show. A ready-only select in the request queue did
-  not close that input in the engine (engine-cts-6); a register slice on
-  the row request path in the top, at one hop cycle, is the remaining
-  change.
+  not close that input in the engine (engine-cts-6). The top's RTL now
+  has a register slice on each engine's row request path
+  (`gse_request_slice`), after which `row_req_ready` drives flip-flops
+  only, at the cost of one hop cycle (10 of 12). It has not yet been
+  through the top's flow, so the figures above are still those of the
+  databases named.
 - The routed top's workload run read 2,999.95 expansions per kcycle with
   two of four seeds, so gatesim failed 2 of 18 and sign-off's power and
   IR-drop checks, which take their activity from that run, could not run on
@@ -96,7 +99,13 @@ engine's bench, coverage and mutants passed again after it. A fourth
 (`ca6e98b`) comes from the top's failing gate-level workload run: a result stage
 now alternates between its engine and the east until both have waited seven
 cycles, because the weighted share from the first cycle let an engine's
-result buffer fill and cost a row with 10 of 200 seeds.
+result buffer fill and cost a row with 10 of 200 seeds. Two more
+changes are in the top only. The dispatch's `slot_credit` is a packed array, as the
+filter's array is: synthesis had merged it into words of two engines, which failed
+the top's rtl check on the credits, on `slot_free` and `slot_spare`, and on
+`u_csr.axil_rdata[1]` and `[2]`, the `STATUS` bits that compare those
+credits (top-route-8). The request slice on the row request path was added
+for the fast-corner hold at `row_req_ready`.
 
 Targets and measured results
 ----------------------------
@@ -111,8 +120,8 @@ all timing rests on the typical-only SRAM models, so it is an estimate.
 | hold at SS and FF | >= 0 | engine +1.29 ps (signoff); top -6.7 ps at a scan input, -55.4 ps in shift mode (signoff); flat -28.1 ps | engine-route-10, top-route-7 |
 | insertion delay | 595 ps `core_clk`, 715 ps `csr_clk` | missed: 829.6 ps and 748.9 ps | top-route-7 (`make targets`) |
 | skew | 100 ps | missed: 144.9 ps on `core_clk` and across both clocks; 6.2 ps on `csr_clk`; engine port skew 90.0 ps against sign-off's 45.45 | top-route-7, engine-route-10 |
-| hop, row accepted to next row request | 12 cycles at most | 9 cycles | rebank-traces-1, workload run |
-| throughput | 3,000 expansions per 1,000 cycles (3.3 G/s) | 3,000 in RTL; 2,999.95 on the top's final netlist from two of four start states | bench, top-route-7 |
+| hop, row accepted to next row request | 12 cycles at most | 10 cycles | rebank-traces-2, workload run |
+| throughput | 3,000 expansions per 1,000 cycles (3.3 G/s) | 3,000 in RTL (seeds 1 to 400 with the result stage change); 2,999.95 on the top's final netlist with two of four seeds, before it | bench, top-route-7 |
 | SLVT share | 35% of cells at most | 2.28% | top-route-7 (`make targets`) |
 | engine starting utilization | 52% | 51.83% | top-route-7 (`make targets`) |
 | top channels | 12 um at most | 11.64 um | top-route-7 (`make targets`) |
