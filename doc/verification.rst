@@ -309,7 +309,10 @@ With the result stages' alternation under short contention the workload
 passes unchanged, and ``signoff run --only lock,design,bench,coverage,mutants``
 with three jobs gave on the top lines 844 of 844, branches 294 of 295,
 mutants 30 of 30 and control mutants 19 of 20, the survivor being engine 5's
-``load_window`` listed below.
+``load_window`` listed below. With the request slice added as well, the top
+gave lines 866 of 866, branches 305 of 306 (the same ``gse_csr`` branch),
+mutants 30 of 30 and control mutants 19 of 20 with the same survivor, and the
+engine passed with its two listed survivors.
 
 The one branch that no run reaches is a read address that is withdrawn while
 ``arready`` is high, which an AXI4-Lite master never does.

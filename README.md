@@ -75,6 +75,9 @@ Known misses and weaknesses:
   alternate under short contention, and seeds 1 to 400 read 3,000.00 in RTL;
   no top has been synthesized with the change yet. The workload figure has
   no margin: 3,000 is the port's full rate.
+- The top's synthesis with the request slice has 29,129 cells against the
+  limit of 30,000 (a helper's synthesis on engine-route-10's views, before
+  the result stage change), so about 870 cells of room remain for closure.
 - Extraction in OpenROAD moves routed wires (OpenROAD issue 11471), so no
   flow session writes a database after extracting.
 - The engine's detailed routing spends its later iterations on one thread,
@@ -100,7 +103,7 @@ engine's bench, coverage and mutants passed again after it. A fourth
 now alternates between its engine and the east until both have waited seven
 cycles, because the weighted share from the first cycle let an engine's
 result buffer fill and cost a row with 10 of 200 seeds. Two more
-changes are in the top only. The dispatch's `slot_credit` is a packed array, as the
+changes (`8f3a4f5`) are in the top only. The dispatch's `slot_credit` is a packed array, as the
 filter's array is: synthesis had merged it into words of two engines, which failed
 the top's rtl check on the credits, on `slot_free` and `slot_spare`, and on
 `u_csr.axil_rdata[1]` and `[2]`, the `STATUS` bits that compare those
