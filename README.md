@@ -76,7 +76,7 @@ Known misses and weaknesses:
   no top has been synthesized with the change yet. The workload figure has
   no margin: 3,000 is the port's full rate.
 - The top's synthesis with the request slice has 29,129 cells against the
-  limit of 30,000 (a helper's synthesis on engine-route-10's views, before
+  limit of 30,000 (a synthesis in a scratch build on engine-route-10's views, before
   the result stage change), so about 870 cells of room remain for closure.
 - Extraction in OpenROAD moves routed wires (OpenROAD issue 11471), so no
   flow session writes a database after extracting.
