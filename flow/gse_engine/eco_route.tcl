@@ -4,28 +4,38 @@ source $::env(ENGINE_FLOW)/checks.tcl
 set_thread_count $::env(NUM_CORES)
 source $::env(ENGINE_FLOW)/eco_reports.tcl
 
-# Pins that an earlier attempt found without an access point (DRT-1231) lie
-# on nets whose wires were kept; those wires are routed again.
+# The kept wires of the repair were read back by the detailed router with
+# about 52,000 violations in its first iteration, and the routing then fell
+# by about 5% an iteration where a full routing of the same block falls to
+# 1,015 by the seventh (engine-eco-3). So every signal wire is removed here
+# and the repaired block is routed in full along its global routes: the
+# guides of the unchanged nets from the block's global routing, and those
+# of the repaired nets from the repair's incremental global routing.
 set block [ord::get_db_block]
-set access_file $::env(RESULTS_DIR)/5_5_eco_access_pins.txt
-if {[file exists $access_file]} {
-  set stream [open $access_file]
-  foreach name [split [string trim [read $stream]] "\n"] {
-    set iterm [$block findITerm $name]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      utl::error FLW 116 "pin $name not found"
-    }
-    set wire [[$iterm getNet] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    utl::info FLW 117 "wires of [[$iterm getNet] getName] removed for $name"
+set removed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
   }
-  close $stream
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr removed
+  }
+}
+set unguided 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getITermCount] + [$net getBTermCount] > 1 && [llength [$net getGuides]] == 0} {
+    incr unguided
+  }
+}
+utl::info FLW 117 "wires of $removed nets removed, $unguided nets without global routes"
+if {$removed == 0 || $unguided > 0} {
+  utl::error FLW 116 "the repaired block is not ready for a full detailed routing"
 }
 
-# a session of its own, as the stock flow routes in detail
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 30 -verbose 1
+# a session of its own with the stock flow's settings: its iteration limit and a report every fifth
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -drc_report_iter_step 5 -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose

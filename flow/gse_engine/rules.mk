@@ -142,19 +142,9 @@ $(ENGINE_RESULTS)/5_4_eco_before.spef: $(ENGINE_RESULTS)/5_route.odb $(ENGINE_ST
 $(ENGINE_RESULTS)/5_4_eco_grt.odb: $(ENGINE_RESULTS)/5_4_eco_before.spef $(ENGINE_STAMPS)/eco.stamp
 	$(ENGINE_LATE_ORFS) RUN_SCRIPT=$(ENGINE_FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 
-# Detailed routing of the repaired database can stop on a kept net's pin
-# without an access point (DRT-1231). The pin goes on a list whose nets lose
-# their wires, and routing starts again, at most five times. The list holds
-# until the repair is made again.
-ENGINE_ECO_ROUTE_LOG = $(ENGINE_WORK)/logs/asap7/gse_engine/base/5_5_eco_route.log
+# Detailed routing of the repaired database, in full (eco_route.tcl says why).
 $(ENGINE_RESULTS)/5_5_eco_route.odb: $(ENGINE_RESULTS)/5_4_eco_grt.odb $(ENGINE_STAMPS)/eco_route.stamp
-	find $(ENGINE_RESULTS) -name 5_5_eco_access_pins.txt ! -newer $< -delete
-	for attempt in 1 2 3 4 5; do \
-	  $(ENGINE_LATE_ORFS) RUN_SCRIPT=$(ENGINE_FLOW_DIR)/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route run && exit 0; \
-	  pins=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(ENGINE_ECO_ROUTE_LOG)); \
-	  test -n "$$pins" || exit 1; \
-	  echo "$$pins" >> $(ENGINE_RESULTS)/5_5_eco_access_pins.txt; \
-	done; exit 1
+	$(ENGINE_LATE_ORFS) RUN_SCRIPT=$(ENGINE_FLOW_DIR)/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route run
 
 $(ENGINE_RESULTS)/6_final.gds: $(ENGINE_RESULTS)/6_final.odb
 	$(ENGINE_LATE_ORFS) do-gds
