@@ -330,7 +330,7 @@ proc find_clock_items {} {
     if {[regexp {^clock_\w+_tap_\d+_pad_(\d+)$} [$inst getName] -> number]} {
       set ::clock_pads [expr {max($::clock_pads, $number)}]
     }
-    if {[regexp {^clock_(strip|gate)_tap_\d+$} [$inst getName]]} {
+    if {[regexp {^clock_(strip|north|gate)_tap_\d+$} [$inst getName]]} {
       set pins [clock_sinks [[$inst findITerm Y] getNet]]
       if {[llength $pins]} {
         dict set ::clock_groups [$inst getName] $pins

@@ -22,7 +22,8 @@ export ADDITIONAL_LIBS = $(ENGINE_LIB)
 CLUSTER_RTL ?= $(filter-out %/gse_engine.sv,$(wildcard $(REPO_ROOT)/rtl/*.sv $(REPO_ROOT)/rtl/macros/*.sv))
 export VERILOG_FILES = $(CLUSTER_RTL)
 export SDC_FILE = $(REPO_ROOT)/constraints/gse_cluster.sdc
-export CLUSTER_SDC = $(SDC_FILE)
+# the repair sessions read the flow's constraints (gse_cluster.flow.sdc)
+export CLUSTER_SDC = $(REPO_ROOT)/constraints/gse_cluster.flow.sdc
 export SYNTH_HDL_FRONTEND = slang
 export CORNER = WC
 export ASAP7_USE_VT = LVT SLVT RVT

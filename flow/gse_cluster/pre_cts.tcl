@@ -81,10 +81,20 @@ foreach entry $engines stem $stems x $engine_x {
   lappend ::clock_engine_taps clock_engine_tap_$index
 }
 
-# strip registers by the engine column they lie in
+# Registers by the engine column they lie in, in the strip or in the north
+# band. The north band, above the engines, holds the row request slices
+# (gse_request_slice) beside the row pins. Hung on the strip's taps, they
+# came 350 ps early, on a buffer split off below them with 1.3 ns of slew on
+# its 270 um input wire (top-route-9, first attempt).
+set north_limit [expr {$::env(ENGINE_Y) + 10.0}]
 set columns {}
+set north_columns {}
 foreach iterm $registers {
-  dict lappend columns [nearest_column $iterm $engine_x] $iterm
+  if {[lindex [pin_location $iterm] 1] > $north_limit} {
+    dict lappend north_columns [nearest_column $iterm $engine_x] $iterm
+  } else {
+    dict lappend columns [nearest_column $iterm $engine_x] $iterm
+  }
 }
 
 # Each column's registers hang on a tap buffer at their centre, and the tree
@@ -117,6 +127,36 @@ dict for {index iterms} $columns {
     [lmap iterm $iterms {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
 }
 
+# The north band's registers of each column hang on a tap at their centre
+# in the band. The channels between the engines hold no rows, so the clock
+# climbs to the band in one unbuffered wire up the channel beside the
+# column's engine (about 270 um), from a driver in the strip at the stem's
+# end to a receiver in the band, on the trunk's spacing rule.
+set channels {}
+set engine_insts [lmap entry $engines {[lindex $entry 1] getInst}]
+foreach left [lrange $engine_insts 0 end-1] right [lrange $engine_insts 1 end] {
+  lappend channels [expr {([[$left getBBox] xMax] + [[$right getBBox] xMin]) / 2.0 / $dbu}]
+}
+set core [$block getCoreArea]
+set north_y [expr {([$core yMax] / double($dbu)) - 1.35}]
+dict for {index iterms} $north_columns {
+  set channel_x [lindex $channels [expr {min($index, [llength $channels] - 1)}]]
+  set drop [clock_buffer clock_north_drop_$index $::trunk_cell $channel_x $trunk_y [lindex $stems $index]]
+  set rise [clock_buffer clock_north_rise_$index $::trunk_cell $channel_x $north_y $drop]
+  set sum_x 0.0
+  foreach iterm $iterms {
+    set sum_x [expr {$sum_x + [lindex [pin_location $iterm] 0]}]
+  }
+  set count [llength $iterms]
+  set tap [clock_buffer clock_north_tap_$index $::trunk_cell [expr {$sum_x / $count}] $north_y $rise]
+  foreach iterm $iterms {
+    $iterm connect $tap
+  }
+  lappend tree_nets clock_north_tap_${index}_out
+  dict set ::clock_groups clock_north_tap_$index \
+    [lmap iterm $iterms {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+}
+
 # The clock gates become SLVT ICGx4, whose delay falls from the slow to the
 # fast corner about as the pads' does; the RVT ICGx1 of the wrapper falls
 # to 40%.
@@ -145,14 +185,14 @@ foreach iterm $gates {
   incr gate_index
 }
 utl::info FLW 158 "trunk of [llength $::trunk_nets] buffers to [llength $engines] engine taps,\
- [dict size $columns] strip taps and [llength $gates] clock gate taps"
+ [dict size $columns] strip taps, [dict size $north_columns] north band taps and [llength $gates] clock gate taps"
 
 # Double spacing on the trunk, at the minimum width. The deck refuses a
 # width of an even multiple of the minimum (M4.W.3 to M7.W.3), and the
 # router left Rect Only errors on M4 wherever the double width met a pin.
 create_ndr -name clock_trunk -width {M4 0.024 M5 0.024 M6 0.032 M7 0.032} -spacing {M4 0.048 M5 0.048 M6 0.064 M7 0.064}
 foreach net $::trunk_nets {
-  if {[regexp {^clock_(root|trunk|west|east|stem)} [$net getName]]} {
+  if {[regexp {^clock_(root|trunk|west|east|stem|north_drop)} [$net getName]]} {
     assign_ndr -ndr clock_trunk -net [$net getName]
   }
 }

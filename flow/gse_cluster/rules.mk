@@ -5,7 +5,7 @@ FLOW_HOME ?= /opt/orfs/flow
 CLUSTER_CORES ?= 4
 
 CLUSTER_RTL ?= $(filter-out %/gse_engine.sv,$(wildcard $(CLUSTER_ROOT)/rtl/*.sv $(CLUSTER_ROOT)/rtl/macros/*.sv))
-CLUSTER_SDC = $(CLUSTER_ROOT)/constraints/gse_cluster.sdc
+CLUSTER_SDC = $(CLUSTER_ROOT)/constraints/gse_cluster.sdc $(CLUSTER_ROOT)/constraints/gse_cluster.flow.sdc
 ENGINE_VIEWS ?= $(CLUSTER_ROOT)/build/flow_engine/results/asap7/gse_engine/base
 ENGINE_LEF ?= $(ENGINE_VIEWS)/gse_engine.lef
 ENGINE_LIB ?= $(ENGINE_VIEWS)/gse_engine_slow.lib
