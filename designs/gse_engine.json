@@ -37,7 +37,6 @@
       "rtl/gse_dispatch_stage.sv",
       "rtl/gse_dispatch.sv",
       "rtl/gse_result_stage.sv",
-      "rtl/gse_request_slice.sv",
       "rtl/gse_stat_counters.sv",
       "rtl/gse_csr.sv",
       "rtl/gse_cluster.sv",

@@ -64,15 +64,11 @@ Graph memory
 ------------
 
 The graph memory may return rows in any order, and may hold
-``row_req_ready`` low for any time. ``row_req_valid`` and ``row_req_data``
-come straight from flip-flops of the block, and ``row_req_ready`` drives
-only flip-flops, through the block's request slices (*Plan*, "Row flow
-control"). Accepting a row never depends on
+``row_req_ready`` low for any time. Accepting a row never depends on
 ``row_req_ready``, because each engine holds every request that it cannot
 send. Each engine stays busy while the round trip of a row, from the request
-transfer to the row transfer plus the hop, stays within 64 cycles. The hop
-is 10 cycles, and the bound is 12, so the graph memory's latency should stay
-within 52 cycles.
+transfer to the row transfer plus the engine's own hop, stays within 64
+cycles, so the graph memory's latency should stay within 52 cycles.
 
 Port budgets
 ------------

@@ -92,18 +92,14 @@ edge   work in the cycle that ends at this edge
        keys (registered at edge 5), counted at edge 6 and carried to the merge
 8      merge of the sorted survivors into the beam by those counts; issue or finish decision;
        the request is written straight into the request queue's output register
-9      request transfer at the engine's port into the top's request slice, whose
-       ready comes from its own flip-flops
-10     row request transfer at the cluster's port, when ``row_req_ready`` is high; beam
-       write-back
+9      row request transfer, when ``row_req_ready`` is high
+10     beam write-back
 ====== ========================================================================================
 
-The request transfer at edge 10 is hop 10 of 12, and the workload run measured
-a longest hop of 10 cycles (*Verification*, "Results"). Edges 0 to 9 are the
-engine's, and edge 10 is the top's request slice (`Row flow control`_). The
-two cycles left are for register stages that timing closure may add. Every
-added stage is counted against this margin, since the bound leaves no room
-beyond it.
+The request transfer at edge 9 is hop 9 of 12, and the workload run measured a
+longest hop of 9 cycles (*Verification*, "Results"). The three cycles left are
+for register stages that timing closure may add. Every added stage is counted
+against this margin, since the bound leaves no room beyond it.
 
 The context banks' outputs pass through the XOR and the partial counts before
 they are registered at edge 2. The kit's SRAM models give a clock-to-output of
@@ -112,11 +108,9 @@ paths at the slow corner is an estimate, and a register directly at the macro
 outputs is the first use of the margin.
 
 The beam is written back at edge 10, the first write edge after the issue
-stage. Even at the engine's own port, where the request leaves at edge 9, a
-slot's next row cannot be accepted before edge 10 and is read at edge 11 at
-the earliest, so a slot never reads a beam that is still being written, and
-the pipeline has no bypass. The request slice of the top delays that row by
-one more cycle. Likewise a filter's set bits are
+stage. A slot's next row cannot be accepted before edge 10 and is read at
+edge 11 at the earliest, so a slot never reads a beam that is still being
+written, and the pipeline has no bypass. Likewise a filter's set bits are
 written at edges 3 and 4, two edges after their reads, all before the slot can
 finish at edge 8 and long before the slot's next read of that filter.
 
@@ -274,35 +268,11 @@ holds ``row_req_ready`` low because its rows cannot leave. When the queue is
 empty and ``row_req_ready`` is high, a request passes through the queue's
 output register without waiting, which the hop bound counts on.
 
-Between each engine's row request port and the cluster's ports the top holds
-a request slice (``gse_request_slice``), a skid buffer of two entries. Its
-port register drives ``row_req_valid`` and ``row_req_data`` directly, and
-``row_req_ready`` reaches only the next state of its flip-flops. Without the
-slice, ``row_req_ready`` ran through the request queue's output select into
-the engine's registers, and flat timing missed hold on it at the fast corner
-by 18 to 21 ps in every engine, which the engine's own timing views do not
-show (``make flat-timing`` on engine-route-10 and top-route-7). The slice
-takes a request from the engine whenever its skid register is empty, so the
-ready that the engine sees also comes from flip-flops. While
-``row_req_ready`` is high it passes one request a cycle. A request that
-arrives while the port register is held waits in the skid register, and the
-engine sees ready low from the next cycle until the skid register empties.
-The slice adds one cycle to every hop.
-
-The slice keeps its own registered copy of its position's reset, as the
-engine does, so both sides of the engine's request port enter and leave reset
-together, and the ready towards the engine is gated by that copy. The port
-register's valid bit is cleared from the position's reset, one cycle ahead of
-the copy, so ``row_req_valid`` is already low in every cycle in which the
-slice is in reset, with no gate after its flip-flop. The reset windows of the
-row ports are therefore those of the engine (*Interface*, "Resets").
-
 Top
 ---
 
 The top holds the query intake, the slot dispatch, the result collection and
-the control registers along a strip south of the engines, and a request slice
-on each engine's row request port (`Row flow control`_).
+the control registers along a strip south of the engines.
 
 The query intake registers the 100-bit query. The dispatch keeps a credit
 counter for each engine, 64 at reset, and returns a credit when a result leaves
@@ -367,9 +337,8 @@ Each domain has its own reset pin, and each is synchronized inside the top,
 assertion and release alike, by a plain two-flop synchronizer with no
 asynchronous clear. Every other flip-flop has a synchronous reset, because no
 ASAP7 scan flip-flop has an asynchronous one. The core reset's synchronizer
-runs on ``core_clk`` and its output is registered once, and each engine, and
-the request slice of its row request port, keeps its own registered copy of
-the synchronized core reset. The csr reset's
+runs on ``core_clk`` and its output is registered once, and each engine keeps
+its own registered copy of the synchronized core reset. The csr reset's
 synchronizer runs on ``core_clk`` too, since ``csr_clk`` is stopped during a
 core reset, and two ``csr_clk`` registers follow it. While its output is low
 the core domain uses the reset values of ``CONTROL`` and ``EXPANSION_LIMIT``,
@@ -587,7 +556,7 @@ figures"), so the planned figure is 3,000. The workload run measured 3,000
 
 An engine stays saturated while 32 active slots cover the round trip of a row,
 that is, while the hop plus the graph memory's latency stays within
-2 x 32 = 64 cycles. At the measured hop of 10 cycles the latency may reach 54
+2 x 32 = 64 cycles. At the measured hop of 9 cycles the latency may reach 55
 cycles, and at the hop bound of 12 it may reach 52. With 40 cycles of latency,
 for example, 25 active slots keep the engine saturated, so the few cycles
 between a finish and the partner slot's first request cost no row.
@@ -640,5 +609,15 @@ declared as a packed array with the same indexing, because synthesis had
 merged the unpacked array into words of two engines each, and sign-off's rtl
 check then paired their registers, and the ``STATUS`` read bits that compare
 them (``u_csr.axil_rdata[1]`` and ``[2]``), by the wrong names (top-route-8).
-The request slice of `Row flow control`_ was added for the fast-corner hold
-at ``row_req_ready``.
+A request slice (``gse_request_slice``), a two-entry skid buffer between each
+engine's row request port and the cluster's ports, was added in commit
+``8f3a4f5`` for the fast-corner hold at ``row_req_ready`` (flat timing missed
+it by 18 to 21 ps into each engine's request queue) and taken out again in
+the commit after ``668e40e``. Its registers stood in the north band, beside
+the row pins and 270 um from the strip: the position's reset and
+``row_req_ready``, with its fan-out to 55 registers, had to cross to the band,
+and at global routing of top-route-9 the top's slow-corner setup stood at
+-227 ps (``u_engine_5/core_rst_n``, the slices' port registers), repair
+needed 1,546 buffers for slew and 1,259 for hold, and global routing ended
+in congestion (GRT-0116). The hold at ``row_req_ready`` is open again
+(row ``row_req_ready_window`` of ``signoff/pending``).

@@ -95,25 +95,26 @@ Results
 -------
 
 The comparison was run as rebank-traces-1 on the nine runs of the testbench
-(*Verification*, "Runs"), and again as rebank-traces-2 after the top's request
-slice was added. Both times the traces of the rebanked and the old store are
-identical in all seven scopes of every run, and every run passes the
-testbench's own checks in both builds. No ``LEGACY FAIL`` line was printed.
-The cycle counts below are those of rebank-traces-2.
+(*Verification*, "Runs"), as rebank-traces-2 after the top's request slice was
+added, and as rebank-traces-3 after it was taken out again. Each time the
+traces of the rebanked and the old store are identical in all seven scopes of
+every run, and every run passes the testbench's own checks in both builds. No
+``LEGACY FAIL`` line was printed. The cycle counts below are those of
+rebank-traces-3, on the RTL of this checkout.
 
 ============= ============== ====================================================
 bench run     cycles         traces
 ============= ============== ====================================================
-workload      24,294         identical, load ramp, window and wind-down
-directed      5,438          identical
-drain         9,276          identical, result port held for 1,000 cycles, so
+workload      24,344         identical, load ramp, window and wind-down
+directed      5,208          identical
+drain         9,264          identical, result port held for 1,000 cycles, so
                              slots drain
-fairness      11,670         identical
-deadlock      7,292          identical
-registers     9,534          identical
-core_reset    5,100          identical
-csr_reset     5,798          identical
-reset_length  24,274         identical
+fairness      11,662         identical
+deadlock      7,472          identical
+registers     9,352          identical
+core_reset    5,076          identical
+csr_reset     5,800          identical
+reset_length  23,964         identical
 ============= ============== ====================================================
 
 The comparison fails on a faulty model of the old store. Each fault below was
@@ -132,11 +133,10 @@ Hop figures
 -----------
 
 A hop runs from a row transfer to the transfer of the same slot's next row
-request at the cluster's ports. Counted in ``core_clk`` edges after the row
-transfer at edge 0, the RTL gives the following stages. The engine has no
-stall between edge 0 and edge 8, and the top's request slice takes a request
-in every cycle while ``row_req_ready`` is high, so only the request's wait at
-the row request port can lengthen a hop.
+request. Counted in ``core_clk`` edges after the row transfer at edge 0, the
+RTL gives the following stages. The engine has no stall between edge 0 and
+edge 8, so only the request's wait at the row request port can lengthen a
+hop.
 
 ====== ============================================================================
 edge   registers loaded at this edge
@@ -153,30 +153,27 @@ edge   registers loaded at this edge
        first unexpanded entry (``stage6_*``)
 7      sort layers five and six; limit and best-survivor compares (``stage7_*``)
 8      issue: the request enters the request queue's output register
-9      request transfer at the engine's port into the port register of the top's
-       request slice (``g_position[e].u_request_slice``)
-10     request transfer at the cluster's port, with ``row_req_ready`` high
+9      request transfer, with ``row_req_ready`` high
 ====== ============================================================================
 
-The workload run of rebank-traces-2, on the RTL with the request slice,
-measures this at the cluster's ports, from the reference build's traces, with
-every hop of the run counted, ramp-up included. The testbench's own figure
-covers its 20,000-cycle window. rebank-traces-1, before the slice, measured 9
-cycles in every hop, 1 of them from issue to request transfer.
+The workload run of rebank-traces-3 measures this at the cluster's ports, from
+the reference build's traces, with every hop of the run counted, ramp-up
+included. The testbench's own figure covers its 20,000-cycle window.
+rebank-traces-1 measured the same figures, and rebank-traces-2, with the
+request slice, 10 cycles in every hop.
 
 =========================================== ============== =============
 figure                                      measured       bound
 =========================================== ============== =============
-``hop_max_cycles`` (testbench, window)      10             12
-hops in the whole run                       65,429         none
-longest hop, whole run                      10             12
+``hop_max_cycles`` (testbench, window)      9              12
+hops in the whole run                       65,491         none
+longest hop, whole run                      9              12
 row transfer to issue                       8 in every hop
-issue to request transfer                   2 in every hop
+issue to request transfer                   1 in every hop
 =========================================== ============== =============
 
-Every hop takes 10 cycles, because ``row_req_ready`` is always high in the
-workload, the queue's output register is loaded directly when the queue is
-empty, and the request slice passes one request a cycle. This leaves 2 cycles
-of the bound for register stages that timing closure may add, such as a
-register at the context banks' outputs. The old store gives the same figures,
-since its traces are identical.
+Every hop takes 9 cycles, because ``row_req_ready`` is always high in the
+workload and the queue's output register is loaded directly when the queue is
+empty. This leaves 3 cycles of the bound for register stages that timing
+closure may add, such as a register at the context banks' outputs. The old
+store gives the same figures, since its traces are identical.

@@ -78,6 +78,15 @@ from the reset pins, ``set_false_path -hold``                 reach only the fir
 ``scan_enable`` is left free in the flow so that hold is repaired on the
 shift paths.
 
+The flow reads ``gse_cluster.flow.sdc``, which sources ``gse_cluster.sdc``
+and adds one line: a ``-min`` input delay of 0 on the ``axil_*`` inputs
+against ``core_clk``'s mean arrival, with ``-add_delay`` and no ``-max``. In
+shift mode the csr registers run on ``core_clk`` through the divider's
+gates, later than ``core_clk``'s mean, and shift mode counts these inputs
+from that mean; hold there failed by 43.3 ps at FF in top-route-8, since the
+flow had no such check to repair. The line gives the flow that check and
+adds no setup path. Sign-off does not read it.
+
 Floorplan
 ---------
 
@@ -247,6 +256,22 @@ column's registers hang on one tap buffer at their centroid, and every clock
 gate has a tap buffer of its own, so that its gated registers are balanced
 apart from the free ones. ``clock_tree_synthesis -clk_nets`` builds the trees
 below the column taps and below the clock gates' outputs, and nothing else.
+
+Registers in the north band, above the engines, are grouped apart, by
+column, on a north band tap at their centroid in the band. Since the
+channels hold no rows, the clock reaches the band in one unrepeated wire of
+about 270 um up the channel beside the column's engine: a driver in the
+strip at the column's stem end (``clock_north_drop_N``, on the trunk's
+spacing rule) and a receiver in the band (``clock_north_rise_N``) ahead of
+the tap. The RTL of this checkout puts no register there (0 north band taps
+in top-route-9); the row request slices of commit ``8f3a4f5`` did. Hung on
+the strip's column taps, their registers got a buffer named
+``clone_1_clock_strip_tap_N`` below each strip tap, made before the tree
+builder ran by a command that was not found, came 350 ps early at the slow
+corner without balance, and had 1.3 ns of slew on that buffer's 270 um input
+wire at global routing. With the north band taps they balanced to 660 to
+673 ps at the slow corner. The slices were then taken out for their other
+costs (*Plan*, "RTL freeze").
 
 Balancing adds pad buffers (``BUFx12f``, SLVT) ahead of tap buffers. Before
 the subtrees exist the engine taps are padded to the latest engine. After

@@ -253,28 +253,29 @@ Results
 Measured with Verilator 5.046 on the RTL of this checkout, with
 ``+verilator+seed+1`` as ``signoff`` runs the bench (the bench check of
 ``signoff run signoff/gse_cluster.toml --only
-lock,design,bench,coverage,mutants``), after the top's request slice was
-added. The times are wall clock for the simulation alone, without the build,
-13.6 s for the nine runs, two at a time.
+lock,design,bench,coverage,mutants -j 1``, out folder ``cluster-bench9``),
+after the top's request slice was taken out again. The bench check took
+563 s with its build, beside other jobs; the times of single runs were not
+taken this time.
 
-============= ======== ========== ==================================================
-run           result   time (s)   figures and notes
-============= ======== ========== ==================================================
-workload      pass     4.0        ``expansions_per_kcycle`` 3000.00 (also with
-                                  seeds 1 to 400 before the slice),
-                                  ``hop_max_cycles`` 10,
-                                  ``filter_overflow_pct`` 1.79,
-                                  ``expansions_with_overflow_pct`` 13.04,
-                                  24,294 cycles
-directed      pass     0.6
-drain         pass     1.1        longest query 3,483 cycles (bound 6,000)
-fairness      pass     1.1        every engine 0.1667 of the results
-deadlock      pass     1.2
-registers     pass     1.3
-core_reset    pass     0.7
-csr_reset     pass     0.9
-reset_length  pass     2.6
-============= ======== ========== ==================================================
+============= ======== ==================================================
+run           result   figures and notes
+============= ======== ==================================================
+workload      pass     ``expansions_per_kcycle`` 3000.00 (also with
+                       seeds 1 to 400 with the result stage change),
+                       ``hop_max_cycles`` 9,
+                       ``filter_overflow_pct`` 1.78,
+                       ``expansions_with_overflow_pct`` 13.04,
+                       24,344 cycles
+directed      pass     5,364 cycles
+drain         pass     longest query 3,465 cycles (bound 6,000)
+fairness      pass     every engine 0.1667 of the results
+deadlock      pass     7,472 cycles
+registers     pass     9,352 cycles
+core_reset    pass     17 queries removed by the reset
+csr_reset     pass     5,800 cycles
+reset_length  pass     23,874 cycles
+============= ======== ==================================================
 
 The workload's figure depends on the order in which the graph memories return
 rows, which each build draws from the seed in its own way. Before the result
@@ -285,9 +286,8 @@ stages alternated under short contention (*Design review*, "Result chain
 share costs a row"), 10 of seeds 1 to 200 lost one row next to a finishing
 query and read 2999.95, as did seed 3 on the synthesized top and seed 1 on
 the routed top of top-route-8; with the change every seed of 1 to 400 reads
-3000.00, with Verilator's random start state. On the RTL above, seeds 2 and
-3 give 3000.00 as well, with the same hop of 10 cycles. Gate-level runs of
-this RTL were not made.
+3000.00, with Verilator's random start state; those seeds were run with the
+request slice in the RTL, and on the RTL above only seed 1 was run.
 
 Coverage and mutants
 --------------------
@@ -312,7 +312,12 @@ mutants 30 of 30 and control mutants 19 of 20, the survivor being engine 5's
 ``load_window`` listed below. With the request slice added as well, the top
 gave lines 866 of 866, branches 305 of 306 (the same ``gse_csr`` branch),
 mutants 30 of 30 and control mutants 19 of 20 with the same survivor, and the
-engine passed with its two listed survivors.
+engine passed with its two listed survivors. With the slice taken out again
+(RTL of this checkout, ``cluster-bench9``, one job, 43 minutes for the
+mutants) the top gave lines 844 of 844, branches 294 of 295 (the same
+branch), mutants 30 of 30 and control mutants 19 of 20, the survivor again
+engine 5's ``load_window``. The engine's own run was not repeated on this
+RTL; the engine's RTL is unchanged, and its bench is the cluster testbench.
 
 The one branch that no run reaches is a read address that is withdrawn while
 ``arready`` is high, which an AXI4-Lite master never does.
@@ -538,8 +543,8 @@ engines only) and a top after clock tree synthesis from a development run on a
 stand-in engine view, whose chains run through the top's 7,759 scan flops
 first. The reset simulation was run with Icarus
 13.0 and yosys 0.69, with seeds 1 and 2 of the traffic before the top's
-request slice was added, and with seed 1 (``make reset-sim``) on the RTL of
-this checkout.
+request slice was added, with seed 1 while it was in, and with seed 1
+(``make reset-sim``) on the RTL of this checkout, after it was taken out.
 
 ==================== ==================================================== ==============
 run                  result                                               time
@@ -561,6 +566,9 @@ reset, seed 2        pass, 2,856 cycles, 1,913 queries, 3,635 rows, 1,751 3 min 
                      results, 48 writes and 137 reads
 reset, seed 1, with  pass, 2,856 cycles, 1,915 queries, 3,643 rows, 1,758 1 min 39 s
 the request slice    results, 48 writes and 138 reads
+reset, seed 1, this  pass, 2,856 cycles, 1,945 queries, 3,687 rows, 1,779 82 s (convert,
+checkout             results, 48 writes and 140 reads                     compile and
+                                                                          simulate)
 ==================== ==================================================== ==============
 
 The time is wall clock for the whole command, the scan runs on two threads,

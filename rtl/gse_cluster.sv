@@ -82,9 +82,6 @@ module gse_cluster (
   logic [319:0]       engine_result_index [Engines];
   logic [111:0]       engine_result_distance [Engines];
   logic [Engines-1:0] engine_taken;
-  logic [Engines-1:0] engine_request_valid;
-  logic [Engines-1:0] engine_request_ready;
-  logic [25:0]        engine_request_data [Engines];
   logic               chain_valid [Engines+1];
   logic [447:0]       chain_result [Engines+1];
   logic               chain_taken [Engines+1];
@@ -279,17 +276,6 @@ module gse_cluster (
       .engine_taken    (engine_taken[p])
     );
 
-    gse_request_slice u_request_slice (
-      .clk          (core_clk),
-      .reset_n      (position_reset_n[p]),
-      .engine_valid (engine_request_valid[p]),
-      .engine_ready (engine_request_ready[p]),
-      .engine_data  (engine_request_data[p]),
-      .port_valid   (row_req_valid[p]),
-      .port_ready   (row_req_ready[p]),
-      .port_data    (row_req_data[26*p +: 26])
-    );
-
     gse_stat_counters #(
       .POSITION (p)
     ) u_stat_counters (
@@ -352,9 +338,9 @@ module gse_cluster (
     .result_id              (engine_result_id[0]),
     .result_index           (engine_result_index[0]),
     .result_distance        (engine_result_distance[0]),
-    .row_req_valid          (engine_request_valid[0]),
-    .row_req_ready          (engine_request_ready[0]),
-    .row_req_data           (engine_request_data[0]),
+    .row_req_valid          (row_req_valid[0]),
+    .row_req_ready          (row_req_ready[0]),
+    .row_req_data           (row_req_data[25:0]),
     .row_valid              (row_valid[0]),
     .row_ready              (row_ready[0]),
     .row_data               (row_data[677:0]),
@@ -381,9 +367,9 @@ module gse_cluster (
     .result_id              (engine_result_id[1]),
     .result_index           (engine_result_index[1]),
     .result_distance        (engine_result_distance[1]),
-    .row_req_valid          (engine_request_valid[1]),
-    .row_req_ready          (engine_request_ready[1]),
-    .row_req_data           (engine_request_data[1]),
+    .row_req_valid          (row_req_valid[1]),
+    .row_req_ready          (row_req_ready[1]),
+    .row_req_data           (row_req_data[51:26]),
     .row_valid              (row_valid[1]),
     .row_ready              (row_ready[1]),
     .row_data               (row_data[1355:678]),
@@ -410,9 +396,9 @@ module gse_cluster (
     .result_id              (engine_result_id[2]),
     .result_index           (engine_result_index[2]),
     .result_distance        (engine_result_distance[2]),
-    .row_req_valid          (engine_request_valid[2]),
-    .row_req_ready          (engine_request_ready[2]),
-    .row_req_data           (engine_request_data[2]),
+    .row_req_valid          (row_req_valid[2]),
+    .row_req_ready          (row_req_ready[2]),
+    .row_req_data           (row_req_data[77:52]),
     .row_valid              (row_valid[2]),
     .row_ready              (row_ready[2]),
     .row_data               (row_data[2033:1356]),
@@ -439,9 +425,9 @@ module gse_cluster (
     .result_id              (engine_result_id[3]),
     .result_index           (engine_result_index[3]),
     .result_distance        (engine_result_distance[3]),
-    .row_req_valid          (engine_request_valid[3]),
-    .row_req_ready          (engine_request_ready[3]),
-    .row_req_data           (engine_request_data[3]),
+    .row_req_valid          (row_req_valid[3]),
+    .row_req_ready          (row_req_ready[3]),
+    .row_req_data           (row_req_data[103:78]),
     .row_valid              (row_valid[3]),
     .row_ready              (row_ready[3]),
     .row_data               (row_data[2711:2034]),
@@ -468,9 +454,9 @@ module gse_cluster (
     .result_id              (engine_result_id[4]),
     .result_index           (engine_result_index[4]),
     .result_distance        (engine_result_distance[4]),
-    .row_req_valid          (engine_request_valid[4]),
-    .row_req_ready          (engine_request_ready[4]),
-    .row_req_data           (engine_request_data[4]),
+    .row_req_valid          (row_req_valid[4]),
+    .row_req_ready          (row_req_ready[4]),
+    .row_req_data           (row_req_data[129:104]),
     .row_valid              (row_valid[4]),
     .row_ready              (row_ready[4]),
     .row_data               (row_data[3389:2712]),
@@ -497,9 +483,9 @@ module gse_cluster (
     .result_id              (engine_result_id[5]),
     .result_index           (engine_result_index[5]),
     .result_distance        (engine_result_distance[5]),
-    .row_req_valid          (engine_request_valid[5]),
-    .row_req_ready          (engine_request_ready[5]),
-    .row_req_data           (engine_request_data[5]),
+    .row_req_valid          (row_req_valid[5]),
+    .row_req_ready          (row_req_ready[5]),
+    .row_req_data           (row_req_data[155:130]),
     .row_valid              (row_valid[5]),
     .row_ready              (row_ready[5]),
     .row_data               (row_data[4067:3390]),

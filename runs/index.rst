@@ -183,6 +183,16 @@ column.
      - —
      - traces identical, hop 10 cycles
      - rebank-traces-2.rst
+   * - rebank-traces-3
+     - gse_cluster
+     - RTL simulation, nine testbench runs, request slice taken out
+     - —
+     - —
+     - —
+     - —
+     - —
+     - traces identical, hop 9 cycles
+     - rebank-traces-3.rst
    * - top-cts-1
      - gse_cluster
      - scan, clock trunk and tree on a stand-in engine view

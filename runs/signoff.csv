@@ -1,10 +1,10 @@
 name,figure,value
-gse_cluster,bench_cycles,24294
-gse_cluster,bench_drain_latency_max_cycles,3483
+gse_cluster,bench_cycles,24344
+gse_cluster,bench_drain_latency_max_cycles,3465
 gse_cluster,bench_expansions_per_kcycle,3000
 gse_cluster,bench_expansions_with_overflow_pct,13.04
-gse_cluster,bench_filter_overflow_pct,1.79
-gse_cluster,bench_hop_max_cycles,10
+gse_cluster,bench_filter_overflow_pct,1.78
+gse_cluster,bench_hop_max_cycles,9
 gse_cluster,cell_area_um2,6011.06
 gse_cluster,core_area_um2,212883
 gse_cluster,die_area_um2,214909
@@ -17,12 +17,12 @@ gse_cluster,setup_slack_ns,-0.021085
 gse_cluster,synth_cells,33509
 gse_cluster,timed_endpoints,42010
 gse_cluster,wire_length_um,751763
-gse_engine,bench_cycles,24294
-gse_engine,bench_drain_latency_max_cycles,3483
+gse_engine,bench_cycles,24344
+gse_engine,bench_drain_latency_max_cycles,3465
 gse_engine,bench_expansions_per_kcycle,3000
 gse_engine,bench_expansions_with_overflow_pct,13.04
-gse_engine,bench_filter_overflow_pct,1.79
-gse_engine,bench_hop_max_cycles,10
+gse_engine,bench_filter_overflow_pct,1.78
+gse_engine,bench_hop_max_cycles,9
 gse_engine,cell_area_um2,11329.3
 gse_engine,core_area_um2,27378.7
 gse_engine,die_area_um2,27783

@@ -60,12 +60,12 @@ Known misses and weaknesses:
   enables, and hold -18.4 to -20.6 ps at the fast corner from
   `row_req_ready` into each engine's request queue, which the engine's
   timing views do not show. A ready-only select in the request queue did
-  not close that input in the engine (engine-cts-6). The top's RTL now
-  has a register slice on each engine's row request path
-  (`gse_request_slice`), after which `row_req_ready` drives flip-flops
-  only, at the cost of one hop cycle (10 of 12). It has not yet been
-  through the top's flow, so the figures above are still those of the
-  databases named.
+  not close that input in the engine (engine-cts-6). A register slice on
+  each engine's row request path in the top (`8f3a4f5`) was taken out
+  again: its registers stood in the north band, 270 um from the strip, and
+  at global routing of top-route-9 the top's setup stood at -227 ps and
+  global routing ended in congestion. The hold miss at `row_req_ready` is
+  open.
 - The routed top's workload run read 2,999.95 expansions per kcycle with
   two of four seeds, so gatesim failed 2 of 18 and sign-off's power and
   IR-drop checks, which take their activity from that run, could not run on
@@ -75,9 +75,6 @@ Known misses and weaknesses:
   alternate under short contention, and seeds 1 to 400 read 3,000.00 in RTL;
   no top has been synthesized with the change yet. The workload figure has
   no margin: 3,000 is the port's full rate.
-- The top's synthesis with the request slice has 29,129 cells against the
-  limit of 30,000 (a synthesis in a scratch build on engine-route-10's views, before
-  the result stage change), so about 870 cells of room remain for closure.
 - Extraction in OpenROAD moves routed wires (OpenROAD issue 11471), so no
   flow session writes a database after extracting.
 - The engine's detailed routing spends its later iterations on one thread,
@@ -107,8 +104,10 @@ changes (`8f3a4f5`) are in the top only. The dispatch's `slot_credit` is a packe
 filter's array is: synthesis had merged it into words of two engines, which failed
 the top's rtl check on the credits, on `slot_free` and `slot_spare`, and on
 `u_csr.axil_rdata[1]` and `[2]`, the `STATUS` bits that compare those
-credits (top-route-8). The request slice on the row request path was added
-for the fast-corner hold at `row_req_ready`.
+credits (top-route-8). A request slice on the row request path, added in
+the same commit for the fast-corner hold at `row_req_ready`, was taken out
+again because of what it did to the top's layout (top-route-9: its north
+band registers, setup -227 ps and congestion at global routing).
 
 Targets and measured results
 ----------------------------
@@ -123,7 +122,7 @@ all timing rests on the typical-only SRAM models, so it is an estimate.
 | hold at SS and FF | >= 0 | engine +1.29 ps (signoff); top -6.7 ps at a scan input, -55.4 ps in shift mode (signoff); flat -28.1 ps | engine-route-10, top-route-7 |
 | insertion delay | 595 ps `core_clk`, 715 ps `csr_clk` | missed: 829.6 ps and 748.9 ps | top-route-7 (`make targets`) |
 | skew | 100 ps | missed: 144.9 ps on `core_clk` and across both clocks; 6.2 ps on `csr_clk`; engine port skew 90.0 ps against sign-off's 45.45 | top-route-7, engine-route-10 |
-| hop, row accepted to next row request | 12 cycles at most | 10 cycles | rebank-traces-2, workload run |
+| hop, row accepted to next row request | 12 cycles at most | 9 cycles | rebank-traces-3, workload run |
 | throughput | 3,000 expansions per 1,000 cycles (3.3 G/s) | 3,000 in RTL (seeds 1 to 400 with the result stage change); 2,999.95 on the top's final netlist with two of four seeds, before it | bench, top-route-7 |
 | SLVT share | 35% of cells at most | 2.28% | top-route-7 (`make targets`) |
 | engine starting utilization | 52% | 51.83% | top-route-7 (`make targets`) |
