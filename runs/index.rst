@@ -443,6 +443,16 @@ column.
      - 11,272 after seven iterations
      - —
      - engine-eco-3.rst
+   * - engine-eco-4
+     - gse_engine
+     - the engine-eco-2 repair routed in full (all signal wires removed), stopped
+     - —
+     - —
+     - —
+     - —
+     - 13,294 after eight iterations
+     - —
+     - engine-eco-4.rst
    * - top-pdn-1
      - gse_cluster
      - grid of the floorplan only; M5-to-M8 stacks held to eight rows of cuts
