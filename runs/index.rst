@@ -433,6 +433,16 @@ column.
      - 0
      - —
      - top-route-8.rst
+   * - top-route-9
+     - gse_cluster
+     - current RTL (request slice out), grid stacks of eight rows, shift-mode hold check in the flow; sign-off in part
+     - -40.1 (signoff)
+     - -4,241
+     - met in both modes (signoff)
+     - 0
+     - 0
+     - 6,088
+     - top-route-9.rst
    * - engine-eco-3
      - gse_engine
      - detailed routing of the engine-eco-2 repair, stopped twice (11,303 and 11,272 violations left)

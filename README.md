@@ -24,40 +24,36 @@ a full `signoff run`:
   and electrical (119 pins over the 150 ps slew limit at SS). The ECO that
   splits those nets and repairs slew and hold on the extracted wires is in
   the build path (engine-eco-2), but its detailed routing has not finished:
-  the router reads the kept wires back with about 52,000 violations and
-  works over the whole block; it was stopped with 11,272 left after seven
-  iterations (engine-eco-3).
-- Top (top-route-7, on engine-route-10's views): routed in detail without a
-  violation and merged into one GDS. Its sign-off failed structure,
-  crossings, equiv, rtl, slack (setup -21.1 ps on the result chain, hold
-  -6.7 ps at a scan input, shift-mode hold -55.4 ps at the AXI4-Lite
-  inputs), electrical (105 slew pins), clocks (clock-pin slew 61.4 ps on 2
-  pins) and gatesim, and could not run power and ir; LVS, routing, bench,
-  coverage and mutants passed; drc failed on M6 width and V7 enclosure at
-  the grid's via stacks in the strip. Those stacks now hold eight rows of
-  cuts, which clears the M6 width rule in a window of the floorplan
-  (top-pdn-1); no top has been routed with them yet. The top was then synthesized without
-  state machine recoding and routed again (top-route-8, the database in the
-  build): there structure, crossings and equiv pass with the configuration
-  corrected, functional hold is met, and rtl is down to 20 registers of an
-  unpacked array in the dispatch; setup misses by 27.5 ps, gatesim passes
-  16 of 18, clock-pin slew reaches 93.5 ps on 7 pins, and power and ir
-  still cannot run (`signoff run --only`, no drc, lvs or mutants on it).
+  with the kept wires the router read them back with about 52,000
+  violations (engine-eco-3), and routed in full it stood at 13,294 after
+  eight iterations, most of them in one 40 by 40 um region (engine-eco-4).
+- Top (top-route-9, on engine-route-10's views, the database in the build):
+  routed in detail without a violation and merged into one GDS. Sign-off
+  (`--only`, every check but drc, lvs, the RTL checks and the record ones)
+  passes structure, crossings, equiv, rtl, gatesim (18 of 18), power
+  (785.4 mW at TT), sdc, constrained, exceptions, routing, grid and size,
+  and hold in both modes. It fails slack (setup -40.1 ps on 324 endpoints
+  of the result chain), electrical (79 slew pins), clocks (clock-pin slew
+  97.2 ps on 3 pins) and ir (7.76% on VDD and 4.61% on VSS against 2%,
+  worst in the north band). The RTL checks (bench, coverage, mutants) pass
+  on this RTL. The last full run of the top was on top-route-7, where drc
+  failed at the grid's via stacks; those stacks now hold eight rows of
+  cuts (top-pdn-1).
 
 The open items, each with its figure, are in `signoff/pending`, and the run
 records in `runs/`.
 
-![routed gse_cluster, top-route-7](runs/top-route-7.png)
+![routed gse_cluster, top-route-9](runs/top-route-9.png)
 
 Known misses and weaknesses:
 
-- Clock insertion: 829.6 ps on `core_clk` (595 allowed) and 748.9 ps on
-  `csr_clk` (715), skew 144.9 ps (100), from `make targets` on the final
-  databases of engine-route-10 and top-route-7. The engine's own tree takes
+- Clock insertion: 825.4 ps on `core_clk` (595 allowed) and 741.4 ps on
+  `csr_clk` (715), skew 144.4 ps (100), from `make targets` on the final
+  databases of engine-route-10 and top-route-9. The engine's own tree takes
   267 to 341 ps against the 250 ps planned.
 - Flat timing across the hierarchy (`make flat-timing`, same databases)
-  fails: setup -30.4 ps from the top's engine resets into engine clock-gate
-  enables, and hold -18.4 to -20.6 ps at the fast corner from
+  fails: setup -47.87 ps from the top's engine resets into engine clock-gate
+  enables, and hold -14.6 to -21.0 ps at the fast corner from
   `row_req_ready` into each engine's request queue, which the engine's
   timing views do not show. A ready-only select in the request queue did
   not close that input in the engine (engine-cts-6). A register slice on
@@ -66,15 +62,13 @@ Known misses and weaknesses:
   at global routing of top-route-9 the top's setup stood at -227 ps and
   global routing ended in congestion. The hold miss at `row_req_ready` is
   open.
-- The routed top's workload run read 2,999.95 expansions per kcycle with
-  two of four seeds, so gatesim failed 2 of 18 and sign-off's power and
-  IR-drop checks, which take their activity from that run, could not run on
-  the top. The start state plays no part: the seed sets the graph memories'
-  return order, and with 10 of 200 seeds the RTL lost a row too, when an
-  engine waited several cycles at its result stage. The stages now
-  alternate under short contention, and seeds 1 to 400 read 3,000.00 in RTL;
-  no top has been synthesized with the change yet. The workload figure has
-  no margin: 3,000 is the port's full rate.
+- The workload figure has no margin: 3,000 expansions per kcycle is the
+  port's full rate. Before the result stages alternated under short
+  contention, the routed top read 2,999.95 with two of four seeds (10 of 200
+  seeds lost a row in RTL too); on top-route-9 gatesim passes 18 of 18.
+- IR drop on the top is 7.76% on VDD against 2%, lowest at both ends of the
+  north band, whose row-port buffers hang on a single M6 pair; each engine
+  counts in that analysis as one instance with its own run's power.
 - Extraction in OpenROAD moves routed wires (OpenROAD issue 11471), so no
   flow session writes a database after extracting.
 - The engine's detailed routing spends its later iterations on one thread,
@@ -118,22 +112,22 @@ all timing rests on the typical-only SRAM models, so it is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| `core_clk` at SS, 0.63 V, 100 C, 5% OCV | 909 ps, setup slack >= 0 | engine +5.24 ps (signoff); top -21.1 ps, 59 endpoints of the result chain (signoff); flat -30.4 ps | engine-route-10, top-route-7 |
-| hold at SS and FF | >= 0 | engine +1.29 ps (signoff); top -6.7 ps at a scan input, -55.4 ps in shift mode (signoff); flat -28.1 ps | engine-route-10, top-route-7 |
-| insertion delay | 595 ps `core_clk`, 715 ps `csr_clk` | missed: 829.6 ps and 748.9 ps | top-route-7 (`make targets`) |
-| skew | 100 ps | missed: 144.9 ps on `core_clk` and across both clocks; 6.2 ps on `csr_clk`; engine port skew 90.0 ps against sign-off's 45.45 | top-route-7, engine-route-10 |
+| `core_clk` at SS, 0.63 V, 100 C, 5% OCV | 909 ps, setup slack >= 0 | engine +5.24 ps (signoff); top -40.1 ps, 324 endpoints of the result chain (signoff); flat -47.87 ps | engine-route-10, top-route-9 |
+| hold at SS and FF | >= 0 | engine +1.29 ps (signoff); top +1.1 ps, both modes (signoff); flat -21.00 ps at `row_req_ready` | engine-route-10, top-route-9 |
+| insertion delay | 595 ps `core_clk`, 715 ps `csr_clk` | missed: 825.4 ps and 741.4 ps | top-route-9 (`make targets`) |
+| skew | 100 ps | missed: 144.4 ps on `core_clk` and across both clocks; 2.8 ps on `csr_clk`; engine port skew 90.0 ps against sign-off's 45.45 | top-route-9, engine-route-10 |
 | hop, row accepted to next row request | 12 cycles at most | 9 cycles | rebank-traces-3, workload run |
-| throughput | 3,000 expansions per 1,000 cycles (3.3 G/s) | 3,000 in RTL (seeds 1 to 400 with the result stage change); 2,999.95 on the top's final netlist with two of four seeds, before it | bench, top-route-7 |
-| SLVT share | 35% of cells at most | 2.28% | top-route-7 (`make targets`) |
-| engine starting utilization | 52% | 51.83% | top-route-7 (`make targets`) |
-| top channels | 12 um at most | 11.64 um | top-route-7 (`make targets`) |
-| routing layers | engine M1 to M5, top to M7, M8 and M9 supply | as specified; both routed in detail without a violation | engine-route-10, top-route-7 |
-| static IR drop | 3% per rail (1% engine, 2% top) | engine passes sign-off's ir check; top not measured (the activity run fails) | engine-route-10, top-route-7 |
+| throughput | 3,000 expansions per 1,000 cycles (3.3 G/s) | 3,000 in RTL (seeds 1 to 400 with the result stage change) and on the top's synthesized and final netlists (gatesim 18 of 18) | bench, top-route-9 |
+| SLVT share | 35% of cells at most | 2.36% | top-route-9 (`make targets`) |
+| engine starting utilization | 52% | 51.83% | top-route-9 (`make targets`) |
+| top channels | 12 um at most | 11.64 um | top-route-9 (`make targets`) |
+| routing layers | engine M1 to M5, top to M7, M8 and M9 supply | as specified; both routed in detail without a violation | engine-route-10, top-route-9 |
+| static IR drop | 3% per rail (1% engine, 2% top) | engine passes sign-off's ir check; top 7.76% VDD, 4.61% VSS (missed) | engine-route-10, top-route-9 |
 | engine size | about 25,000 cells planned; 75,000 at synthesis (1.5 x the locked 50,000), buffers and ties aside | 57,924 at synthesis, buffers and ties aside (65,074 in all); the size check passes | engine-route-10 |
-| top size | 30,000 cells at synthesis (1.5 x 20,000), buffers and ties aside | the size check passes | top-route-7 |
+| top size | 30,000 cells at synthesis (1.5 x 20,000), buffers and ties aside | 29,695 (the size check passes) | top-route-9 |
 | SRAM macros | 96 | 96 (16 in each of six engines) | engine-route-10 |
-| withdrawn shape `fakeram7_64x256` | in no netlist | none in the synthesized netlists of either level | `make withdrawn-shape` |
-| traces against the old 64x256 store | identical | identical at the cluster's and six engines' ports in all nine testbench runs | rebank-traces-1 |
+| withdrawn shape `fakeram7_64x256` | in no netlist | none in the synthesized netlists of either level (engine-route-10, top-route-9) | `scripts/check_withdrawn_shape.py` |
+| traces against the old 64x256 store | identical | identical at the cluster's and six engines' ports in all nine testbench runs | rebank-traces-3 |
 
 Layout of the repository
 ------------------------
