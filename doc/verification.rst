@@ -403,8 +403,8 @@ or had no partner: ``slot_free`` and ``slot_spare`` of engines 1 and 2, and
 count of 64) when ``STATUS`` is read. The control registers themselves were
 not at fault. The array is now packed with the same indexing, and the top's
 synthesis names the credits ``slot_credit[0]`` to ``[41]``, engine ``e`` in
-bits ``7e`` to ``7e + 6``, as the check reads the RTL. The check has not been
-run again, since it needs a routed database of this RTL.
+bits ``7e`` to ``7e + 6``, as the check reads the RTL. On the routed top of
+top-route-9, with the packed array, the check passed 6 of 6 items.
 
 Scan shift and four-state reset simulations
 -------------------------------------------
@@ -560,6 +560,9 @@ scan, top CTS        pass, 8 chains of 9,783 to 9,790 flops, 78,277 as    239 to
                      in the netlists (123,027 of 534,523 cells
                      simulated), 4 plain flops outside the chains (the
                      reset synchronizers)
+scan, top-route-9    pass, 8 chains of 9,773 to 9,780 flops, 78,222 as    163 s (prepare,
+                     in the netlists, with engine-route-10's final        compile and
+                     netlist (113,851 of 497,560 cells simulated)         simulate)
 reset, seed 1        pass, 2,856 cycles, 1,912 queries, 3,616 rows, 1,737 2 min 15 s
                      results, 48 writes and 137 reads
 reset, seed 2        pass, 2,856 cycles, 1,913 queries, 3,635 rows, 1,751 3 min 25 s

@@ -82,7 +82,11 @@ mode, and -16.75 ps at SS from ``scan_in[3]``, 30 failures; 6 unannotated driver
 (954 in the run of top-route-7). ``make targets``: 4 of 8 met, insertion
 825.4 ps on ``core_clk`` (595) and 741.4 ps on ``csr_clk`` (715), skew 144.4
 ps (100), SLVT share 2.36%, channels 11.64 um. The withdrawn-shape check on
-both synthesized netlists passed (no ``fakeram7_64x256``).
+both synthesized netlists passed (no ``fakeram7_64x256``). ``make
+scan-shift`` passed on both final netlists: the engine's 8 chains of 1,467 to
+1,468 flops (11,742), and the top's 8 chains of 9,773 to 9,780 flops (78,222
+with the engines'), 4 other flops (the reset synchronizers), a 10,822-bit
+pattern in 21,644 cycles at 100 MHz.
 
 Not run on this database in this session: lock, design, bench, coverage and
 mutants (run on the RTL, ``cluster-bench9``), frozen, corners, parasitics,
