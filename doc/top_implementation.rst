@@ -329,7 +329,12 @@ removes pads), because the strip came out about 45 ps later on them than on
 the placement estimate. The stock repairs follow in a session of their own
 (``grt_repair.tcl``), together with hold cells at engine inputs that miss
 fast hold and have setup room, which the stock repair leaves, and then the
-one-corner crossing repairs.
+one-corner crossing repairs. Slew and capacitance are repaired there with
+margins of 20% and 15% (``repair_design -slew_margin 20 -cap_margin 15``),
+since the routed wires come out slower than the global-route estimate: without
+them top-route-9 left 79 pins over the slew limit after routing, and with them
+top-route-10 left none, at 2,664 buffers inserted at global routing instead
+of 1,375.
 
 Every session on global-route wires estimates M4 at 0.205 and M6 at 0.240
 fF/um (``wire_rc.tcl``) in place of the platform's 0.189 and 0.176. The

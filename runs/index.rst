@@ -443,6 +443,16 @@ column.
      - 0
      - 6,088
      - top-route-9.rst
+   * - top-route-10
+     - gse_cluster
+     - top-route-9 with slew and capacitance margins in the global-route repair; sign-off in part
+     - -48.7 (signoff)
+     - -5,997
+     - -3.0 at FF, 2 endpoints (signoff)
+     - 0
+     - 0
+     - —
+     - top-route-10.rst
    * - engine-eco-3
      - gse_engine
      - detailed routing of the engine-eco-2 repair, stopped twice (11,303 and 11,272 violations left)

@@ -90,5 +90,11 @@ pattern in 21,644 cycles at 100 MHz.
 
 Not run on this database in this session: lock, design, bench, coverage and
 mutants (run on the RTL, ``cluster-bench9``), frozen, corners, parasitics,
-rebuilt, levels, goals, faults, record; drc and lvs were started in their own
-folder (``cluster-route9-drc``).
+rebuilt, levels, goals, faults, record. drc and lvs ran in their own folder
+(``signoff run signoff/gse_cluster.toml --only drc,lvs -j 2 --out
+build/signoff/cluster-route9-drc``): lvs passed 7 of 7 (the kit has no LVS
+deck, so the GDS's metal and vias were traced to the cells' pins). The drc
+had not finished when this record was written: of the windows that the deck
+had written, 270 of the 448 that top-route-7's run had, none held an
+M6.W.2 or V7.M7.EN.1 marker (read from the windows' marker files, which is
+not the check's verdict).

@@ -26,7 +26,12 @@ unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_SL}]
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-repair_design_helper
+# Global-route wires come out faster than the routed ones: top-route-9 left
+# 79 pins over the 320 ps slew limit after routing (scan inputs of the result
+# chain, up to 364.5 ps) and its worst setup path ended in an INVx1 driving
+# 22 fF at 246 ps of slew. Slew and capacitance are repaired here with
+# margins of 20% and 15%, which the stock stage's helper does not take.
+repair_design -slew_margin 20 -cap_margin 15 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

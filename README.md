@@ -38,7 +38,14 @@ a full `signoff run`:
   worst in the north band). The RTL checks (bench, coverage, mutants) pass
   on this RTL. The last full run of the top was on top-route-7, where drc
   failed at the grid's via stacks; those stacks now hold eight rows of
-  cuts (top-pdn-1).
+  cuts (top-pdn-1). The drc of top-route-9 had not finished when this was
+  written (270 of about 448 windows done, none with those markers).
+- Top (top-route-10): the committed flow now repairs slew and capacitance
+  with margins at global routing. Built in a folder of its own, it passes
+  electrical, equiv and size, and fails setup (-48.7 ps on 404 endpoints of
+  the result chain) and hold (-3.0 ps at FF on 2 endpoints). The checks that
+  `signoff/gse_cluster.toml` runs read `build/flow_top`, which held
+  top-route-9 at the end of this session.
 
 The open items, each with its figure, are in `signoff/pending`, and the run
 records in `runs/`.
