@@ -29,21 +29,22 @@ a full `signoff run`:
   eight iterations, most of them in one 40 by 40 um region (engine-eco-4).
 - Top (top-route-9, on engine-route-10's views, the database in the build):
   routed in detail without a violation and merged into one GDS. Sign-off
-  (`--only`, every check but drc, lvs, the RTL checks and the record ones)
+  (`--only`, every check but drc, lvs, the testbench checks and the record ones)
   passes structure, crossings, equiv, rtl, gatesim (18 of 18), power
   (785.4 mW at TT), sdc, constrained, exceptions, routing, grid and size,
   and hold in both modes. It fails slack (setup -40.1 ps on 324 endpoints
   of the result chain), electrical (79 slew pins), clocks (clock-pin slew
   97.2 ps on 3 pins) and ir (7.76% on VDD and 4.61% on VSS against 2%,
-  worst in the north band). The RTL checks (bench, coverage, mutants) pass
-  on this RTL. The last full run of the top was on top-route-7, where drc
+  worst in the north band). The testbench checks (bench, coverage,
+  mutants) pass on this RTL. The last full run of the top was on top-route-7, where drc
   failed at the grid's via stacks; those stacks now hold eight rows of
   cuts (top-pdn-1). The drc of top-route-9 had not finished when this was
   written (270 of about 448 windows done, none with those markers).
 - Top (top-route-10): the committed flow now repairs slew and capacitance
   with margins at global routing. Built in a folder of its own, it passes
   electrical, equiv and size, and fails setup (-48.7 ps on 404 endpoints of
-  the result chain) and hold (-3.0 ps at FF on 2 endpoints). The checks that
+  the result chain), hold (-3.0 ps at FF on 2 endpoints) and clocks
+  (clock-pin slew 99.6 ps on the same 3 pins). The checks that
   `signoff/gse_cluster.toml` runs read `build/flow_top`, which held
   top-route-9 at the end of this session.
 
