@@ -63,7 +63,11 @@ set_input_delay {*}$outside -min 0 [get_ports result_ready]
 set control_inputs [get_ports {cfg_expansion_limit[*] core_rst_n}]
 set event_outputs [get_ports {event_expansion event_filter_hits[*] event_filter_overflows[*] event_stale_row}]
 set_input_delay {*}$outside -max 500 $control_inputs
-set_input_delay {*}$outside -min 0 $control_inputs
+set_input_delay {*}$outside -min 0 [get_ports {cfg_expansion_limit[*]}]
+# core_rst_n comes from the kept reset copy beside the engine, whose
+# clock-to-output against the engine's clock derives about -1.1 ps; rounded
+# down to -5 ps (Plan, "Engine port budgets")
+set_input_delay {*}$outside -min -5 [get_ports core_rst_n]
 set_output_delay {*}$outside -max 325 $event_outputs
 set_output_delay {*}$outside -min -65 $event_outputs
 

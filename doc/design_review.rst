@@ -324,10 +324,9 @@ is marked planned.
        to -5 ps. The constraints keep 0 ps, so the engine's own hold check at
        ``core_rst_n`` is 5 ps optimistic.
      - moderate
-     - Open until the next engine build, which sets -5 ps in the engine's
-       constraints and sign-off configuration. The minimum is derived again
-       once the copy has been timed (``core_rst_n_budget`` in the pending
-       list).
+     - Fixed for engine-route-14: the engine's constraints and sign-off
+       configuration give -5 ps. The minimum is to be derived again once the
+       copy has been timed.
      - the engine's sign-off slack check (hold at ``core_rst_n``) at the next
        engine build; ``make flat-timing`` on the new RTL; not yet run
    * - ``scan_out`` shift budget miscounted

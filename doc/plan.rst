@@ -840,11 +840,11 @@ min     42.7               15.8 - 20     -10      0 (derived 28.5)
 top-route-13, whose register for engine 0 sits at the west end of the strip.
 With the copy register beside each engine the top's path shrinks to about
 30 ps at FF, which derives a minimum of 30 - 1.1 - 20 - 10 = -1.1 ps, rounded
-down to -5 ps. That is harder than the 0 ps kept below, so the engine's own
-hold check at ``core_rst_n`` is 5 ps optimistic. The constraints keep 0 ps
-until the next engine build, which sets -5 ps, and the minimum is derived
-again once the copy has been timed (row ``core_rst_n_budget`` of
-``signoff/pending``). The maximum stays.
+down to -5 ps. Since engine-route-14 the engine's constraints and
+``signoff/gse_engine.toml`` give ``core_rst_n`` -5 ps as its minimum (the
+table below shows the derivation from top-route-13's register at the west
+end of the strip, which gave 0 ps). The minimum is to be derived again from
+a top whose copy registers have been timed. The maximum stays.
 
 ======= ================== ============= ======== ====================
 check   top path (ps)      offset (ps)   margin   budget (ps)

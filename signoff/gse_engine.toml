@@ -91,7 +91,7 @@ load_ff = 5.0
 [[timing.port]]
 name = "core_rst_n"
 modes = ["func"]
-input_ns = [0.0, 0.5]
+input_ns = [-0.005, 0.5]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 

@@ -49,10 +49,22 @@ repair_clock_slew 57
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_clock_repair.rpt
 
+# Margins on the global-route estimate. engine-route-13 read +3.39 ps of
+# setup and +7.80 ps of hold here with the tree's margins (5 and 8 ps), and
+# -5.3 and -7.0 ps on the extracted wires after detailed routing, so both
+# lose 9 to 15 ps between the two; hold inside the block also reads 4 to 6 ps
+# worse in flat timing than alone.
+set grt_setup_margin 15
+set grt_hold_margin 20
+# engine-route-13's setup repair here removed 14 buffers (UnbufferMove) after
+# the slew repair, and global routing then ended with 63 pins over 150 ps,
+# the worst on a net that had lost its buffer. Setup repair keeps the
+# buffers, and the slew repair runs again after it, ahead of hold repair.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 100 -skip_buffer_removal
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_timing -hold -hold_margin $grt_hold_margin
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_clock_timing.rpt
 rename_nets_like_cells
