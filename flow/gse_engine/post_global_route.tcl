@@ -53,9 +53,13 @@ global_route -end_incremental -allow_congestion -congestion_report_file $::env(R
 # setup and +7.80 ps of hold here with the tree's margins (5 and 8 ps), and
 # -5.3 and -7.0 ps on the extracted wires after detailed routing, so both
 # lose 9 to 15 ps between the two; hold inside the block also reads 4 to 6 ps
-# worse in flat timing than alone.
+# worse in flat timing than alone. Each hold buffer routes its nets again
+# here, about 3 s a buffer: at a margin of 20 ps, 8,791 endpoints were short
+# and the repair had placed about 600 buffers after 30 minutes
+# (engine-route-14), so hold keeps a margin of 12 ps and the ECO on the
+# extracted wires takes the rest.
 set grt_setup_margin 15
-set grt_hold_margin 20
+set grt_hold_margin 12
 # engine-route-13's setup repair here removed 14 buffers (UnbufferMove) after
 # the slew repair, and global routing then ended with 63 pins over 150 ps,
 # the worst on a net that had lost its buffer. Setup repair keeps the
