@@ -103,14 +103,19 @@ engine-tree-views: $(ENGINE_TREE_VIEWS)/gse_engine.lef
 ENGINE_LATE_TEXT = $(ENGINE_DONT_USE) corners slow fast
 $(ENGINE_STAMPS)/cts.stamp: ENGINE_STAMP_ARGS = --text "$(ENGINE_LATE_TEXT)" --text '$(ENGINE_CTS_SETTINGS)' $(ENGINE_CTS_INPUTS)
 $(ENGINE_STAMPS)/route.stamp: ENGINE_STAMP_ARGS = --text "$(ENGINE_LATE_TEXT)" --text '$(ENGINE_ROUTE_SETTINGS)' \
-  $(addprefix $(ENGINE_FLOW_DIR)/,pre_global_route.tcl post_global_route.tcl scan_tree.tcl clone_gates.tcl \
+  $(addprefix $(ENGINE_FLOW_DIR)/,pre_global_route.tcl post_global_route.tcl grt_repair.tcl scan_tree.tcl clone_gates.tcl \
   clock_insertion.tcl eco_clock.tcl clock_slew.tcl checks.tcl)
 
 $(ENGINE_RESULTS)/4_cts.odb: $(ENGINE_RESULTS)/3_place.odb $(ENGINE_STAMPS)/cts.stamp
 	$(ENGINE_LATE_ORFS) do-cts
 
+# the hook's repairs, then slew and setup once more on its final routes
+# (grt_repair.tcl), in a session of its own
 $(ENGINE_RESULTS)/5_1_grt.odb: $(ENGINE_RESULTS)/4_cts.odb $(ENGINE_STAMPS)/route.stamp
 	$(ENGINE_LATE_ORFS) do-5_1_grt
+	mv $(ENGINE_RESULTS)/5_1_grt.odb $(ENGINE_RESULTS)/5_1_grt_hook.odb
+	$(ENGINE_LATE_ORFS) RUN_SCRIPT=$(ENGINE_FLOW_DIR)/grt_repair.tcl RUN_LOG_NAME_STEM=5_1_grt_repair run
+	test -s $(ENGINE_RESULTS)/5_1_grt.odb
 
 $(ENGINE_STAMPS)/drt.stamp: ENGINE_STAMP_ARGS = --text "$(ENGINE_LATE_TEXT)" --text '$(ENGINE_DETAIL_ROUTE_SETTINGS)' \
   $(ENGINE_FLOW_DIR)/pre_detail_route.tcl $(ENGINE_FLOW_DIR)/macro_tracks.tcl $(ENGINE_FLOW_DIR)/pdn.tcl $(ENGINE_FLOW_DIR)/checks.tcl
