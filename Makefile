@@ -8,7 +8,7 @@ include flow/handoff/views.mk
 SIGNOFF_CORES ?= 4
 CHECKS ?= lock,design,bench
 
-.PHONY: ci signoff bench cases withdrawn-shape early rebank scan-shift reset-sim flat-timing targets
+.PHONY: ci signoff bench cases withdrawn-shape early rebank rebank-gates scan-shift reset-sim flat-timing targets
 
 ci:
 	scripts/ci.sh
@@ -36,6 +36,13 @@ REBANK_TESTS = workload directed drain fairness deadlock registers core_reset cs
 
 rebank:
 	python3 scripts/rebank/compare_traces.py --out build/rebank/traces $(addprefix --test ,$(REBANK_TESTS))
+
+# the workload's trace at the cluster's ports on the gate-level netlists
+REBANK_TOP_NETLIST ?= $(CLUSTER_RESULTS)/6_final.v
+REBANK_ENGINE_NETLIST ?= $(ENGINE_RESULTS)/6_final.v
+
+rebank-gates:
+	python3 scripts/rebank/gate_traces.py --out build/rebank/gates $(REBANK_TOP_NETLIST) $(REBANK_ENGINE_NETLIST)
 
 # scan chains flushed through the final netlists
 scan-shift:

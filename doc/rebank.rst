@@ -212,6 +212,68 @@ one stored bit inverted in slot 5   edge 656, ``row_req_data``
 no code carried to the write-back   edge 121, ``row_req_data``
 =================================== =========================================================
 
+Gate-level comparison
+---------------------
+
+``scripts/rebank/gate_traces.py`` compares the trace at the cluster's ports
+on the gate-level netlist with the same trace of the old store's RTL. The
+engine traces are left out, because the engines' internal signals do not
+exist in a netlist. The legacy bench is the legacy build above with the
+cluster's trace alone. The gate-level bench reads the top netlist, the engine
+netlist, the project's models of ``fakeram7_128x64`` and
+``fakeregfile_128x64``, and the kit's Verilog models of the standard cells
+from the platform folder. Both build with the file list and Verilator options
+of the testbench and run the workload with ``+verilator+seed+1``, and the
+testbench holds ``scan_mode`` and ``scan_enable`` low. Both runs must pass the
+testbench, and a build or a run that fails fails the comparison.
+``make rebank-gates`` runs it on the final netlists of both levels, and other
+netlists are given as arguments::
+
+   python3 scripts/rebank/gate_traces.py --out build/rebank/NAME TOP_NETLIST ENGINE_NETLIST
+
+The script simulates copies of the netlists with the following changes.
+
+* Fillers, tap cells and decaps are left out.
+* LVT and SLVT cells take the kit's model of the RVT cell of the same name,
+  because the kit has Verilog models of RVT cells only.
+* Flip-flops, latches and clock gates take behavioural models written by the
+  script. The kit builds them on user-defined primitives, which Verilator
+  expands at every instance (1.6 GB for 10,000 flip-flops and 10,000 gates,
+  against 0.3 GB with a behavioural flip-flop). Before each build every model
+  in use is simulated beside the kit's own model for 20,000 random steps, and
+  a difference fails the comparison.
+
+The engine is compiled once as a hierarchical block and instantiated six
+times. With the six synthesized engines flattened into an RTL top, Verilator
+passed 6 GB and the build was stopped.
+
+The comparison was run as rebank-gates-1 on the synthesized netlists
+(``1_2_yosys.v``) of the top (27,202 cells) and of the engine (64,923 cells,
+six instances). It does not pass. Both runs pass the testbench, but the traces
+differ from edge 0 on, for two reasons that lie in the bench set-up and not in
+the netlist.
+
+* Power-up state. Verilator starts every RTL variable at 0, while a netlist
+  flip-flop with a ``QN`` output starts at 1 on its ``Q`` side. Ports behind
+  registers without reset differ until their first load: ``csr_phase`` at
+  edge 0, ``row_req_valid`` of every engine at edges 0 to 8 before the reset
+  reaches the engines through their reset chain, the AXI4-Lite readies to
+  edge 21, and the data of the AXI4-Lite, result and row
+  request ports until their first transfer.
+* Stimulus. The graph memories, the query source and the result sink draw
+  from one ``$urandom`` stream in the order in which Verilator schedules them,
+  and that order depends on the build. From edge 9 to 74 every valid and
+  every request of the two runs is the same, and at edge 75 the graph memory
+  returns the same row of engine 1 two edges later in the gate-level run. The
+  runs then diverge (24,394 against 24,344 cycles). The two RTL builds above
+  schedule the bench alike, so their stimulus is the same.
+
+Cycle-identical traces at gate level need stimulus that does not depend on
+the order of the bench's processes, such as a random state of each model's
+own, and a starting edge for the comparison after every register behind the
+ports has been reset or loaded. Until then the comparison has been run on no
+final netlist, and the gate-level traces are not shown to be identical.
+
 Hop figures
 -----------
 

@@ -193,6 +193,16 @@ column.
      - —
      - traces identical, hop 9 cycles
      - rebank-traces-3.rst
+   * - rebank-gates-1
+     - gse_cluster
+     - gate-level simulation of the synthesized netlists, workload
+     - —
+     - —
+     - —
+     - —
+     - —
+     - traces differ from edge 0, bench passes
+     - rebank-gates-1.rst
    * - top-cts-1
      - gse_cluster
      - scan, clock trunk and tree on a stand-in engine view

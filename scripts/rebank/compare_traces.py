@@ -39,7 +39,8 @@ def source_lists(legacy):
     if bank not in rtl:
         raise CheckError("rtl/gse_context_bank.sv is not in the file list of designs/gse_cluster.json")
     models = [HERE / "clock_gate_cell.sv", ROOT / "rtl" / "macros" / "fakeregfile_128x64.sv"]
-    trace = [HERE / "gse_cluster_trace.sv", HERE / "gse_engine_trace.sv", HERE / "trace_bind.sv"]
+    trace = [HERE / "gse_cluster_trace.sv", HERE / "gse_engine_trace.sv", HERE / "cluster_trace_bind.sv",
+             HERE / "engine_trace_bind.sv"]
     reference = models + [ROOT / "rtl" / "macros" / "fakeram7_128x64.sv"] + rtl + bench + trace
     legacy_store = [legacy / name for name in ("gse_legacy_ram_64x256.sv", "gse_legacy_context_store.sv",
                                                "gse_context_bank.sv", "gse_legacy_bind.sv")]

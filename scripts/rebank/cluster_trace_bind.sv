@@ -41,34 +41,3 @@ bind gse_cluster gse_cluster_trace u_trace (
   .scan_in         (scan_in),
   .scan_out        (scan_out)
 );
-
-bind gse_engine gse_engine_trace u_trace (
-  .core_clk               (core_clk),
-  .core_rst_n             (core_rst_n),
-  .load_valid             (load_valid),
-  .load_ready             (load_ready),
-  .load_code              (load_code),
-  .load_entry             (load_entry),
-  .load_id                (load_id),
-  .result_valid           (result_valid),
-  .result_ready           (result_ready),
-  .result_id              (result_id),
-  .result_index           (result_index),
-  .result_distance        (result_distance),
-  .row_req_valid          (row_req_valid),
-  .row_req_ready          (row_req_ready),
-  .row_req_data           (row_req_data),
-  .row_valid              (row_valid),
-  .row_ready              (row_ready),
-  .row_data               (row_data),
-  .cfg_expansion_limit    (cfg_expansion_limit),
-  .event_expansion        (event_expansion),
-  .event_filter_hits      (event_filter_hits),
-  .event_filter_overflows (event_filter_overflows),
-  .event_stale_row        (event_stale_row),
-  .scan_enable            (scan_enable),
-  .scan_in                (scan_in),
-  .scan_out               (scan_out),
-  .issue                  (issue),
-  .issue_slot             (stage6_slot)
-);
