@@ -37,12 +37,13 @@ REBANK_TESTS = workload directed drain fairness deadlock registers core_reset cs
 rebank:
 	python3 scripts/rebank/compare_traces.py --out build/rebank/traces $(addprefix --test ,$(REBANK_TESTS))
 
-# the workload's trace at the cluster's ports on the gate-level netlists
+# the legacy bench runs replayed at the cluster's ports of the rebanked RTL and the final netlists
 REBANK_TOP_NETLIST ?= $(CLUSTER_RESULTS)/6_final.v
 REBANK_ENGINE_NETLIST ?= $(ENGINE_RESULTS)/6_final.v
 
 rebank-gates:
-	python3 scripts/rebank/gate_traces.py --out build/rebank/gates $(REBANK_TOP_NETLIST) $(REBANK_ENGINE_NETLIST)
+	python3 scripts/rebank/gate_traces.py --out build/rebank/gates $(addprefix --test ,$(REBANK_TESTS)) \
+		$(REBANK_TOP_NETLIST) $(REBANK_ENGINE_NETLIST)
 
 # scan chains flushed through the final netlists
 scan-shift:

@@ -215,21 +215,73 @@ no code carried to the write-back   edge 121, ``row_req_data``
 Gate-level comparison
 ---------------------
 
-``scripts/rebank/gate_traces.py`` compares the trace at the cluster's ports
-on the gate-level netlist with the same trace of the old store's RTL. The
-engine traces are left out, because the engines' internal signals do not
-exist in a netlist. The legacy bench is the legacy build above with the
-cluster's trace alone. The gate-level bench reads the top netlist, the engine
-netlist, the project's models of ``fakeram7_128x64`` and
-``fakeregfile_128x64``, and the kit's Verilog models of the standard cells
-from the platform folder. Both build with the file list and Verilator options
-of the testbench and run the workload with ``+verilator+seed+1``, and the
-testbench holds ``scan_mode`` and ``scan_enable`` low. Both runs must pass the
-testbench, and a build or a run that fails fails the comparison.
-``make rebank-gates`` runs it on the final netlists of both levels, and other
-netlists are given as arguments::
+``scripts/rebank/gate_traces.py`` replays the old store's RTL run at the
+ports of the gate-level cluster and compares the two port traces edge by
+edge. The engine traces are left out, because the engines' internal signals
+do not exist in a netlist.
 
-   python3 scripts/rebank/gate_traces.py --out build/rebank/NAME TOP_NETLIST ENGINE_NETLIST
+The legacy bench is the legacy build above with the cluster's trace alone. It
+runs each bench run with ``+verilator+seed+1`` and must pass the testbench.
+Its trace holds every port of ``gse_cluster`` at every ``core_clk`` edge, so the
+lines of the input ports are the stimulus, the resets, ``scan_mode`` and
+``scan_enable`` included. The replay harness
+(``scripts/rebank/gse_cluster_replay.sv``) drives ``core_clk`` with the
+testbench's period and duty cycle, applies the inputs of each edge at the
+falling edge before it, and records the ports through the same trace module.
+It runs exactly as many edges as the legacy run. Because the testbench's
+models react only to the cluster's outputs, the replayed inputs are those
+that the testbench would have produced for as long as the outputs agree, so
+the first output difference is the first real difference. The testbench's
+own checks on the netlists are the sign-off command's gatesim check, and this
+script does not repeat them.
+
+The harness is built twice: on the rebanked RTL, with the file list of
+designs/gse_cluster.json, and on the netlists. Each build is replayed from
+three power-up states: every variable at 0, and random values from two
+seeds (``+verilator+rand+reset+2`` with ``+verilator+seed+1`` and ``+2``). The
+design's assertions are enabled from the first compared edge, as the
+testbench enables them after its first reset. Every replay must match the
+legacy trace as follows, and a build or a replay that fails fails the
+comparison.
+
+* Input ports must be equal at every edge, which checks the replay itself.
+* Output ports are compared from the first edge at which no register of the
+  cluster is held in reset, and not before it.
+* The payloads ``result_id``, ``result_index``, ``result_distance``,
+  ``axil_bresp``, ``axil_rdata``, ``axil_rresp`` and each engine's 26 bits of
+  ``row_req_data`` are compared only at edges at which their ``valid`` is
+  high. Their registers have no reset and keep the power-up value until the
+  first load. From a random power-up (seed 1) the RTL's result payload
+  differs until edge 897, although every ``valid`` and ``ready`` agrees from
+  edge 7.
+
+The first compared edge follows from the reset pins in the legacy trace and
+the register stages of *Interface*, "Resets", which the RTL implements as
+listed below. Edge ``n`` is the ``n + 1``-th rising edge of ``core_clk``, and a
+pin is seen at the first edge that samples its new level.
+
+=================================== ================================================= ========
+event                               rule                                              workload
+=================================== ================================================= ========
+``core_rst_n`` seen high            from the trace                                    18
+last engine's logic out of reset    pin edge + 9                                      27
+``csr_rst_n`` seen high             from the trace                                    30
+csr registers out of reset          third ``csr_clk`` edge at or after pin edge + 2   37
+first compared edge                 the later of the two                              37
+=================================== ================================================= ========
+
+The nine core stages are the two of ``u_core_reset_sync``, the domain reset
+``core_reset_n``, four stages of ``delayed_reset_n`` to the sixth position,
+the engine's boundary register ``engine_reset_n[5]`` and the engine's own
+``local_reset_n``. The csr reset passes the two stages of
+``u_csr_reset_sync`` on ``core_clk`` and then ``csr_stage_reset_n`` and
+``csr_reset_n`` on ``csr_clk``, whose rising edges are the edges at which the
+trace shows ``csr_phase`` high (33, 35 and 37 in the workload). Edges 0 to
+36 are therefore skipped, and the workload's first AXI4-Lite access and first
+query follow at edges 38 and 45. The edge comes from the reset sequence and
+not from the results, and it is later than the power-up state needs: the RTL
+replays from a random power-up agree from edge 6 or 7, and the netlist
+replays from edges 2 to 22.
 
 The script simulates copies of the netlists with the following changes.
 
@@ -242,37 +294,34 @@ The script simulates copies of the netlists with the following changes.
   against 0.3 GB with a behavioural flip-flop). Before each build every model
   in use is simulated beside the kit's own model for 20,000 random steps, and
   a difference fails the comparison.
+* With ``--fault PORT[BIT]`` the top netlist is wrapped so that this output
+  bit is inverted at the port, to check the comparison.
 
 The engine is compiled once as a hierarchical block and instantiated six
 times. With the six synthesized engines flattened into an RTL top, Verilator
 passed 6 GB and the build was stopped.
 
-The comparison was run as rebank-gates-1 on the synthesized netlists
-(``1_2_yosys.v``) of the top (27,202 cells) and of the engine (64,923 cells,
-six instances). It does not pass. Both runs pass the testbench, but the traces
-differ from edge 0 on, for two reasons that lie in the bench set-up and not in
-the netlist.
+``make rebank-gates`` replays the nine bench runs of ``make rebank`` on the
+final netlists of both levels, and other netlists are given as arguments::
 
-* Power-up state. Verilator starts every RTL variable at 0, while a netlist
-  flip-flop with a ``QN`` output starts at 1 on its ``Q`` side. Ports behind
-  registers without reset differ until their first load: ``csr_phase`` at
-  edge 0, ``row_req_valid`` of every engine at edges 0 to 8 before the reset
-  reaches the engines through their reset chain, the AXI4-Lite readies to
-  edge 21, and the data of the AXI4-Lite, result and row
-  request ports until their first transfer.
-* Stimulus. The graph memories, the query source and the result sink draw
-  from one ``$urandom`` stream in the order in which Verilator schedules them,
-  and that order depends on the build. From edge 9 to 74 every valid and
-  every request of the two runs is the same, and at edge 75 the graph memory
-  returns the same row of engine 1 two edges later in the gate-level run. The
-  runs then diverge (24,394 against 24,344 cycles). The two RTL builds above
-  schedule the bench alike, so their stimulus is the same.
+   python3 scripts/rebank/gate_traces.py --out build/rebank/NAME --test workload TOP_NETLIST ENGINE_NETLIST
 
-Cycle-identical traces at gate level need stimulus that does not depend on
-the order of the bench's processes, such as a random state of each model's
-own, and a starting edge for the comparison after every register behind the
-ports has been reset or loaded. Until then the comparison has been run on no
-final netlist, and the gate-level traces are not shown to be identical.
+All nine runs were replayed on the synthesized netlists (rebank-gates-2).
+The first compared edge is 37 in eight of them and 29 in ``reset_length``,
+whose first core reset is eight cycles shorter. In the workload 24,307 of
+24,344 edges are compared.
+
+=============================================== ====================== ==========================================
+replay                                          power-up               result in every bench run
+=============================================== ====================== ==========================================
+rebanked RTL                                    0                      identical from edge 0
+rebanked RTL                                    random, seeds 1 and 2  identical from the first compared edge
+synthesized top and engine                      0, random              identical from the first compared edge
+synthesized, ``row_req_data[20]`` inverted      0, random              workload: first difference at edge 53
+=============================================== ====================== ==========================================
+
+At edge 53 engine 0 sends its first row request, whose slot tag bit 0 the
+fault inverts. The placed, routed and final netlists have not been replayed.
 
 Hop figures
 -----------

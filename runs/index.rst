@@ -203,6 +203,16 @@ column.
      - —
      - traces differ from edge 0, bench passes
      - rebank-gates-1.rst
+   * - rebank-gates-2
+     - gse_cluster
+     - legacy bench runs replayed on the synthesized netlists
+     - —
+     - —
+     - —
+     - —
+     - —
+     - traces identical from edge 37, fault found at edge 53
+     - rebank-gates-2.rst
    * - top-cts-1
      - gse_cluster
      - scan, clock trunk and tree on a stand-in engine view

@@ -62,10 +62,12 @@ set-up and not from the netlist, but it hides any netlist fault.
 Fix
 ---
 
-None yet. The comparison needs random stimulus that does not depend on the
-order of the bench's processes (a random state for each model), and a first
-compared edge after every register behind the ports has been reset or
-loaded. Both change the testbench, and so the RTL comparison's stimulus.
+None in this run. The comparison needs stimulus that does not depend on the
+order of the bench's processes, and a first compared edge after every
+register behind the ports has been reset or loaded. rebank-gates-2 replays
+the legacy run's inputs instead of running the testbench at gate level, and
+compares from the end of the reset sequence, without a change to the
+testbench.
 
 Checks of the check
 -------------------

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Compare the cluster's port trace on its gate-level netlist with the RTL on the old context store."""
+"""Replay the old store's RTL run at the cluster's ports on the rebanked RTL and on the gate-level netlists."""
 import argparse
 import os
 import re
@@ -22,6 +22,8 @@ INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", r
 THRESHOLD = re.compile(r"^(\s*\w+)_ASAP7_75t_(?:L|SL)(\s)", re.M)
 KEYWORDS = {"module", "input", "output", "inout", "wire", "reg", "assign", "supply0", "supply1", "tri"}
 SCOPE = "gse_cluster_tb.dut"
+REPLAY = HERE / "gse_cluster_replay.sv"
+REPLAY_SCOPE = "gse_cluster_replay.dut"
 CLUSTER_TRACE = [HERE / "gse_cluster_trace.sv", HERE / "cluster_trace_bind.sv"]
 ENGINE_TRACE = {"gse_engine_trace.sv", "engine_trace_bind.sv"}
 
@@ -90,10 +92,10 @@ def write_changed(path, text):
         path.write_text(text)
 
 
-def read_netlists(paths, work):
+def read_netlists(paths, work, fault=None):
     """Copy each netlist without its physical-only cells, with every cell on the RVT twin's model, and list the
     modules that the netlists define and use. The threshold does not change a cell's function, and the kit
-    models RVT cells alone."""
+    models RVT cells alone. A fault is put into the netlist that defines gse_cluster."""
     defined = {}
     used = set()
     copies = []
@@ -108,6 +110,8 @@ def read_netlists(paths, work):
         removed += count
         used.update(master for master, _ in INSTANCE.findall(text) if master not in KEYWORDS)
         text = THRESHOLD.sub(r"\1_ASAP7_75t_R\2", text)
+        if fault and re.search(r"^\s*module\s+gse_cluster\s*\(", text, re.M):
+            text = faulty_netlist(text, fault)
         modules = re.findall(r"^\s*module\s+(\\\S+|\w+)", text, re.M)
         if not modules:
             raise rtl.CheckError(f"no module in {path}")
@@ -251,14 +255,223 @@ def simulate(name, binary, folder, test, seed, timeout):
     return result, code, trace / f"{SCOPE}.trace"
 
 
+def port_directions():
+    """Direction of each port of gse_cluster, from its RTL."""
+    text = (ROOT / "rtl" / "gse_cluster.sv").read_text()
+    header = text[text.index("module gse_cluster"):text.index(");")]
+    directions = dict((name, direction) for direction, name in
+                      re.findall(r"^\s*(input|output)\s+logic\s*(?:\[[^\]]+\])?\s*(\w+)", header, re.M))
+    if len(directions) != 41:
+        raise rtl.CheckError(f"expected 41 ports of gse_cluster, found {len(directions)}")
+    return directions
+
+
+def trace_ports(path):
+    """Port name of each trace index, from the first edge of a trace, and the trace's end edge."""
+    names = {}
+    end = None
+    for cycle, group in rtl.cycle_groups(path):
+        if group is None:
+            end = cycle
+            break
+        if cycle == 0:
+            names.update((index, port) for index, (port, _) in group.items())
+    return names, end
+
+
+def reset_end(path):
+    """First edge at which no register of the cluster is held in reset, from the reset pins and csr_phase of the
+    legacy trace. The core reset pin is registered twice to the synchronizer output, once more to the domain
+    reset, four times along the strip to the last engine's position, once in that engine's boundary register and
+    once in the engine, so the last engine's logic leaves reset nine edges after the first edge that sees the pin
+    high. The csr reset pin is registered twice on core_clk and twice on csr_clk, so the csr registers leave reset
+    at the third csr_clk edge at or after the second core_clk edge that follows the pin's release."""
+    values = {}
+    core_rise = csr_rise = None
+    csr_edges = []
+    last = 0
+    for cycle, group in rtl.cycle_groups(path):
+        if values.get("csr_phase") == "1":
+            csr_edges.extend(range(last + 1, cycle))
+        if group is None:
+            break
+        values.update(group.values())
+        last = cycle
+        if core_rise is None and values.get("core_rst_n") == "1":
+            core_rise = cycle
+        if csr_rise is None and values.get("csr_rst_n") == "1":
+            csr_rise = cycle
+        if values.get("csr_phase") == "1":
+            csr_edges.append(cycle)
+        if core_rise is not None and csr_rise is not None and len(csr_edges) > 64:
+            break
+    if core_rise is None or csr_rise is None:
+        raise rtl.CheckError(f"{path}: a reset pin never rises")
+    if core_rise == 0 or csr_rise == 0:
+        raise rtl.CheckError(f"{path}: a reset pin is high at edge 0, so the power-up state is never cleared")
+    core_end = core_rise + 9
+    later = [edge for edge in csr_edges if edge >= csr_rise + 2]
+    if len(later) < 3:
+        raise rtl.CheckError(f"{path}: csr_clk stops after the csr reset")
+    csr_end = later[2]
+    return max(core_end, csr_end), core_rise, csr_rise, core_end, csr_end
+
+
+def write_stimulus(legacy_trace, inputs, path):
+    """The legacy trace's lines of input ports, edge by edge."""
+    lines = []
+    for cycle, group in rtl.cycle_groups(legacy_trace):
+        if group is None:
+            break
+        for index, (port, value) in sorted(group.items()):
+            if port in inputs:
+                lines.append(f"{cycle} {index} {value}\n")
+    write_changed(path, "".join(lines))
+
+
+def faulty_netlist(text, fault):
+    """The top netlist with one bit of an output port inverted at the port, through a wrapper."""
+    found = re.fullmatch(r"(\w+)(?:\[(\d+)\])?", fault)
+    if not found:
+        raise rtl.CheckError(f"fault {fault!r} is not PORT or PORT[BIT]")
+    port, bit = found.group(1), int(found.group(2) or 0)
+    header = re.search(r"^(\s*module\s+)gse_cluster(\s*\()", text, re.M)
+    if not header:
+        raise rtl.CheckError("no module gse_cluster in the top netlist")
+    body = text[header.start():text.index("endmodule", header.start())]
+    declarations = re.findall(r"^\s*(input|output)\s*(\[\d+:\d+\])?\s*([A-Za-z_]\w*)\s*;", body, re.M)
+    widths = {name: (direction, bus or "") for direction, bus, name in declarations}
+    if widths.get(port, ("",))[0] != "output":
+        raise rtl.CheckError(f"fault {fault}: {port} is not an output of gse_cluster")
+    bus = widths[port][1]
+    width = int(bus[1:-1].split(":")[0]) + 1 if bus else 1
+    if bit >= width:
+        raise rtl.CheckError(f"fault {fault}: {port} has {width} bits")
+    lines = [f"module gse_cluster ({', '.join(widths)});"]
+    lines += [f"  {' '.join(filter(None, (direction, bus, name)))};" for name, (direction, bus) in widths.items()]
+    lines.append(f"  wire {' '.join(filter(None, (bus, 'inner_' + port)))};")
+    connections = [f".{name}({'inner_' if name == port else ''}{name})" for name in widths]
+    lines.append(f"  gse_cluster_faulty u_faulty ({', '.join(connections)});")
+    lines.append(f"  assign {port} = inner_{port} ^ {width}'d1 << {bit};")
+    lines.append("endmodule")
+    text = text[:header.start()] + header.group(1) + "gse_cluster_faulty" + header.group(2) + text[header.end():]
+    return text + "\n" + "\n".join(lines) + "\n"
+
+
+def replay(name, binary, folder, stimulus, edges, start, power_up, timeout):
+    """Run a replay build from the recorded inputs. Power-up 0 starts every variable at 0, and random starts each
+    at a random value of the given seed."""
+    trace = folder / "trace"
+    if trace.exists():
+        shutil.rmtree(trace)
+    trace.mkdir(parents=True)
+    mode, seed = power_up
+    command = [binary, f"+verilator+rand+reset+{2 if mode == 'random' else 0}", f"+verilator+seed+{seed}",
+               f"+stimulus={stimulus}", f"+edges={edges}", f"+assert_from={start}", "+period_ns=0.909",
+               f"+trace_dir={trace}"]
+    (folder / "run.cmd").write_text(" ".join(map(str, command)) + "\n")
+    code, seconds, memory = timed(command, folder / "run.log", timeout, ROOT)
+    text = (folder / "run.log").read_text()
+    done = f"REPLAY DONE {edges} edges" in text
+    print(f"replay {name}: "
+          f"{'finished' if done else 'did not finish'}, exit {code}, {seconds:.0f} s, peak memory {memory:.0f} MB")
+    if code != 0 or not done:
+        for line in [line for line in text.splitlines() if "%Error" in line][:3]:
+            print(f"  {line}")
+        return None
+    return trace / f"{REPLAY_SCOPE}.trace"
+
+
+# Payloads are compared only while their valid is high, since the registers
+# behind them have no reset and hold power-up values until their first load.
+PAYLOADS = {
+    "result_id": ("result_valid", 16),
+    "result_index": ("result_valid", 320),
+    "result_distance": ("result_valid", 112),
+    "axil_bresp": ("axil_bvalid", 2),
+    "axil_rdata": ("axil_rvalid", 32),
+    "axil_rresp": ("axil_rvalid", 2),
+    "row_req_data": ("row_req_valid", 26),
+}
+
+
+def shown(state, port, payloads):
+    """The value of a port that the comparison sees: a payload with each lane's valid low reads as 0."""
+    value = state.get(port)
+    if value is None or port not in payloads:
+        return value
+    valid_port, lane_bits = payloads[port]
+    valid = int(state.get(valid_port, "0"), 16)
+    data = int(value, 16)
+    kept = 0
+    for lane in range(valid.bit_length()):
+        if valid >> lane & 1:
+            kept |= data & ((1 << lane_bits) - 1) << lane * lane_bits
+    return f"{kept:x}"
+
+
+def compare_replay(replay_trace, legacy_trace, start, inputs, payloads):
+    """Compare input ports at every edge and output ports from the start edge on. Returns the first difference
+    (edge, port, replay value, legacy value) or None, and the first edge from which the outputs agree at every
+    edge up to the start edge."""
+    states = ({}, {})
+    streams = (rtl.cycle_groups(replay_trace), rtl.cycle_groups(legacy_trace))
+    heads = [next(stream) for stream in streams]
+    agree_from = None
+    start_seen = False
+    while True:
+        ended = [group is None for _, group in heads]
+        if all(ended):
+            ends = [cycle for cycle, _ in heads]
+            if ends[0] != ends[1]:
+                return (min(ends), "end of trace", f"ends at {ends[0]}", f"ends at {ends[1]}"), agree_from
+            return None, agree_from
+        cycle = min(heads[side][0] for side in (0, 1) if not ended[side])
+        if not start_seen and start <= cycle:
+            cycle = start
+        start_seen = start_seen or cycle >= start
+        for side in (0, 1):
+            if not ended[side] and heads[side][0] == cycle:
+                states[side].update(heads[side][1].values())
+                heads[side] = next(streams[side])
+
+        # the states hold from this edge to the next change
+        ports = sorted(set(states[0]) | set(states[1]))
+        for port in ports:
+            if port in inputs and states[0].get(port) != states[1].get(port):
+                return (cycle, port, states[0].get(port), states[1].get(port)), agree_from
+        differing = [port for port in ports if port not in inputs
+                     and shown(states[0], port, payloads) != shown(states[1], port, payloads)]
+        if cycle < start:
+            agree_from = None if differing else (cycle if agree_from is None else agree_from)
+        elif differing:
+            port = differing[0]
+            return (cycle, port, shown(states[0], port, payloads), shown(states[1], port, payloads)), agree_from
+        elif agree_from is None:
+            agree_from = cycle
+
+
+def report(name, difference, agree_from, start, end):
+    if difference:
+        edge, port, replay_value, legacy_value = difference
+        print(f"  {name}: first difference at edge {edge}, {port}: replay {replay_value}, legacy {legacy_value}")
+        return f"the {name} port trace differs from the legacy one at edge {edge} ({port})"
+    print(f"  {name}: identical at edges {start} to {end - 1} ({end - start} edges), {start} edges skipped, "
+          f"outputs agree from edge {agree_from}")
+    return None
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist", type=Path, nargs="+",
                         help="the cluster's netlist, then the engine's, or any set that defines both")
     parser.add_argument("--out", default="build/rebank/gates", help="folder of the builds and runs")
     parser.add_argument("--legacy", default=str(rtl.LEGACY), help="folder of the old store's model")
-    parser.add_argument("--test", default="workload", help="bench run")
+    parser.add_argument("--test", action="append", help="bench run, workload if none is given; may be repeated")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--random-seeds", type=int, nargs="*", default=[1, 2],
+                        help="seeds of the replays from a random power-up state")
+    parser.add_argument("--fault", help="invert this output bit of the top netlist at its port, as PORT[BIT]")
     parser.add_argument("--jobs", type=int, default=3, help="compile jobs")
     parser.add_argument("--threads", type=int, default=1, help="simulation threads of the gate-level bench")
     parser.add_argument("--build-timeout", type=int, default=5400, help="seconds for each build")
@@ -267,21 +480,24 @@ def main():
     sys.stdout.reconfigure(line_buffering=True)
 
     out = (ROOT / arguments.out).resolve()
+    start_time = time.monotonic()
     try:
         for tool in ("verilator", "make", "g++"):
             if shutil.which(tool) is None:
                 raise rtl.CheckError(f"{tool} is not installed")
         gates = out / "gates"
+        if arguments.fault:
+            gates = out / ("gates-fault-" + re.sub(r"\W+", "-", arguments.fault).strip("-"))
         gates.mkdir(parents=True, exist_ok=True)
 
         # netlists and the models of what they instantiate
         netlists = [path.resolve() for path in arguments.netlist]
-        copies, defined, masters, removed = read_netlists(netlists, gates)
+        copies, defined, masters, removed = read_netlists(netlists, gates, arguments.fault)
         for module in ("gse_cluster", "gse_engine"):
             if module not in defined:
                 raise rtl.CheckError(f"no netlist defines {module}")
         cells = {master for master in masters if CELL.match(master)}
-        macros = sorted(masters - cells)
+        macros = sorted(masters - cells - {"gse_cluster_faulty"})
         macro_models = [MACRO_MODELS / f"{macro}.sv" for macro in macros]
         missing = [macro for macro, model in zip(macros, macro_models) if not model.is_file()]
         if missing:
@@ -303,58 +519,90 @@ def main():
         print(f"netlists: {', '.join(str(path) for path in netlists)}")
         print(f"  {len(cells)} cell types, {len(sequential)} of them sequential and checked against the kit's models, "
               f"macros {', '.join(macros)}, {removed} physical-only cells left out")
+        if arguments.fault:
+            print(f"  fault: {arguments.fault} inverted at the port of gse_cluster")
         cell_files = [path for path in cell_files if path != sequential_file]
 
-        # the two benches
-        design = rtl.json.loads((ROOT / "designs" / "gse_cluster.json").read_text())
-        bench = [ROOT / name for name in design["bench"]["files"]]
+        # legacy bench, whose trace holds every port of the cluster at every edge
+        legacy_path = Path(arguments.legacy).resolve()
+        lists = rtl.source_lists(legacy_path)
+        legacy_sources = [path for path in lists["legacy"] if path.name not in ENGINE_TRACE]
+        common = ["verilator", *rtl.VERILATOR_OPTIONS, "-Wno-SPECIFYIGN", "-j", str(arguments.jobs)]
+        legacy_folder = out / f"legacy-{legacy_path.name}"
+        legacy_folder.mkdir(parents=True, exist_ok=True)
+        legacy_binary, _, _ = build("legacy", [*common, "--Mdir", legacy_folder / "obj", *legacy_sources],
+                                    legacy_sources, legacy_folder, arguments.build_timeout)
+
+        # replay harness on the rebanked RTL and on the netlists
+        options = list(common)
+        at = options.index("--top-module")
+        options[at:at + 2] = ["--top-module", "gse_cluster_replay"]
+        bench = {ROOT / name for name in rtl.json.loads((ROOT / "designs" / "gse_cluster.json").read_text())
+                 ["bench"]["files"]}
+        rtl_sources = [path for path in lists["reference"] if path not in bench and path.name not in ENGINE_TRACE]
+        rtl_sources.append(REPLAY)
+        rtl_folder = out / "rtl-replay"
+        rtl_folder.mkdir(parents=True, exist_ok=True)
+        rtl_binary, _, _ = build("rtl replay", [*options, "--Mdir", rtl_folder / "obj", *rtl_sources],
+                                 rtl_sources, rtl_folder, arguments.build_timeout)
         hierarchy = gates / "hierarchy.vlt"
         write_changed(hierarchy, "`verilator_config\nhier_block -module \"gse_engine\"\n")
-        gate_sources = macro_models + cell_files + [sequential_models, hierarchy] + copies + bench + CLUSTER_TRACE
-        legacy_sources = [path for path in rtl.source_lists(Path(arguments.legacy).resolve())["legacy"]
-                          if path.name not in ENGINE_TRACE]
-        for path in gate_sources + legacy_sources:
+        gate_sources = (macro_models + cell_files + [sequential_models, hierarchy] + copies + CLUSTER_TRACE
+                        + [REPLAY])
+        for path in gate_sources:
             if not path.is_file():
                 raise rtl.CheckError(f"missing source {path}")
-        common = ["verilator", *rtl.VERILATOR_OPTIONS, "-Wno-SPECIFYIGN", "-j", str(arguments.jobs)]
-        legacy_folder = out / f"legacy-{Path(arguments.legacy).resolve().name}"
-        legacy_folder.mkdir(parents=True, exist_ok=True)
-        legacy_command = [*common, "--Mdir", legacy_folder / "obj", *legacy_sources]
-        gate_command = [*common, "--hierarchical", "--threads", str(arguments.threads), "--Mdir", gates / "obj",
-                        *gate_sources]
-        legacy_binary, _, _ = build("legacy", legacy_command, legacy_sources, legacy_folder, arguments.build_timeout)
-        gate_binary, _, _ = build("gate-level", gate_command, netlists + gate_sources, gates,
-                                  arguments.build_timeout)
+        gate_binary, _, _ = build("gate-level replay", [*options, "--hierarchical", "--threads",
+                                                        str(arguments.threads), "--Mdir", gates / "obj",
+                                                        *gate_sources],
+                                  netlists + gate_sources, gates, arguments.build_timeout)
 
-        # the same run on both, then the port traces edge by edge
+        directions = port_directions()
+        inputs = {port for port, direction in directions.items() if direction == "input"}
+        power_ups = [("zero", arguments.seed)] + [("random", seed) for seed in arguments.random_seeds]
         failures = []
-        legacy_result, legacy_code, legacy_trace = simulate("legacy", legacy_binary, legacy_folder / arguments.test,
-                                                            arguments.test, arguments.seed, arguments.timeout)
-        gate_result, gate_code, gate_trace = simulate("gate-level", gate_binary, gates / arguments.test,
-                                                      arguments.test, arguments.seed, arguments.timeout)
-        for name, result, code in (("legacy", legacy_result, legacy_code), ("gate-level", gate_result, gate_code)):
-            if result["bench"] != "PASS" or code != 0:
-                failures.append(f"the {name} run of {arguments.test} did not pass the bench (exit {code})")
-        if legacy_result["legacy"]:
-            failures.append(f"the legacy store saw {len(legacy_result['legacy'])} accesses that it cannot make")
-        for trace in (legacy_trace, gate_trace):
-            if not trace.is_file():
-                raise rtl.CheckError(f"no trace {trace}")
-        difference = rtl.first_difference(gate_trace, legacy_trace)
-        if difference:
-            cycle, port, gate_value, legacy_value = difference
-            print(f"{arguments.test}: first difference at edge {cycle}, {port}: "
-                  f"gate-level {gate_value}, legacy {legacy_value}")
-            failures.append(f"the port traces of {arguments.test} differ from edge {cycle}")
-        else:
-            edges = gate_trace.read_text().rsplit("\n", 2)[-2].split()[0]
-            print(f"{arguments.test}: port traces identical at all {edges} core_clk edges")
+        for test in arguments.test or ["workload"]:
 
+            # legacy run, its stimulus and the first compared edge
+            legacy_result, legacy_code, legacy_trace = simulate("legacy", legacy_binary, legacy_folder / test, test,
+                                                                arguments.seed, arguments.timeout)
+            if legacy_result["bench"] != "PASS" or legacy_code != 0:
+                failures.append(f"the legacy run of {test} did not pass the bench (exit {legacy_code})")
+                continue
+            if legacy_result["legacy"]:
+                failures.append(f"the legacy store saw {len(legacy_result['legacy'])} accesses in {test} that it "
+                                f"cannot make")
+            names, end = trace_ports(legacy_trace)
+            if set(names.values()) != set(directions) - {"core_clk"}:
+                raise rtl.CheckError("the legacy trace does not hold every port of gse_cluster")
+            start, core_rise, csr_rise, core_end, csr_end = reset_end(legacy_trace)
+            stimulus = out / f"{test}.stimulus"
+            write_stimulus(legacy_trace, inputs, stimulus)
+            print(f"{test} reset: core_rst_n high from edge {core_rise}, out of reset in every engine from edge "
+                  f"{core_end}, csr_rst_n high from edge {csr_rise}, csr registers out of reset from edge {csr_end}")
+            print(f"{test}: outputs compared from edge {start} to {end - 1}, {start} edges skipped")
+
+            # replays from each power-up state, then the traces edge by edge
+            for name, binary, folder in (("rtl", rtl_binary, rtl_folder), ("gate-level", gate_binary, gates)):
+                for mode, seed in power_ups:
+                    label = f"{test} {name} {mode}" + (f" {seed}" if mode == "random" else "")
+                    run_folder = folder / f"{test}-{mode}-{seed}"
+                    trace = replay(label, binary, run_folder, stimulus, end, start, (mode, seed), arguments.timeout)
+                    if trace is None:
+                        failures.append(f"the {label} replay did not finish, see {run_folder / 'run.log'}")
+                        continue
+                    difference, agree_from = compare_replay(trace, legacy_trace, start, inputs, PAYLOADS)
+                    failure = report(label, difference, agree_from, start, end)
+                    if failure:
+                        failures.append(failure)
+
+        print(f"time: {time.monotonic() - start_time:.0f} s")
         if failures:
             for failure in failures:
                 print(f"FAIL {failure}")
             return 1
-        print(f"PASS {arguments.test}: gate-level port trace identical to the old store's")
+        print(f"PASS {', '.join(arguments.test or ['workload'])}: port traces of the rebanked RTL and the netlists "
+              f"identical to the old store's from the end of the first reset")
         return 0
     except (rtl.CheckError, OSError, subprocess.SubprocessError, ValueError, KeyError) as error:
         print(f"FAIL {error}")
