@@ -254,6 +254,10 @@ comparison.
   first load. From a random power-up (seed 1) the RTL's result payload
   differs until edge 897, although every ``valid`` and ``ready`` agrees from
   edge 7.
+* ``scan_out`` is left out for netlists with scan flip-flops. In operation it
+  carries the last flip-flop of each chain, while the RTL holds it low until
+  scan is inserted (*Interface*, "Ports of gse_cluster"). The chains are
+  covered by the scan shift simulation.
 
 The first compared edge follows from the reset pins in the legacy trace and
 the register stages of *Interface*, "Resets", which the RTL implements as
@@ -318,10 +322,15 @@ rebanked RTL                                    0                      identical
 rebanked RTL                                    random, seeds 1 and 2  identical from the first compared edge
 synthesized top and engine                      0, random              identical from the first compared edge
 synthesized, ``row_req_data[20]`` inverted      0, random              workload: first difference at edge 53
+top and engine after clock tree synthesis       0, random              identical from the first compared edge
 =============================================== ====================== ==========================================
 
 At edge 53 engine 0 sends its first row request, whose slot tag bit 0 the
-fault inverts. The placed, routed and final netlists have not been replayed.
+fault inverts. The netlists after clock tree synthesis were written from
+``4_cts.odb`` of both levels by OpenROAD (``write_verilog`` without fillers,
+tap cells and decaps) and carry scan flip-flops (``SDFHx1``, with
+``scan_enable`` held low at the top's port) and clock buffers. The routed and
+final netlists have not been replayed.
 
 Hop figures
 -----------

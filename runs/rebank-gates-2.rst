@@ -93,11 +93,40 @@ power-up states, and the RTL replays still passed. Edge 53 carries engine 0's
 first row request, for the entry node of the first query (``e7d80``). The
 faulty netlist's build took 157 s and the whole run 220 s.
 
+Netlists after clock tree synthesis
+-----------------------------------
+
+No routed database of either level existed, so the netlists of ``4_cts.odb``
+were written by OpenROAD and replayed, to run scan flip-flops and clock
+buffers through the comparison::
+
+    read_db 4_cts.odb
+    write_verilog -remove_cells {FILLER* TAPCELL* DECAP*} NETLIST
+
+The top netlist has 36,917 cells (7,782 ``SDFHx1``) and the engine netlist
+75,014 (11,772 ``SDFHx1``). The first replay found ``scan_out`` different at
+edge 37 (``44`` against ``0``), because the chains' last flip-flops now drive
+it in operation while the RTL holds it low. ``scan_out`` is since left out for
+netlists with scan flip-flops, and the workload then passed::
+
+      138 cell types, 3 of them sequential and checked against the kit's models, macros fakeram7_128x64, fakeregfile_128x64, 0 physical-only cells left out
+      scan_out not compared at gate level, since the netlists have scan flip-flops
+    gate-level replay bench built in 181 s, peak memory 4090 MB
+      workload gate-level zero: identical at edges 37 to 24343 (24307 edges), 37 edges skipped, outputs agree from edge 22
+      workload gate-level random 1: identical at edges 37 to 24343 (24307 edges), 37 edges skipped, outputs agree from edge 3
+      workload gate-level random 2: identical at edges 37 to 24343 (24307 edges), 37 edges skipped, outputs agree from edge 8
+    PASS workload: port traces of the rebanked RTL and the netlists identical to the old store's from the end of the first reset
+
+A gate-level replay of the workload took 20 to 22 s. The other eight bench
+runs were then replayed on the same netlists with ``--test`` for each, and
+all 48 replays were identical from their first compared edge (``PASS
+directed, drain, fairness, deadlock, registers, core_reset, csr_reset,
+reset_length``).
+
 Not checked
 -----------
 
-The placed, routed and final netlists, with scan flip-flops and clock
-buffers, were not replayed, because neither level had a routed database when
-the run was made. The fault was tried in the workload alone. The
+The routed and final netlists were not replayed, because neither level had
+a routed database when the run was made. The fault was tried in the workload alone. The
 testbench's own checks on the netlists belong to the sign-off command's
 gatesim check and were not run here.

@@ -410,7 +410,7 @@ def shown(state, port, payloads):
     return f"{kept:x}"
 
 
-def compare_replay(replay_trace, legacy_trace, start, inputs, payloads):
+def compare_replay(replay_trace, legacy_trace, start, inputs, payloads, ignored=frozenset()):
     """Compare input ports at every edge and output ports from the start edge on. Returns the first difference
     (edge, port, replay value, legacy value) or None, and the first edge from which the outputs agree at every
     edge up to the start edge."""
@@ -440,7 +440,7 @@ def compare_replay(replay_trace, legacy_trace, start, inputs, payloads):
         for port in ports:
             if port in inputs and states[0].get(port) != states[1].get(port):
                 return (cycle, port, states[0].get(port), states[1].get(port)), agree_from
-        differing = [port for port in ports if port not in inputs
+        differing = [port for port in ports if port not in inputs and port not in ignored
                      and shown(states[0], port, payloads) != shown(states[1], port, payloads)]
         if cycle < start:
             agree_from = None if differing else (cycle if agree_from is None else agree_from)
@@ -521,6 +521,14 @@ def main():
               f"macros {', '.join(macros)}, {removed} physical-only cells left out")
         if arguments.fault:
             print(f"  fault: {arguments.fault} inverted at the port of gse_cluster")
+
+        # With scan inserted, scan_out carries the last flip-flop of each chain in
+        # operation, while the RTL holds it low. The chains are checked by the
+        # scan shift simulation instead.
+        ignored = set()
+        if any(CELL.match(cell).group(1).startswith("SDF") for cell in cells):
+            ignored.add("scan_out")
+            print("  scan_out not compared at gate level, since the netlists have scan flip-flops")
         cell_files = [path for path in cell_files if path != sequential_file]
 
         # legacy bench, whose trace holds every port of the cluster at every edge
@@ -591,7 +599,8 @@ def main():
                     if trace is None:
                         failures.append(f"the {label} replay did not finish, see {run_folder / 'run.log'}")
                         continue
-                    difference, agree_from = compare_replay(trace, legacy_trace, start, inputs, PAYLOADS)
+                    difference, agree_from = compare_replay(trace, legacy_trace, start, inputs, PAYLOADS,
+                                                            ignored if name == "gate-level" else set())
                     failure = report(label, difference, agree_from, start, end)
                     if failure:
                         failures.append(failure)
