@@ -323,14 +323,16 @@ rebanked RTL                                    random, seeds 1 and 2  identical
 synthesized top and engine                      0, random              identical from the first compared edge
 synthesized, ``row_req_data[20]`` inverted      0, random              workload: first difference at edge 53
 top and engine after clock tree synthesis       0, random              identical from the first compared edge
+routed top, engine after clock tree synthesis   0, random              identical from the first compared edge
 =============================================== ====================== ==========================================
 
 At edge 53 engine 0 sends its first row request, whose slot tag bit 0 the
 fault inverts. The netlists after clock tree synthesis were written from
 ``4_cts.odb`` of both levels by OpenROAD (``write_verilog`` without fillers,
 tap cells and decaps) and carry scan flip-flops (``SDFHx1``, with
-``scan_enable`` held low at the top's port) and clock buffers. The routed and
-final netlists have not been replayed.
+``scan_enable`` held low at the top's port) and clock buffers. The routed
+top's netlist was written from ``5_route.odb`` in the same way. The engine's
+routed netlist and the final netlists have not been replayed.
 
 Hop figures
 -----------

@@ -211,7 +211,7 @@ column.
      - —
      - —
      - —
-     - traces identical from edge 37 on synthesized and post-CTS netlists, fault found at edge 53
+     - traces identical from edge 37 on synthesized, post-CTS and routed top netlists, fault found at edge 53
      - rebank-gates-2.rst
    * - top-cts-1
      - gse_cluster

@@ -123,10 +123,27 @@ all 48 replays were identical from their first compared edge (``PASS
 directed, drain, fairness, deadlock, registers, core_reset, csr_reset,
 reset_length``).
 
+Routed top
+----------
+
+The top's ``5_route.odb`` appeared during the run, while the engine had no
+routed database. Its netlist was written in the same way (41,724 cells, 7,782
+``SDFHx1``) and replayed with the engine's netlist after clock tree
+synthesis::
+
+    gate-level replay bench built in 220 s, peak memory 4143 MB
+      workload gate-level zero: identical at edges 37 to 24343 (24307 edges), 37 edges skipped, outputs agree from edge 22
+      workload gate-level random 1: identical at edges 37 to 24343 (24307 edges), 37 edges skipped, outputs agree from edge 3
+      workload gate-level random 2: identical at edges 37 to 24343 (24307 edges), 37 edges skipped, outputs agree from edge 8
+    PASS workload: port traces of the rebanked RTL and the netlists identical to the old store's from the end of the first reset
+
+The other eight bench runs on these netlists gave 48 identical replays in
+260 s.
+
 Not checked
 -----------
 
-The routed and final netlists were not replayed, because neither level had
-a routed database when the run was made. The fault was tried in the workload alone. The
+The engine's routed netlist and the final netlists of both levels were not
+replayed, because they did not exist yet. The fault was tried in the workload alone. The
 testbench's own checks on the netlists belong to the sign-off command's
 gatesim check and were not run here.
