@@ -193,6 +193,26 @@ column.
      - —
      - traces identical, hop 9 cycles
      - rebank-traces-3.rst
+   * - rebank-gates-1
+     - gse_cluster
+     - gate-level simulation of the synthesized netlists, workload
+     - —
+     - —
+     - —
+     - —
+     - —
+     - traces differ from edge 0, bench passes
+     - rebank-gates-1.rst
+   * - rebank-gates-2
+     - gse_cluster
+     - legacy bench runs replayed on the synthesized netlists
+     - —
+     - —
+     - —
+     - —
+     - —
+     - traces identical from edge 37 on synthesized, post-CTS and routed top netlists, fault found at edge 53
+     - rebank-gates-2.rst
    * - top-cts-1
      - gse_cluster
      - scan, clock trunk and tree on a stand-in engine view
