@@ -257,7 +257,7 @@ comparison.
 * ``scan_out`` is left out for netlists with scan flip-flops. In operation it
   carries the last flip-flop of each chain, while the RTL holds it low until
   scan is inserted (*Interface*, "Ports of gse_cluster"). The chains are
-  covered by the scan shift simulation.
+  left to the scan shift simulation (``make scan-shift``).
 
 The first compared edge follows from the reset pins in the legacy trace and
 the register stages of *Interface*, "Resets", which the RTL implements as
