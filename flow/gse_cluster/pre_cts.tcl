@@ -4,12 +4,14 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set ::trunk_nets {}
 
-# The platform estimates clock wires at 51 ohm/um. The trunk runs on M6 at
-# triple width, and global routing estimates it at a third of M6's
-# resistance (11.86 ohm/um) and at the 0.240 fF/um of wire_rc.tcl, so the
-# trunk is padded on those figures here. On M6's own figures its 290 um
-# branches read about 45 ps slower, and the near engines were padded for it.
-set_wire_rc -clock -resistance [expr {0.0118619 / 3}] -capacitance 0.240
+# The platform estimates clock wires at 51 ohm/um. The trunk runs on M6,
+# and is padded here at M6's own resistance (11.86 ohm/um) and the
+# 0.240 fF/um of wire_rc.tcl. Extraction reads the trunk at that resistance
+# whatever its width: the triple-width west branch of top-early-15 read
+# 4,246 ohm, and its far engine pins came 50 ps later than global routing
+# had estimated at a third of it, so the strip and both far engines ran
+# 40 ps behind the near engines and 75 ps behind csr_clk.
+set_wire_rc -clock -resistance 0.0118619 -capacitance 0.240
 
 # sinks of core_clk
 set clock_port [$block findBTerm core_clk]
@@ -79,11 +81,12 @@ foreach inst [$block getInsts] {
 # The pin lies at the middle of the south edge, between engines 2 and 3.
 # The root at the pin drives the climb to the trunk line, where a west and
 # an east driver each run one unrepeated branch to the far engine's x, and
-# every engine tap of that side hangs on it. A repeater would cost a
-# BUFx24's own delay, about 30 ps at the slow corner into a light load, for
-# little wire delay: the 292 um branch at triple width takes about 47 ps,
-# and the optimum distance between repeaters, sqrt(2 x 30 ps / (3.95 ohm/um
-# x 0.240 fF/um)), is about 250 um. The repeated trunk of top-clock-14 (a
+# every engine tap of that side hangs on it. Extracted, the 292 um branch
+# takes about 95 ps at the slow corner (top-early-15), and the optimum
+# distance between repeaters, sqrt(2 x 30 ps / (11.86 ohm/um x 0.240 fF/um))
+# for a BUFx24's own 30 ps, is about 145 um, so a repeater at the middle of
+# each branch would save about 15 ps; it is not placed. The repeated trunk of
+# top-clock-14 (a
 # BUFx24 every 87.5 to 117 um, with a stem driver and a tap right behind the
 # last repeater of each branch and stem) put seven buffers between the pin
 # and an engine.
@@ -219,12 +222,10 @@ foreach iterm $gates {
 utl::info FLW 158 "trunk of [llength $::trunk_nets] buffers to [llength $engines] engine taps,\
  [dict size $columns] strip taps, [dict size $north_columns] north band taps and [llength $gates] clock gate taps"
 
-# Triple width and double spacing on M6 and M7, which carry the trunk, and
-# double spacing at the minimum width below. The deck refuses a width of an
-# even multiple of the minimum (M4.W.3 to M7.W.3), so twice the width is not
-# possible, and the router left Rect Only errors on M4 wherever a wide wire
-# met a pin.
-create_ndr -name clock_trunk -width {M4 0.024 M5 0.024 M6 0.096 M7 0.096} -spacing {M4 0.048 M5 0.048 M6 0.064 M7 0.064}
+# Double spacing at the minimum width on every trunk layer. A wider wire
+# gains nothing at extraction (above), and the router left Rect Only errors
+# on M4 wherever a wide wire met a pin.
+create_ndr -name clock_trunk -width {M4 0.024 M5 0.024 M6 0.032 M7 0.032} -spacing {M4 0.048 M5 0.048 M6 0.064 M7 0.064}
 foreach net $::trunk_nets {
   if {[regexp {^clock_(root|west|east|north_drop)} [$net getName]]} {
     assign_ndr -ndr clock_trunk -net [$net getName]
