@@ -51,7 +51,7 @@ ENGINE_LATE_ORFS = $(ENGINE_ORFS) DONT_USE_CELLS="$(ENGINE_DONT_USE)" CORNERS="s
   SLOW_LIB_FILES='$$(WC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' FAST_LIB_FILES='$$(BC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
 
 .PHONY: engine-synth engine-floorplan engine-place-gp engine-place engine-cts engine-grt engine-route \
-  engine-eco engine-eco-route engine-eco2 engine-final engine-gds engine-views engine-placed-views engine-tree-views engine-check engine-image FORCE
+  engine-eco engine-eco-route engine-eco2 engine-final engine-gds engine-views engine-placed-views engine-tree-views engine-route-views engine-check engine-image FORCE
 
 engine-synth: $(ENGINE_RESULTS)/1_synth.odb
 engine-floorplan: $(ENGINE_RESULTS)/2_floorplan.odb
@@ -206,6 +206,13 @@ $(ENGINE_PLACED_VIEWS)/gse_engine.lef: $(ENGINE_RESULTS)/$(ENGINE_PLACED_SOURCE)
 # engine's views.
 $(ENGINE_TREE_VIEWS)/gse_engine.lef: $(ENGINE_RESULTS)/4_cts.odb $(ENGINE_STAMPS)/views.stamp
 	$(call engine_views,4_cts,$(ENGINE_TREE_VIEWS))
+
+# views of the routed block before its ECO, on the ECO's extraction, for a
+# top that starts while the ECO runs
+ENGINE_ROUTE_VIEWS = $(ENGINE_RESULTS)/route5_views
+engine-route-views: $(ENGINE_ROUTE_VIEWS)/gse_engine.lef
+$(ENGINE_ROUTE_VIEWS)/gse_engine.lef: $(ENGINE_RESULTS)/5_4_eco_before.spef $(ENGINE_STAMPS)/views.stamp
+	$(call engine_views,5_route,$(ENGINE_ROUTE_VIEWS))
 
 engine-check: $(ENGINE_RESULTS)/3_3_place_gp.odb
 	openroad -python -exit -no_splash $(ENGINE_ROOT)/scripts/check_floorplan.py \

@@ -18,10 +18,12 @@ puts $target [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_ce
 close $target
 
 source $::env(PLATFORM_DIR)/setRC.tcl
-if {$stage eq "6_final"} {
+# the routed block before its ECO is timed on the ECO's extraction
+set extracted {6_final 6_final.spef 5_route 5_4_eco_before.spef}
+if {[dict exists $extracted $stage]} {
   set ::clock_tree_built 1
   source $views_sdc
-  read_spef $::env(RESULTS_DIR)/6_final.spef
+  read_spef $::env(RESULTS_DIR)/[dict get $extracted $stage]
   set_propagated_clock [all_clocks]
 } elseif {[string match {[45]_*} $stage]} {
   # a built tree with estimated wires, for a top that starts early
