@@ -8,6 +8,13 @@ read_db $::env(RESULTS_DIR)/5_1_grt_routed.odb
 # nets get no wire rc.
 read_sdc $::env(CLUSTER_SDC)
 source $::env(CLUSTER_FLOW)/wire_rc.tcl
+# Only the trunk's clock nets use M6 and M7, and extraction reads their
+# double-spaced wires at about 0.125 fF/um (pre_cts.tcl), against the
+# 0.240 fF/um of the data bundles. The pads are set on the trunk's figure,
+# and the repair sessions keep the data figure, so they read the far
+# engines' clock pins up to about 50 ps late.
+set_layer_rc -layer M6 -resistance 1.18619E-02 -capacitance 0.125
+set_layer_rc -layer M7 -resistance 1.25311E-02 -capacitance 0.125
 set_wire_rc -clock -layer M6
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing

@@ -2,7 +2,7 @@ source $::env(CLUSTER_FLOW)/clock_trunk.tcl
 
 # pads on the engine taps and the strip groups, now that the subtrees exist
 # the trunk's figures, as in pre_cts.tcl
-set_wire_rc -clock -resistance 0.0118619 -capacitance 0.240
+set_wire_rc -clock -resistance 0.0118619 -capacitance 0.125
 set_propagated_clock [all_clocks]
 # With both corners loaded, csr_clk's insertion up to its gate is the latest
 # of the two corners for late arrivals and the earliest for early ones, so

@@ -4,14 +4,15 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set ::trunk_nets {}
 
-# The platform estimates clock wires at 51 ohm/um. The trunk runs on M6,
-# and is padded here at M6's own resistance (11.86 ohm/um) and the
-# 0.240 fF/um of wire_rc.tcl. Extraction reads the trunk at that resistance
-# whatever its width: the triple-width west branch of top-early-15 read
-# 4,246 ohm, and its far engine pins came 50 ps later than global routing
-# had estimated at a third of it, so the strip and both far engines ran
-# 40 ps behind the near engines and 75 ps behind csr_clk.
-set_wire_rc -clock -resistance 0.0118619 -capacitance 0.240
+# The platform estimates clock wires at 51 ohm/um. The trunk runs on M6 at
+# the minimum width with double spacing, and is padded here on the figures
+# that extraction gave the triple-width west branch of top-early-15:
+# 4,246 ohm, or M6's own 11.86 ohm/um whatever the width, and 45.6 fF, about
+# 0.125 fF/um once its tap pins are taken off. Global routing had estimated
+# that branch at a third of the resistance, and its far engine pins came
+# 50 ps later after routing, so the strip and both far engines ran 40 ps
+# behind the near engines and 75 ps behind csr_clk.
+set_wire_rc -clock -resistance 0.0118619 -capacitance 0.125
 
 # sinks of core_clk
 set clock_port [$block findBTerm core_clk]
