@@ -46,7 +46,9 @@ report_checks -to [get_ports result_valid] -corner slow -format end
 report_checks -from [get_ports row_req_ready] -corner slow -format end
 report_checks -from [get_ports row_req_ready] -path_delay min -corner fast -format end
 report_checks -from [get_ports {core_rst_n result_ready}] -corner slow -format end
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
+# buffers are kept, since their removal after the slew repair left slow nets
+# in engine-route-13's global routing
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -skip_buffer_removal
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 report_checks -to [get_ports result_valid] -corner slow -format end
