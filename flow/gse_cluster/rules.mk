@@ -64,11 +64,11 @@ CLUSTER_GRT_INPUTS = $(CLUSTER_WORK)/cts.stamp $(CLUSTER_FLOW_DIR)/post_global_r
   $(call cluster_settings,routing global.and.detailed.route)
 CLUSTER_ROUTE_INPUTS = $(CLUSTER_WORK)/grt.stamp $(CLUSTER_LATE_TEXT) \
   $(call cluster_settings,routing global.and.detailed.route)
-CLUSTER_FINAL_INPUTS = $(CLUSTER_WORK)/route.stamp $(CLUSTER_FLOW_DIR)/layer_rc.tcl \
+CLUSTER_FINAL_INPUTS = $(CLUSTER_WORK)/eco.stamp $(CLUSTER_FLOW_DIR)/layer_rc.tcl \
   $(CLUSTER_FLOW_DIR)/picture_routed.tcl $(ENGINE_GDS) $(CLUSTER_LATE_TEXT) \
   $(call cluster_settings,power.grid final)
 
-.PHONY: cluster-synth cluster-floorplan cluster-place cluster-cts cluster-grt cluster-route cluster-final cluster-bumps cluster-ir-trial
+.PHONY: cluster-synth cluster-floorplan cluster-place cluster-cts cluster-grt cluster-route cluster-eco cluster-final cluster-bumps cluster-ir-trial
 
 cluster-synth:
 	@$(CLUSTER_STAMP) check $(CLUSTER_WORK)/synth.stamp $(CLUSTER_SYNTH_INPUTS) || { \
@@ -137,12 +137,32 @@ cluster-route: cluster-grt
 	  $(CLUSTER_LATE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
 	  $(CLUSTER_STAMP) write $(CLUSTER_WORK)/route.stamp $(CLUSTER_ROUTE_INPUTS); }
 
-# 6_final.odb, .v and .spef from the final report, then the GDS merged with
-# the engine's
-cluster-final: cluster-route
+# Repair on the extracted routed wires, with every unchanged cell locked in
+# legalisation, and incremental detailed routing of the changed nets
+# (the engine's eco_route.py releases the nets of pins without access).
+CLUSTER_ECO_INPUTS = $(CLUSTER_WORK)/route.stamp $(CLUSTER_LATE_TEXT) \
+  $(addprefix $(CLUSTER_FLOW_DIR)/,eco_extract.tcl eco.tcl eco_route.tcl clock_trunk.tcl flow_exceptions.tcl) \
+  $(CLUSTER_ROOT)/flow/gse_engine/eco_route.py
+cluster-eco: cluster-route
+	@$(CLUSTER_STAMP) check $(CLUSTER_WORK)/eco.stamp $(CLUSTER_ECO_INPUTS) || { \
+	  rm -f $(CLUSTER_RESULTS)/5_4_eco_grt.odb $(CLUSTER_RESULTS)/5_5_eco_route.odb && \
+	  $(CLUSTER_LATE_ORFS) RUN_SCRIPT=$(CLUSTER_FLOW_DIR)/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract run && \
+	  $(CLUSTER_LATE_ORFS) RUN_SCRIPT=$(CLUSTER_FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run && \
+	  test -s $(CLUSTER_RESULTS)/5_4_eco_grt.odb && \
+	  python3 $(CLUSTER_ROOT)/flow/gse_engine/eco_route.py --log $(CLUSTER_WORK)/logs/asap7/gse_cluster/base/5_5_eco_route.log \
+	    --released $(CLUSTER_RESULTS)/5_5_eco_released_pins.txt -- \
+	    $(CLUSTER_LATE_ORFS) RUN_SCRIPT=$(CLUSTER_FLOW_DIR)/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route run && \
+	  test -s $(CLUSTER_RESULTS)/5_5_eco_route.odb && \
+	  $(CLUSTER_STAMP) write $(CLUSTER_WORK)/eco.stamp $(CLUSTER_ECO_INPUTS); }
+
+# 6_final.odb, .v and .spef from the final report on the ECO's database
+# (the platform has no density fill), then the GDS merged with the engine's
+cluster-final: cluster-eco
 	@$(CLUSTER_STAMP) check $(CLUSTER_WORK)/final.stamp $(CLUSTER_FINAL_INPUTS) || { \
 	  $(CLUSTER_ORFS) clean_finish && \
-	  $(CLUSTER_LATE_ORFS) do-finish && \
+	  cp $(CLUSTER_RESULTS)/5_5_eco_route.odb $(CLUSTER_RESULTS)/6_1_fill.odb && \
+	  cp $(CLUSTER_RESULTS)/5_route.sdc $(CLUSTER_RESULTS)/6_1_fill.sdc && \
+	  $(CLUSTER_LATE_ORFS) do-6_final.sdc do-6_report elapsed && \
 	  $(CLUSTER_LATE_ORFS) do-gds && \
 	  PICTURE_ODB=$(CLUSTER_RESULTS)/6_final.odb PICTURE_PNG=$(CLUSTER_WORK)/gse_cluster_routed.png \
 	    $(CLUSTER_PICTURE_ROUTED) > $(CLUSTER_WORK)/picture.log 2>&1 && \

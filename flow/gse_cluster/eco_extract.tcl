@@ -1,0 +1,9 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+set_thread_count $::env(NUM_CORES)
+
+# A session that extracts writes no database, since extraction moves some
+# routed wires (OpenROAD issue 11471).
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
