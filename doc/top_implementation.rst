@@ -269,29 +269,31 @@ Clock trunk
 and 3. ``pre_cts.tcl`` builds the trunk by script before the tree builder
 runs, and the tree builder only fills in the subtrees of the strip.
 
-The root buffer stands at the pin. On a line 6 um below the engines a west
-and an east driver start the two branches, 175 um each with one repeater,
-which end at the x of engines 1 and 4. From each branch point three stems,
-each with a driver of its own, run to the x of that engine and of both its
-neighbours, so that engines 2 and 3 are also reached through the branch
-points and the far engines lie about 330 um from the pin. At the end of every
-stem a tap buffer, 2 um below the engine's clock pin, drives that pin, and a
-feed buffer drives the strip's subtrees of that column. The root, branch and
-stem buffers are ``BUFx24`` (SLVT), at most 120 um apart, and the taps and
-feeds ``BUFx16f``. The trunk nets carry a non-default rule of triple width
-and double spacing on M6 and M7, and of double spacing at the minimum width
-on M4 and M5, since the kit's deck refuses a width of an even multiple of the
-minimum (M4.W.3 to M7.W.3). The clock's inner nets route on M5 to M7
-(``MIN_CLK_ROUTING_LAYER``), and only the nets that reach registers come
-down to M2. The clock divider's phase flip-flop and gate are placed beside
-the pin, and the gate's tap hangs on the root.
+The root buffer stands at the pin and drives the climb to the trunk line,
+6 um below the engines. There a west and an east driver (``BUFx24``, SLVT)
+each drive one unrepeated branch on M6 to the far engine's x, and the three
+engine taps and three strip feeds of that side hang on it. A tap buffer
+(``BUFx16f``) 2 um below each engine's clock pin drives that pin, and a feed
+buffer drives the strip's subtrees of that column. The engine path is three
+buffers: root, branch driver and tap. The trunk nets carry a non-default rule
+of double spacing at the minimum width on M4 to M7. The clock's inner nets
+route on M5 to M7 (``MIN_CLK_ROUTING_LAYER``), and only the nets that reach
+registers come down to M2. The clock divider's phase flip-flop and gate are
+placed beside the pin, and the gate's tap hangs on the root.
 
-Each branch has a driver of its own, because one driver at the middle for
-both, on a branch net of 350 um, carried 98.5 fF of wire and gave the branch
-points 190 ps of input slew (top-clock-14). At global routing the engines' clock pins came at 252.1 to
-260.4 ps at SS after padding, as the mean of early and late arrival, against
-478.8 to 483.1 ps with the trunk from the southwest corner (top-route-13).
-These are global-route estimates.
+The branches were triple width in top-clock-15, planned at a third of M6's
+resistance. Extraction reads them at M6's own resistance whatever their
+width: the west branch of top-early-15 read 4,246 ohm and 45.6 fF, its far
+engine pin came 50 ps later than the global-route estimate, and the strip
+and the far engines ran about 40 ps behind the near engines and 75 ps behind
+``csr_clk``. The trunk is now planned and padded at 11.86 ohm/um and at the
+0.125 fF/um that extraction gave its double-spaced wire, in the tree
+sessions (``set_wire_rc -clock``) and in the global-route balance
+(``set_layer_rc`` on M6 and M7 in ``grt_balance.tcl``). The repair sessions
+keep the data bundles' 0.240 fF/um on M6 (below), so they read the far
+engines' clock pins up to about 50 ps late. A repeater at the middle of each
+branch, the optimum spacing for a ``BUFx24`` at these figures being about
+145 um, would save about 15 ps and is not placed.
 
 The top's registers are grouped by the engine column nearest them. Each
 column's registers hang on one tap buffer at their centroid, and every clock
@@ -389,8 +391,20 @@ figures, setup fell from -21.6 ps at global routing to -48.0 ps after
 extraction, with 404 slew misses.
 
 Signals route on M2 to M7. Antennas are repaired after global and after
-detailed routing, filler cells close the rows, and the final GDS merges the
-engine's GDS (``ENGINE_GDS``). The kit's ``fakeram`` and ``fakeregfile``
+detailed routing, and filler cells close the rows.
+
+The routed database then gets an ECO (``cluster-eco``). A session of its
+own extracts the routed wires (``eco_extract.tcl``), since extraction moves
+some wires and no session that extracts writes a database. ``eco.tcl``
+reads that SPEF at both corners and repairs slew, setup (keeping buffers)
+and hold with the flow's margins. It estimates no parasitics, so that a new
+buffer does not route the block again, and new short nets are timed without
+wires. Unchanged cells are locked while the new and resized ones are
+legalised, and only the nets of changed cells lose their wires.
+``eco_route.tcl`` routes those nets among the kept wires, and the engine's
+``eco_route.py`` releases the net of any pin that an attempt finds without
+access (DRT-1231) and routes again. The final report starts from the ECO's
+database, and the final GDS merges the engine's GDS (``ENGINE_GDS``). The kit's ``fakeram`` and ``fakeregfile``
 cells in the engine have no layout, which ``GDS_ALLOW_EMPTY`` allows.
 
 Running the flow
