@@ -1,8 +1,16 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
 source $::env(CLUSTER_FLOW)/clock_trunk.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/5_route.odb
 set_thread_count $::env(NUM_CORES)
 set block [ord::get_db_block]
+
+# The clocks come first, as in corner_repair.tcl: the flow's written SDC,
+# whose input delays name reference pins, crashed the timer here when the
+# constraints were sourced on top of it.
+read_sdc $::env(CLUSTER_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
 
 # routed parasitics, read into each corner
 foreach corner $::env(CORNERS) {
