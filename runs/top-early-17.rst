@@ -26,10 +26,24 @@ strip's positions within 19 ps, and ``csr_clk`` 17 to 36 ps ahead of the
 strip instead of 55 to 98 ps. The extracted engine pins still come 10 to
 25 ps after the global-route balance.
 
-The worst setup and hold above come from the session of both corners with
-the paths between the two clocks cut, before the top's new ECO stage, which
-then changed 138 cells for +13.1 / +7.1 ps on the same parasitics
-(``5_4_eco.log``).
+The worst setup and hold above are read one corner a session, with the
+flow's constraints and every path timed, before the top's new ECO stage
+(``make cluster-eco``). The ECO read -6.5 / +3.4 ps with both corners
+loaded and the paths between the two clocks cut, changed 138 cells for
++13.1 / +7.1 ps on the same parasitics (``5_4_eco.log``), and its
+incremental detailed routing ended with no violation and no antenna
+violation in its first attempt (14 minutes of detailed routing, no pin
+released). Extracted again after it, one corner a session:
+
+============== ============= =============
+corner         setup (ps)    hold (ps)
+============== ============= =============
+SS             +13.07        +34.52
+FF             +176.82       +9.90
+============== ============= =============
+
+These figures are the flow's constraints on the tree views of the engine,
+not sign-off's on its final views.
 
 Not run
 -------
