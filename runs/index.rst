@@ -653,3 +653,33 @@ column.
      - —
      - —
      - own-checks-14.rst
+   * - engine-route-14
+     - gse_engine
+     - global-route margins and a repair session on the final routes; detailed routing not converged at landing (153 violations in two spots)
+     - 0.00 (global route)
+     - 0.00
+     - +11.85 (global route)
+     - 0
+     - 153 (iteration 17)
+     - —
+     - engine-route-14.rst
+   * - top-early-15
+     - gse_cluster
+     - routed on engine-route-14's tree views, to read the trunk after extraction
+     - -33.00 (extracted)
+     - —
+     - -28.50 at FF (extracted)
+     - 0
+     - 0
+     - —
+     - top-early-15.rst
+   * - top-early-17
+     - gse_cluster
+     - trunk at minimum width padded on extracted figures, top ECO; routed on the tree views
+     - +13.07 (extracted, after the ECO)
+     - —
+     - +9.90 at FF (extracted, after the ECO)
+     - 0
+     - 0
+     - —
+     - top-early-17.rst
