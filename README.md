@@ -20,39 +20,33 @@ checks passed, routing and electrical open) and top-route-12's (27 checks
 passed, slack and levels open); top-route-13 passed 11 of the checks run on
 it and missed setup by 53.3 ps on the result chain.
 
-Since then the boundary between the engines and the top was registered at
-the causes that flat timing showed (rtl-boundary-1): the top's 448-bit
-result select is driven from flip-flops, a kept copy of each position's
-reset register drives its engine's `core_rst_n`, and `row_req_ready` feeds
-a two-entry port stage only. The engine's port budgets are derived from the
-top's layout and held by its sign-off (port-budgets-1). The bench,
-coverage, mutants, rebank traces and reset simulation pass on that RTL.
+The boundary between the engines and the top is registered at the causes
+that flat timing showed (rtl-boundary-1), and the engine's port budgets are
+derived from the top's layout (port-budgets-1). The bench, coverage,
+mutants, rebank traces and reset simulation pass on that RTL.
 
-- Engine (engine-route-13, the first step of `make signoff` from an empty
-  build folder): rows stop 2.16 um short of every macro pin edge and
-  `scan_enable` has a planned buffer tree (engine-fp-12). The ordinary
-  detailed routing ended with no violation, the two regfile-pin shorts of
-  engine-eco-6 gone, and `scan_enable` was at most 88.5 ps at global
-  routing. Before the ECO the extracted wires read setup -5.3 ps, hold
-  -7.0 ps and 71 slew pins on data nets. The ECO's incremental routing
-  (only the changed nets, with the wires of a net released after DRT-1231)
-  was still running when this landed, so neither the final engine nor its
-  views exist yet.
-- Top (top-route-14, routed on engine-route-13's tree views): with
-  `core_clk` at the middle of the south edge the engine clock pins come at
-  244 to 254 ps (top-route-13: 479 to 483 ps). Global routing read +32.8 ps
-  at SS and 13.6 ps at FF, and detailed routing ended clean. top-clock-15
-  then made the trunk's branches unrepeated triple-width wires, which bring
-  the engine pins to 152 to 163 ps at global routing, about 440 ps of
-  `core_clk` insertion estimated. Neither top has been judged by sign-off.
-- Own checks on top-route-14 and engine-route-13 before its ECO
-  (own-checks-14): `core_clk` insertion 595.5 ps (770.6 ps in
-  own-checks-13), `csr_clk` 432.3 ps, but skew 123.8 ps on `core_clk` and
-  165.6 ps across the two clocks, so 5 of 8 targets are met. Flat timing no
-  longer misses on the scan step into engine 0 or at `row_req_ready`; it
-  misses setup by 28.74 ps on the result chain and by up to 20.01 ps into
-  the engines' result-buffer clock gate, and hold by 82.40 ps from a
-  `csr_clk` to a `core_clk` register at the top, from that skew.
+- Engine (engine-route-14, rebuilt from an empty build folder): the
+  global-route hook keeps buffers in its setup repair and works to margins
+  of 15 ps of setup and 12 ps of hold, and a repair session of its own on
+  the final global routes brings the block to 0.00 ps of setup, +11.85 ps of
+  hold and no slew pin over 150 ps. Its detailed routing stood at 153 to 168
+  violations in two spots from its fifteenth iteration on when this landed
+  (engine-route-13's had ended clean), so neither the routed engine nor
+  its final views exist yet.
+- Top: routed on the engine's tree views (top-early-15), extraction read
+  the trunk's triple-width branches at M6's own resistance, and the far
+  engines and the strip came 40 ps behind the near engines and 75 ps behind
+  `csr_clk`. The trunk is now at the minimum width with double spacing and
+  padded on its extracted figures (top-early-17): the engine pins lie within
+  13 ps of each other and `csr_clk` 17 to 36 ps ahead of the strip at SS. A
+  new ECO stage on the routed top (`cluster-eco`) then gave +13.07 ps of
+  setup at SS and +9.90 ps of hold at FF on the extracted wires and routed
+  its 138 changed cells clean in one attempt. These are the flow's
+  constraints on the engine's tree views, not sign-off on the final pair.
+- Rebank traces at gate level (rebank-gates-2): the cluster's port traces
+  of all nine bench runs, replayed on the synthesized netlists, on the
+  post-CTS netlists and on a routed top with the post-CTS engine, match the
+  old 64x256 store from the end of the first reset (`make rebank-gates`).
 
 The open items, each with its figure, are in `signoff/pending`, and the run
 records in `runs/`.
@@ -63,7 +57,8 @@ Known misses and weaknesses:
 
 - Clock insertion and skew: 595.5 ps and 123.8 ps on `core_clk`
   (own-checks-14), with the strip's registers late and the `csr_clk`
-  group early after routing; top-clock-15's faster trunk is not yet routed.
+  group early after routing; top-early-17's trunk, which cures that on the
+  engine's tree views, has not been measured by `make targets`.
 - Clock entry latency: the chip must deliver `core_clk` at the pin, about
   345 um from the southwest corner, where its spine ends. The plan's clock
   entry section gives the budget that this leaves the chip.
@@ -71,11 +66,17 @@ Known misses and weaknesses:
   result chain by 28.74 ps and into the engines' result-buffer clock gate
   by up to 20.01 ps, setup by 16.16 ps from the top's reset copy into a
   slot clock gate of engine 5, and hold by 82.40 ps across the two clocks.
-- The engine's `core_rst_n` hold budget is 5 ps optimistic until its next
-  build (pending row `core_rst_n_budget`).
-- After global routing the engine had 63 slew pins on data nets (427 ps
-  worst), after a timing repair that removed 14 buffers; the ECO buffers
-  them on the extracted wires, and the cause was not read further.
+- Each hold buffer that the engine's global-route hook inserts routes the
+  block again (about 3 s each), so its hold margin is 12 ps, and the
+  repair session on the final routes (`grt_repair.tcl`) repairs outside the
+  incremental routing, where new nets are timed on estimates until they are
+  routed once at the end.
+- The top's repair sessions estimate M6 at the data bundles' 0.240 fF/um,
+  so they read the far engines' clock pins up to about 50 ps late; only the
+  clock balance uses the trunk's 0.125 fF/um.
+- The top's ECO times new short nets without wires and leaves the paths
+  between `core_clk` and `csr_clk` to the one-corner repairs at global
+  routing.
 - The workload figure has no margin: 3,000 expansions per kcycle is the
   port's full rate.
 - IR drop: in sign-off's analysis of the top each engine counts as one
@@ -155,7 +156,7 @@ all timing rests on the typical-only SRAM models, so it is an estimate.
 | top size | 30,000 cells at synthesis (1.5 x 20,000), buffers and ties aside | 25,223 (the size check passes) | top-route-11 |
 | SRAM macros | 96 | 96 (16 in each of six engines) | engine-route-10 |
 | withdrawn shape `fakeram7_64x256` | in no netlist | none in the synthesized netlists of either level (engine-route-10, top-route-9) | `scripts/check_withdrawn_shape.py` |
-| traces against the old 64x256 store | identical | identical at the cluster's and six engines' ports in all nine testbench runs | rtl-boundary-1 (`make rebank`) |
+| traces against the old 64x256 store | identical | identical at the cluster's and six engines' ports in all nine testbench runs; at the cluster's ports on the synthesized and post-CTS netlists and a routed top with the post-CTS engine, from the end of the first reset, payloads where their valid is high (not yet on the final netlists) | rtl-boundary-1 (`make rebank`), rebank-gates-2 (`make rebank-gates`) |
 
 Layout of the repository
 ------------------------
@@ -199,4 +200,5 @@ files is not run again, and a run stopped part way resumes where it stopped
 (`SIGNOFF_RECORD=1` also renews `runs/signoff.csv`). It has not been run to
 its end. Other targets:
 `make bench`, `make engine-place`, `make engine-cts`, `make engine-route`,
-`make engine-views`, `make cluster-final`, `make cases`.
+`make engine-views`, `make engine-route-views`, `make cluster-eco`, `make cluster-final`,
+`make rebank-gates`, `make cases`.
