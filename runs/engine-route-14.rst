@@ -58,3 +58,10 @@ reached none. After the fifteenth the 153 violations (78 end-of-line
 keep-out, 23 shorts, 22 end-of-line spacing, 17 metal spacing, 13 cut
 spacing, on M2 to M5) lay in two spots, about 60 at x 70 to 75 um,
 y 60 to 65 um, and the rest near x 55, y 40 to 55 um.
+
+The two spots are not dense in cell area (54% and 45% of the site area in
+5 um and 5 by 15 um windows of ``5_1_grt.odb``, against 69% and 78% in two
+windows elsewhere), but are pin-dense: 117 cells with 503 pins on 309 nets
+in the first window and 284 cells with 1,326 pins in the second, most of
+them unnamed logic gates and ``place*`` buffers. Which unit they belong to
+was not traced.
