@@ -52,12 +52,16 @@ Detailed routing
 ----------------
 
 Its iterations fell 42,773, 13,930, 13,088, 3,055, 1,422, 1,064, 845, 699,
-513, 412, 299, 294, 286, 164, 159, 153 and 153, against engine-route-13's
-41,599, 12,794, 12,598, 1,159, 740, 448, 324, 229, 111 and 100 before it
-reached none. After the fifteenth the 153 violations (78 end-of-line
-keep-out, 23 shorts, 22 end-of-line spacing, 17 metal spacing, 13 cut
-spacing, on M2 to M5) lay in two spots, about 60 at x 70 to 75 um,
-y 60 to 65 um, and the rest near x 55, y 40 to 55 um.
+513, 412, 299, 294, 286, 164, 159, 153, 153, 168, 116, 87, 38, 21, 21, then
+15 for four iterations and 1 from the twenty-eighth on, against
+engine-route-13's 41,599, 12,794, 12,598, 1,159, 740, 448, 324, 229, 111 and
+100 before it reached none. After the fifteenth the 153 violations (78
+end-of-line keep-out, 23 shorts, 22 end-of-line spacing, 17 metal spacing,
+13 cut spacing, on M2 to M5) lay in two spots, about 60 at x 70 to 75 um,
+y 60 to 65 um, and the rest near x 55, y 40 to 55 um. The one left is an M3
+spacing violation between ``_029622_`` and VSS at (71.09, 57.22) um, at the
+edge of the first spot. The routing had passed 2 h 50 min and was still
+iterating when this record was written.
 
 The two spots are not dense in cell area (54% and 45% of the site area in
 5 um and 5 by 15 um windows of ``5_1_grt.odb``, against 69% and 78% in two
