@@ -655,12 +655,12 @@ column.
      - own-checks-14.rst
    * - engine-route-14
      - gse_engine
-     - global-route margins and a repair session on the final routes; detailed routing not converged at landing (153 violations in two spots)
+     - global-route margins and a repair session on the final routes; detailed routing at one violation from its 28th iteration, still running at landing
      - 0.00 (global route)
      - 0.00
      - +11.85 (global route)
      - 0
-     - 153 (iteration 17)
+     - 1 (iteration 28 on)
      - —
      - engine-route-14.rst
    * - top-early-15

@@ -29,10 +29,11 @@ mutants, rebank traces and reset simulation pass on that RTL.
   global-route hook keeps buffers in its setup repair and works to margins
   of 15 ps of setup and 12 ps of hold, and a repair session of its own on
   the final global routes brings the block to 0.00 ps of setup, +11.85 ps of
-  hold and no slew pin over 150 ps. Its detailed routing stood at 153 to 168
-  violations in two spots from its fifteenth iteration on when this landed
-  (engine-route-13's had ended clean), so neither the routed engine nor
-  its final views exist yet.
+  hold and no slew pin over 150 ps. Its detailed routing stalled at about
+  150 violations in two pin-dense spots, then fell to one (an M3 spacing to
+  VSS) from its twenty-eighth iteration and was in its forty-ninth when this
+  landed (engine-route-13's had ended clean after about fifteen), so
+  neither the routed engine nor its final views exist yet.
 - Top: routed on the engine's tree views (top-early-15), extraction read
   the trunk's triple-width branches at M6's own resistance, and the far
   engines and the strip came 40 ps behind the near engines and 75 ps behind
