@@ -343,11 +343,23 @@ capacitance repair first, with congestion allowed, and then repairs the
 tree on the global routes: an upper-level clock net whose far loads are over 80 ps and
 lie more than 60 um from its driver gets a BUFx12f halfway to them
 (``eco_clock.tcl``), and a leaf clock pin over 57 ps gets a copy of its
-driver beside it (``clock_slew.tcl``). Setup and hold are then repaired
-again with the flow's margins. In engine-route-10 these repairs came only
+driver beside it (``clock_slew.tcl``). Setup is then repaired to a margin
+of 15 ps with buffers kept, the slew repair runs again, and hold is
+repaired to a margin of 12 ps. In engine-route-10 these repairs came only
 after routing, and the repaired block could not be routed again within a
 session (engine-eco-3, engine-eco-4); with them at global routing the port
 skew passes sign-off (engine-route-11).
+
+The margins follow engine-route-13, which lost 9 ps of setup and 15 ps of
+hold between global routing and extraction. Inside the hook every hold
+buffer routes its nets again, about 3 s a buffer, so a larger hold margin
+(20 ps, 8,791 endpoints short) did not finish. The hook's last round also
+leaves slow nets behind its incremental routing (engine-route-14: 25 pins
+over 150 ps, setup -12.39 ps). A session of its own on the final global
+routes (``grt_repair.tcl``) therefore repairs slew, setup, hold and setup
+again, outside the incremental routing, and routes the changed nets once
+at the end: engine-route-14 came out at 0.00 ps of setup, +11.85 ps of hold
+and no slew pin over 150 ps.
 
 Global placement is routability-driven. Detailed routing of engine-route-10
 needed 32 iterations (2 h 55 min at eleven threads), its later ones on one
