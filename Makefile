@@ -26,10 +26,12 @@ bench:
 	signoff run signoff/gse_engine.toml --only $(CHECKS) -j $(SIGNOFF_CORES) --out build/signoff/engine-bench
 	signoff run signoff/gse_cluster.toml --only $(CHECKS) -j $(SIGNOFF_CORES) --out build/signoff/cluster-bench
 
-# The top is built on the routed engine's views. CI, which does not route the
-# engine, gives the top the placed engine's views instead
+# The top is laid out on the routed engine's views before its ECO, and its
+# ECO and final stages read the final engine's views. CI, which does not
+# route the engine, gives the top the placed engine's views instead
 # (ENGINE_VIEWS=$(ENGINE_PLACED_VIEWS)).
 cluster-synth: $(ENGINE_LEF)
+cluster-eco: $(ENGINE_FINAL_VIEWS)/gse_engine.lef
 
 # port traces of every testbench run against a model of the old 64x256 store
 REBANK_TESTS = workload directed drain fairness deadlock registers core_reset csr_reset reset_length

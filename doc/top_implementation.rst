@@ -420,9 +420,17 @@ engine's views exist. ``cluster-final`` leaves ``6_final.odb``, ``.v``,
 inputs made by ``flow/common/stamp.py``: its scripts, the sections of
 ``config.mk`` that set it, the stamp of the stage before and the settings on
 the command line. It runs again only when a hash changes, whatever the files'
-times. The engine's views (LEF, slow and fast Liberty, GDS) are taken from
-``build/flow_engine`` unless ``ENGINE_VIEWS``, or ``ENGINE_LEF``,
-``ENGINE_LIB``, ``ENGINE_FAST_LIB`` and ``ENGINE_GDS``, name others.
+times. The top is laid out, from synthesis to detailed routing, on the
+views of the routed engine before its ECO (``route5_views`` in the engine's
+results, written by ``make engine-route-views`` on the ECO's own extraction),
+so that it is built while the engine's ECO runs. Its ECO stage, its final
+report and its GDS read the final engine's views and layout
+(``ENGINE_FINAL_VIEWS``, the engine's results folder), which sign-off reads
+too; a change in the final engine's Liberty runs the top's ECO again, not
+its layout. ``ENGINE_VIEWS``, or ``ENGINE_LEF``, ``ENGINE_LIB`` and
+``ENGINE_FAST_LIB``, name other views for the layout stages. The weakness:
+the layout stages see the engine's timing before its ECO, and only the
+top's ECO sees the final timing.
 ``cluster-bumps`` writes the bump model's feed points from the floorplan.
 
 Placement ends with a report of the strip's use, the slack at placement and

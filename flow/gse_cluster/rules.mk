@@ -6,11 +6,18 @@ CLUSTER_CORES ?= 4
 
 CLUSTER_RTL ?= $(filter-out %/gse_engine.sv,$(wildcard $(CLUSTER_ROOT)/rtl/*.sv $(CLUSTER_ROOT)/rtl/macros/*.sv))
 CLUSTER_SDC = $(CLUSTER_ROOT)/constraints/gse_cluster.sdc $(CLUSTER_ROOT)/constraints/gse_cluster.flow.sdc
-ENGINE_VIEWS ?= $(CLUSTER_ROOT)/build/flow_engine/results/asap7/gse_engine/base
+# The top is laid out, from synthesis to detailed routing, on the views of
+# the routed engine before its ECO (route5_views, written on the ECO's own
+# extraction), so that it is built while the engine's ECO runs. The top's ECO,
+# its final report and its GDS read the final engine's views and layout,
+# which sign-off reads too.
+ENGINE_FINAL_VIEWS ?= $(CLUSTER_ROOT)/build/flow_engine/results/asap7/gse_engine/base
+ENGINE_VIEWS ?= $(ENGINE_FINAL_VIEWS)/route5_views
 ENGINE_LEF ?= $(ENGINE_VIEWS)/gse_engine.lef
 ENGINE_LIB ?= $(ENGINE_VIEWS)/gse_engine_slow.lib
 ENGINE_FAST_LIB ?= $(ENGINE_VIEWS)/gse_engine_fast.lib
-ENGINE_GDS ?= $(ENGINE_VIEWS)/6_final.gds
+ENGINE_GDS ?= $(ENGINE_FINAL_VIEWS)/6_final.gds
+ENGINE_FINAL_LIBS = $(ENGINE_FINAL_VIEWS)/gse_engine_slow.lib $(ENGINE_FINAL_VIEWS)/gse_engine_fast.lib
 
 # cells kept out of the top
 # the platform's list, DFFHQx4 (no scan twin) and RVT; synthesis maps to LVT
@@ -26,6 +33,9 @@ CLUSTER_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # From the clock tree on, timing is repaired at the slow and the fast corner
 # together.
 CLUSTER_LATE_ORFS = $(CLUSTER_ORFS) DONT_USE_CELLS="$(CLUSTER_DONT_USE)" CORNERS="slow fast"
+# the ECO and the final stages on the final engine's views
+CLUSTER_CLOSE_ORFS = $(CLUSTER_LATE_ORFS) ENGINE_LEF=$(ENGINE_FINAL_VIEWS)/gse_engine.lef \
+  ENGINE_LIB=$(ENGINE_FINAL_VIEWS)/gse_engine_slow.lib ENGINE_FAST_LIB=$(ENGINE_FINAL_VIEWS)/gse_engine_fast.lib
 CLUSTER_STAMP = python3 $(CLUSTER_ROOT)/flow/common/stamp.py
 CLUSTER_RESULTS = $(CLUSTER_WORK)/results/asap7/gse_cluster/base
 
@@ -64,7 +74,7 @@ CLUSTER_GRT_INPUTS = $(CLUSTER_WORK)/cts.stamp $(CLUSTER_FLOW_DIR)/post_global_r
   $(call cluster_settings,routing global.and.detailed.route)
 CLUSTER_ROUTE_INPUTS = $(CLUSTER_WORK)/grt.stamp $(CLUSTER_LATE_TEXT) \
   $(call cluster_settings,routing global.and.detailed.route)
-CLUSTER_FINAL_INPUTS = $(CLUSTER_WORK)/eco.stamp $(CLUSTER_FLOW_DIR)/layer_rc.tcl \
+CLUSTER_FINAL_INPUTS = $(CLUSTER_WORK)/eco.stamp $(CLUSTER_FLOW_DIR)/layer_rc.tcl $(ENGINE_FINAL_LIBS) \
   $(CLUSTER_FLOW_DIR)/picture_routed.tcl $(ENGINE_GDS) $(CLUSTER_LATE_TEXT) \
   $(call cluster_settings,power.grid final)
 
@@ -142,16 +152,16 @@ cluster-route: cluster-grt
 # (the engine's eco_route.py releases the nets of pins without access).
 CLUSTER_ECO_INPUTS = $(CLUSTER_WORK)/route.stamp $(CLUSTER_LATE_TEXT) \
   $(addprefix $(CLUSTER_FLOW_DIR)/,eco_extract.tcl eco.tcl eco_route.tcl clock_trunk.tcl flow_exceptions.tcl) \
-  $(CLUSTER_ROOT)/flow/gse_engine/eco_route.py
+  $(CLUSTER_ROOT)/flow/gse_engine/eco_route.py $(ENGINE_FINAL_LIBS)
 cluster-eco: cluster-route
 	@$(CLUSTER_STAMP) check $(CLUSTER_WORK)/eco.stamp $(CLUSTER_ECO_INPUTS) || { \
 	  rm -f $(CLUSTER_RESULTS)/5_4_eco_grt.odb $(CLUSTER_RESULTS)/5_5_eco_route.odb && \
-	  $(CLUSTER_LATE_ORFS) RUN_SCRIPT=$(CLUSTER_FLOW_DIR)/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract run && \
-	  $(CLUSTER_LATE_ORFS) RUN_SCRIPT=$(CLUSTER_FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run && \
+	  $(CLUSTER_CLOSE_ORFS) RUN_SCRIPT=$(CLUSTER_FLOW_DIR)/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract run && \
+	  $(CLUSTER_CLOSE_ORFS) RUN_SCRIPT=$(CLUSTER_FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run && \
 	  test -s $(CLUSTER_RESULTS)/5_4_eco_grt.odb && \
 	  python3 $(CLUSTER_ROOT)/flow/gse_engine/eco_route.py --log $(CLUSTER_WORK)/logs/asap7/gse_cluster/base/5_5_eco_route.log \
 	    --released $(CLUSTER_RESULTS)/5_5_eco_released_pins.txt -- \
-	    $(CLUSTER_LATE_ORFS) RUN_SCRIPT=$(CLUSTER_FLOW_DIR)/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route run && \
+	    $(CLUSTER_CLOSE_ORFS) RUN_SCRIPT=$(CLUSTER_FLOW_DIR)/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route run && \
 	  test -s $(CLUSTER_RESULTS)/5_5_eco_route.odb && \
 	  $(CLUSTER_STAMP) write $(CLUSTER_WORK)/eco.stamp $(CLUSTER_ECO_INPUTS); }
 
@@ -159,11 +169,11 @@ cluster-eco: cluster-route
 # (the platform has no density fill), then the GDS merged with the engine's
 cluster-final: cluster-eco
 	@$(CLUSTER_STAMP) check $(CLUSTER_WORK)/final.stamp $(CLUSTER_FINAL_INPUTS) || { \
-	  $(CLUSTER_ORFS) clean_finish && \
+	  $(CLUSTER_CLOSE_ORFS) clean_finish && \
 	  cp $(CLUSTER_RESULTS)/5_5_eco_route.odb $(CLUSTER_RESULTS)/6_1_fill.odb && \
 	  cp $(CLUSTER_RESULTS)/5_route.sdc $(CLUSTER_RESULTS)/6_1_fill.sdc && \
-	  $(CLUSTER_LATE_ORFS) do-6_final.sdc do-6_report elapsed && \
-	  $(CLUSTER_LATE_ORFS) do-gds && \
+	  $(CLUSTER_CLOSE_ORFS) do-6_final.sdc do-6_report elapsed && \
+	  $(CLUSTER_CLOSE_ORFS) do-gds && \
 	  PICTURE_ODB=$(CLUSTER_RESULTS)/6_final.odb PICTURE_PNG=$(CLUSTER_WORK)/gse_cluster_routed.png \
 	    $(CLUSTER_PICTURE_ROUTED) > $(CLUSTER_WORK)/picture.log 2>&1 && \
 	  $(CLUSTER_STAMP) write $(CLUSTER_WORK)/final.stamp $(CLUSTER_FINAL_INPUTS); }

@@ -96,3 +96,9 @@ export SKIP_REPORT_METRICS = 0
 
 # detail routing
 export PRE_DETAIL_ROUTE_TCL = $(ENGINE_FLOW)/pre_detail_route.tcl
+# engine-route-14 reached one violation (M3 spacing to VSS) in its 28th
+# iteration and kept it through iteration 49, about 1 h 40 min more. This
+# stage stops after 30 iterations, and the ECO stage releases the nets that
+# the routing report still names and routes them among the kept wires
+# (eco_route.tcl).
+export DETAILED_ROUTE_END_ITERATION = 30

@@ -9,8 +9,24 @@ source $::env(ENGINE_FLOW)/clock_slew.tcl
 source $::env(ENGINE_FLOW)/eco_clock.tcl
 source $::env(ENGINE_FLOW)/eco_slew.tcl
 
-# parasitics from the extraction session
 set block [ord::get_db_block]
+
+# The ordinary detailed routing stops after a fixed number of iterations
+# (config.mk) and may leave violations. Every signal net that its report
+# names loses its wires here, before any net is renamed, and is routed again
+# among the kept wires along its global route (eco_route.tcl, drc_nets.tcl).
+source $::env(ENGINE_FLOW)/drc_nets.tcl
+set drc_released 0
+foreach net [read_drc_nets $::env(REPORTS_DIR)/5_route_drc.rpt $block] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr drc_released
+  }
+}
+utl::info FLW 138 "wires of $drc_released nets named by the routing report removed"
+
+# parasitics from the extraction session
 read_corners $::env(RESULTS_DIR)/5_4_eco_before.spef
 report_eco before
 rename_nets_like_cells

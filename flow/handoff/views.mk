@@ -2,8 +2,8 @@ VIEWS_FLOW := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 VIEWS_ROOT := $(abspath $(VIEWS_FLOW)/../..)
 
 # Hand-off views of both levels, from the final databases that make builds.
-# The engine's LEF, Liberty and GDS are the ones the top was laid out on
-# (ENGINE_VIEWS).
+# The engine's LEF, Liberty and GDS are the final engine's, which the top's
+# ECO and final stages read (ENGINE_FINAL_VIEWS).
 VIEWS ?= $(VIEWS_ROOT)/build/views
 VIEWS_CLUSTER_RESULTS ?= $(CLUSTER_RESULTS)
 VIEWS_ENGINE_RESULTS ?= $(ENGINE_RESULTS)
@@ -48,9 +48,9 @@ view_corner = $(lastword $(subst _, ,$*))
 view_orfs_corner = $(if $(filter slow,$(1)),WC,$(if $(filter typical,$(1)),TC,BC))
 VIEWS_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CLUSTER_FLOW_DIR)/config.mk WORK_HOME=$(VIEWS_WORK) NUM_CORES=$(VIEWS_CORES) \
-  ENGINE_LEF=$(ENGINE_LEF) ENGINE_FAST_LIB=$(ENGINE_FAST_LIB) ENGINE_GDS=$(ENGINE_GDS) \
+  ENGINE_LEF=$(ENGINE_FINAL_VIEWS)/gse_engine.lef ENGINE_FAST_LIB=$(ENGINE_FINAL_VIEWS)/gse_engine_fast.lib ENGINE_GDS=$(ENGINE_GDS) \
   VIEWS_FLOW=$(VIEWS_FLOW) VIEW_DB=$(VIEWS_CLUSTER_RESULTS)/6_final.odb VIEW_SPEF=$(VIEWS_CLUSTER)/gse_cluster.spef
-views_orfs_corner = $(VIEWS_ORFS) CORNER=$(call view_orfs_corner,$(1)) ENGINE_LIB=$(ENGINE_VIEWS)/gse_engine_$(1).lib
+views_orfs_corner = $(VIEWS_ORFS) CORNER=$(call view_orfs_corner,$(1)) ENGINE_LIB=$(ENGINE_FINAL_VIEWS)/gse_engine_$(1).lib
 
 # parasitics
 # The platform has one set of extraction rules for every corner, so one SPEF
@@ -125,11 +125,11 @@ $(VIEWS_ENGINE)/gse_engine.v: $(VIEWS_ENGINE_RESULTS)/6_final.v $(VIEWS_FLOW)/ma
 	$(VIEWS_MARK) $< $@ "$(VIEWS_GENERATED) (the flow's 6_final.v)"
 
 # the engine's abstract and timing views, as the top reads them
-$(VIEWS_ENGINE)/gse_engine.lef: $(ENGINE_LEF) $(VIEWS_FLOW)/mark_generated.py
+$(VIEWS_ENGINE)/gse_engine.lef: $(ENGINE_FINAL_VIEWS)/gse_engine.lef $(VIEWS_FLOW)/mark_generated.py
 	mkdir -p $(@D)
 	$(VIEWS_MARK) $< $@ "$(VIEWS_GENERATED) (make engine-views, flow/gse_engine/views.tcl)"
 
-$(VIEWS_ENGINE)/gse_engine_%.lib: $(ENGINE_VIEWS)/gse_engine_%.lib $(VIEWS_FLOW)/mark_generated.py
+$(VIEWS_ENGINE)/gse_engine_%.lib: $(ENGINE_FINAL_VIEWS)/gse_engine_%.lib $(VIEWS_FLOW)/mark_generated.py
 	mkdir -p $(@D)
 	$(VIEWS_MARK) $< $@ "$(VIEWS_GENERATED) (make engine-views, flow/gse_engine/views.tcl)"
 
