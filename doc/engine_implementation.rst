@@ -365,7 +365,13 @@ Global placement is routability-driven. Detailed routing of engine-route-10
 needed 32 iterations (2 h 55 min at eleven threads), its later ones on one
 patch of the merge network's multiplexers west of the east beam banks; with
 routability-driven placement (engine-route-11) it needed 15 iterations and
-1 h 11 min at ten threads.
+1 h 11 min at ten threads. engine-route-14's ordinary detailed routing
+(eight threads) stalled at about 150 violations in two pin-dense spots for
+six iterations, fell to one (an M3 spacing between a signal net and VSS)
+in its 28th iteration and kept that one through its 49th, about 1 h 40 min
+more, when the session ended. The stage now stops after 30 iterations
+(``DETAILED_ROUTE_END_ITERATION``), and the ECO routes again the nets that
+the routing report still names (step 2 below).
 
 The routed block can be repaired again on its extracted wires, since
 extraction gives more slew than the global route's estimate does
@@ -376,7 +382,14 @@ extraction gives more slew than the global route's estimate does
    no database. Extraction reorders the wires that it reads and moves some
    of them (OpenROAD issue 11471, "extract_parasitics corrupts the routing
    it measures"), so a database written after it cannot be routed again.
-2. ``eco.tcl`` reads that SPEF into both corners and repairs: the far loads
+2. ``eco.tcl`` first reads the detailed routing's report
+   (``5_route_drc.rpt``, ``drc_nets.tcl``) and removes the wires of every
+   signal net that it names, so that step 3 routes them again among the
+   kept wires along their stored global routes. A missing report, a line
+   or source it does not read, or a net not in the block stops the session;
+   four bad reports were tried on engine-route-14's database and each
+   stopped it (FLW-0133 to FLW-0136). It then reads the SPEF into both
+   corners and repairs: the far loads
    of an upper-level clock net over 120 ps whose loads reach more than
    60 um from the driver get a BUFx12f of their own halfway to them
    (``eco_clock.tcl``); every signal net with a load over 125 ps on its
