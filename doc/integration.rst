@@ -298,8 +298,9 @@ Hand-off views
 ``make views`` builds the views of ``gse_cluster`` and of ``gse_engine`` from
 the final databases into build/views, one folder a level. Every file says in
 its first line that it is generated, and a README in each folder says it for
-the GDS. The engine's abstract, timing models and GDS are the ones that the
-top was laid out on.
+the GDS. The engine's abstract, timing models and GDS are the final
+engine's, which the top's ECO and final stages read (the top's layout
+stages read the routed engine's views before its ECO).
 
 =============== ==========================================================================
 view            content
