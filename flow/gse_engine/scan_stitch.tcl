@@ -19,12 +19,51 @@ proc scan_stitch {chains} {
   if {$count < $chains} {
     utl::error FLW 71 "$count scan flops for $chains chains"
   }
+
+  # The scan pins stand together on the south edge, so a chain whose column
+  # lies far from them reached its pins through a long wire: in
+  # engine-route-15, chain 0 ended at a slot-table flop about 75 um west of
+  # scan_out[0], four repeaters away, and missed the port's budget by
+  # 8.2 ps after routing, which the ECO could not repair. Each chain
+  # therefore starts at the free flop nearest its scan_in pin and ends at the
+  # free flop nearest its scan_out pin; the long runs between the column and
+  # these flops are flop to flop, with a whole cycle.
+  set ends {}
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set scan_in [$block findBTerm "scan_in\[$chain\]"]
+    set scan_out [$block findBTerm "scan_out\[$chain\]"]
+    if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
+      utl::error FLW 72 "scan ports of chain $chain are missing"
+    }
+    set pair {}
+    foreach bterm [list $scan_in $scan_out] {
+      set box [$bterm getBBox]
+      set px [$box xMin]
+      set py [$box yMin]
+      set best -1
+      set best_distance 0
+      set index 0
+      foreach entry $flops {
+        lassign $entry x y
+        set distance [expr {abs($x - $px) + abs($y - $py)}]
+        if {$best < 0 || $distance < $best_distance} {
+          set best $index
+          set best_distance $distance
+        }
+        incr index
+      }
+      lappend pair [lindex $flops $best 2]
+      set flops [lreplace $flops $best $best]
+    }
+    lappend ends $pair
+  }
+  set count [llength $flops]
   set flops [lsort -integer -index 0 $flops]
 
-  # The flops are cut into columns of equal count, west to east, and each chain
-  # climbs the west half of its column and comes down the east half, so both
-  # of its ends lie near the scan pins on the south edge. Every SDFH inverts
-  # from SI to QN, so a chain of N flops inverts N times.
+  # The other flops are cut into columns of equal count, west to east, and
+  # each chain climbs the west half of its column and comes down the east
+  # half. Every SDFH inverts from SI to QN, so a chain of N flops inverts N
+  # times.
   set lengths {}
   for {set chain 0} {$chain < $chains} {incr chain} {
     set first [expr {$chain * $count / $chains}]
@@ -33,14 +72,12 @@ proc scan_stitch {chains} {
     set half [expr {[llength $column] / 2}]
     set up [lsort -integer -index 1 [lrange $column 0 [expr {$half - 1}]]]
     set down [lsort -integer -decreasing -index 1 [lrange $column $half end]]
-    set order [lmap entry [concat $up $down] {lindex $entry 2}]
+    lassign [lindex $ends $chain] head tail
+    set order [concat [list $head] [lmap entry [concat $up $down] {lindex $entry 2}] [list $tail]]
 
     # scan input buffer, then flop to flop
     set scan_in [$block findBTerm "scan_in\[$chain\]"]
     set scan_out [$block findBTerm "scan_out\[$chain\]"]
-    if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
-      utl::error FLW 72 "scan ports of chain $chain are missing"
-    }
     set in_net [$scan_in getNet]
     if {$in_net eq "NULL"} {
       set in_net [odb::dbNet_create $block "scan_in\[$chain\]"]
