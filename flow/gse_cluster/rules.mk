@@ -12,7 +12,7 @@ CLUSTER_SDC = $(CLUSTER_ROOT)/constraints/gse_cluster.sdc $(CLUSTER_ROOT)/constr
 # its final report and its GDS read the final engine's views and layout,
 # which sign-off reads too.
 ENGINE_FINAL_VIEWS ?= $(CLUSTER_ROOT)/build/flow_engine/results/asap7/gse_engine/base
-ENGINE_VIEWS ?= $(ENGINE_FINAL_VIEWS)/route5_views
+ENGINE_VIEWS ?= $(CLUSTER_ROOT)/build/flow_engine/results/asap7/gse_engine/base/route5_views
 ENGINE_LEF ?= $(ENGINE_VIEWS)/gse_engine.lef
 ENGINE_LIB ?= $(ENGINE_VIEWS)/gse_engine_slow.lib
 ENGINE_FAST_LIB ?= $(ENGINE_VIEWS)/gse_engine_fast.lib
