@@ -174,9 +174,16 @@ and ``SE`` joins ``scan_enable``. A flop with a true ``Q`` output would get
 ``SDFHx4`` and an inverter, and any other sequential cell stops the flow.
 
 ``flow/gse_engine/scan_stitch.tcl`` stitches eight chains after global
-placement. The flops are cut into eight columns of equal count, west to east,
-and chain ``i`` climbs the west half of column ``i`` and comes down its east
-half. Each chain starts at a buffer on ``scan_in[i]`` and ends at a buffer
+placement. Each chain first takes the free flop nearest its ``scan_in[i]``
+pin as its first flop and the free flop nearest its ``scan_out[i]`` pin as its
+last, since all sixteen scan pins stand between x 93 and 95 um on the south
+edge: with columns alone, chain 0 ended about 75 um west of its pin behind
+four repeaters and missed the port's 0.675 ns output budget by 8.19 ps after
+routing (engine-route-15). The other flops are cut into eight columns of
+equal count, west to east, and chain ``i`` climbs the west half of column
+``i`` and comes down its east half between its two end flops. On
+engine-route-15's placement the end flops lie 8.4 to 13.1 um from their
+pins. Each chain starts at a buffer on ``scan_in[i]`` and ends at a buffer
 that replaces the tie cell on ``scan_out[i]``. Every ``SDFH`` inverts from
 ``SI`` to ``QN``, so a bit shifted through a chain of ``N`` flops arrives
 inverted when ``N`` is odd. In engine-place-4 the 11,752 flops formed eight

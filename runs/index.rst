@@ -683,3 +683,23 @@ column.
      - 0
      - —
      - top-early-17.rst
+   * - engine-route-15
+     - gse_engine
+     - detailed routing stopped after 30 iterations; ECO routing stopped (694 nets, 14,731 violations at its first iteration); scan port path read
+     - -8.19 (extracted, scan_out[0])
+     - -23.59
+     - +1.32 at FF (extracted)
+     - 0
+     - 1
+     - 17,045 (cells)
+     - engine-route-15.rst
+   * - top-route-15
+     - gse_cluster
+     - routed on engine-route-15's views before its ECO; ECO routing in progress at landing
+     - -9.49 (extracted, before the ECO)
+     - —
+     - +9.3 (extracted, before the ECO)
+     - 0
+     - 0
+     - —
+     - top-route-15.rst

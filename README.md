@@ -25,25 +25,23 @@ that flat timing showed (rtl-boundary-1), and the engine's port budgets are
 derived from the top's layout (port-budgets-1). The bench, coverage,
 mutants, rebank traces and reset simulation pass on that RTL.
 
-- Engine (engine-route-14, rebuilt from an empty build folder): the
-  global-route hook keeps buffers in its setup repair and works to margins
-  of 15 ps of setup and 12 ps of hold, and a repair session of its own on
-  the final global routes brings the block to 0.00 ps of setup, +11.85 ps of
-  hold and no slew pin over 150 ps. Its detailed routing stalled at about
-  150 violations in two pin-dense spots, then fell to one (an M3 spacing to
-  VSS) from its twenty-eighth iteration and was in its forty-ninth when this
-  landed (engine-route-13's had ended clean after about fifteen), so
-  neither the routed engine nor its final views exist yet.
-- Top: routed on the engine's tree views (top-early-15), extraction read
-  the trunk's triple-width branches at M6's own resistance, and the far
-  engines and the strip came 40 ps behind the near engines and 75 ps behind
-  `csr_clk`. The trunk is now at the minimum width with double spacing and
-  padded on its extracted figures (top-early-17): the engine pins lie within
-  13 ps of each other and `csr_clk` 17 to 36 ps ahead of the strip at SS. A
-  new ECO stage on the routed top (`cluster-eco`) then gave +13.07 ps of
-  setup at SS and +9.90 ps of hold at FF on the extracted wires and routed
-  its 138 changed cells clean in one attempt. These are the flow's
-  constraints on the engine's tree views, not sign-off on the final pair.
+- Engine (engine-route-15, on engine-route-14's global routes): the
+  ordinary detailed routing now stops after 30 iterations, since it held one
+  M3 spacing violation from its 28th iteration on, and the ECO routes the
+  nets that the routing report names again. After extraction the routed
+  block misses setup by 8.19 ps at `scan_out[0]` in func mode: chain 0
+  ended about 75 um from its pin, and the ECO could not repair that port.
+  The scan stitch now ends each chain at the flop nearest its pin
+  (`09e4bad`), not yet built. The ECO's incremental routing began with
+  14,731 violations and 694 nets to route for 71 changed cells and was
+  stopped, so no final engine, final views or engine sign-off exist.
+- Top (top-route-15): laid out and routed clean on the routed engine's
+  views before its ECO (the top's layout stages now read those views, and
+  its ECO, final report and GDS the final engine's). After extraction it
+  read -9.49 ps of setup inside the result chain and +9.3 ps of hold; the
+  ECO's repair gave +21.8 / +12.0 ps on the same parasitics, and its
+  routing was running at landing. On the engine's tree views the trunk fix
+  had put the engine pins within 13 ps of each other (top-early-17).
 - Rebank traces at gate level (rebank-gates-2): the cluster's port traces
   of all nine bench runs, replayed on the synthesized netlists, on the
   post-CTS netlists and on a routed top with the post-CTS engine, match the
@@ -72,6 +70,17 @@ Known misses and weaknesses:
   repair session on the final routes (`grt_repair.tcl`) repairs outside the
   incremental routing, where new nets are timed on estimates until they are
   routed once at the end.
+- The engine's ECO routing does not converge in a session: for 71 changed
+  cells it had 694 nets without wires and began at 14,731 violations
+  (engine-route-15), as engine-route-13's did. Rerouting one net on the
+  routed block alone kept every other wire clean, so the extra nets come
+  from the ECO session, most likely its incremental global routing; the
+  cause was not read. Until it is, the engine closes only if its ordinary
+  routing ends clean and within timing.
+- After extraction the engine loses about 5 ps of setup and 10 ps of hold
+  against its global routes (engine-route-13, engine-route-15), and its
+  hold at FF (+1.32 ps) is under the 4 to 6 ps that flat timing takes off
+  inside a block.
 - The top's repair sessions estimate M6 at the data bundles' 0.240 fF/um,
   so they read the far engines' clock pins up to about 50 ps late; only the
   clock balance uses the trunk's 0.125 fF/um.
