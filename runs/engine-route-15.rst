@@ -71,11 +71,13 @@ anyway.
 
 Two diagnostic sessions on ``5_route.odb`` (scripts outside the repository,
 not part of the flow): removing only ``_029622_``'s wires and running
-``detailed_route`` again kept every other wire with no violation through
-60% of the first iteration, then stopped on the same ``DRT-1231`` pin; in
-``5_route.odb`` only the two removed nets lack wires. So the reload itself
-leaves the kept wires clean, and the ECO session's 694 wireless nets come
-from the ECO session, most likely from its incremental global routing,
+``detailed_route`` again showed no violation through 60% of the first
+iteration, then stopped on the same ``DRT-1231`` pin. Removing that pin's
+net ``_007056_`` as well (then only these two nets lacked wires) ended the
+first iteration with 2 violations, after 21 minutes at six threads and
+26 GB; its later iterations had not ended at landing. So the reload itself
+does not bring thousands of violations, and the ECO session's 694 wireless
+nets come from the ECO session, most likely from its incremental global routing,
 which reroutes more nets than the repair touched. That was not read
 further.
 

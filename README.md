@@ -72,9 +72,9 @@ Known misses and weaknesses:
   routed once at the end.
 - The engine's ECO routing does not converge in a session: for 71 changed
   cells it had 694 nets without wires and began at 14,731 violations
-  (engine-route-15), as engine-route-13's did. Rerouting one net on the
-  routed block alone kept every other wire clean, so the extra nets come
-  from the ECO session, most likely its incremental global routing; the
+  (engine-route-15), as engine-route-13's did. Rerouting two nets on the
+  routed block alone ended its first iteration with 2 violations, so the
+  extra nets come from the ECO session, most likely its incremental global routing; the
   cause was not read. Until it is, the engine closes only if its ordinary
   routing ends clean and within timing.
 - After extraction the engine loses about 5 ps of setup and 10 ps of hold
