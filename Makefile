@@ -34,7 +34,7 @@ cluster-synth: $(ENGINE_LEF)
 cluster-eco: $(ENGINE_FINAL_VIEWS)/gse_engine.lef
 
 # port traces of every testbench run against a model of the old 64x256 store
-REBANK_TESTS = workload directed drain fairness deadlock registers core_reset csr_reset reset_length
+REBANK_TESTS = workload directed drain fairness deadlock registers core_reset csr_reset reset_length min_reset power_up
 
 rebank:
 	python3 scripts/rebank/compare_traces.py --out build/rebank/traces $(addprefix --test ,$(REBANK_TESTS))

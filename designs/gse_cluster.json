@@ -68,7 +68,9 @@
       "+test=registers",
       "+test=core_reset",
       "+test=csr_reset",
-      "+test=reset_length"
+      "+test=reset_length",
+      "+test=min_reset",
+      "+test=power_up +verilator+rand+reset+2"
     ]
   },
   "flow": {

@@ -103,7 +103,7 @@ is marked planned.
      - serious
      - The divider is reset by the core reset, ``csr_clk`` rises on a stated
        edge after it, ``csr_phase`` shows the phase, and leaving shift mode
-       requires a core reset.
+       requires both resets in the power-up order.
      - core_reset and reset_length (``csr_phase`` low in the reset, rising at
        the stated edge and alternating after it; a register read under way at
        a core reset and one started during it); four-state reset
@@ -173,10 +173,12 @@ is marked planned.
      - serious
      - Assertion and release are both synchronized by plain two-flop
        synchronizers. The divider is reset synchronously from the registered
-       core reset, so every high phase is complete and ``csr_clk`` stops low.
-       Every port ``valid`` and ``ready`` is gated by the registered reset. The
-       csr reset's minimum length counts ``csr_clk`` edges while the core
-       domain runs.
+       core reset, so every high phase is complete and ``csr_clk`` stops low,
+       unless the csr reset is asserted too. It then runs on, and its one
+       short cycle at the core release comes while the csr domain is held in
+       reset. Every port ``valid`` and ``ready`` is gated by the registered
+       reset. The csr reset's minimum length counts ``csr_clk`` edges while
+       the core domain runs.
      - reset_length (both resets at minimum length, alone and together, and
        in each of eight cycles of an ``EXPANSION_LIMIT`` write and of a counter
        read); core_reset and csr_reset (each cycle of a handshake);
@@ -268,9 +270,9 @@ is marked planned.
      - The result stage takes its select, ``result_ready`` and clock-gate
        enables from a register that follows the engine's ``result_valid``,
        and the engine gates its result port with a port reset register of
-       its own. Each engine has a copy of its position's reset register at
-       its boundary, which drives ``core_rst_n`` and gates ``load_valid`` and
-       ``result_ready``. The request queue feeds a two-entry port stage, so
+       its own. Each engine has a boundary reset register of its own, which
+       drives ``core_rst_n`` and gates ``load_valid`` and ``result_ready``.
+       The request queue feeds a two-entry port stage, so
        ``row_req_ready`` reaches three flip-flops.
      - ``make flat-timing``; not yet run on the new RTL
    * - Clock entry moves latency to the chip

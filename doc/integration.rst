@@ -100,9 +100,10 @@ and ``csr_phase`` shows its phase on the west edge. An AXI4-Lite master on
 a cycle with ``csr_phase`` high (*Interface*, "Clocks"). Each transfer thus has
 two ``core_clk`` periods, and the chip's constraints declare the paths between
 the master's registers and the AXI4-Lite ports as multicycle paths of two
-periods for setup and one for hold. ``csr_clk`` stops low while the core
-domain is in reset, so an AXI4-Lite access that is in progress at a core
-reset completes after it.
+periods for setup and one for hold. ``csr_phase`` is low while the core
+domain is in reset, and ``csr_clk`` stops low then unless ``csr_rst_n`` is
+low too, so an AXI4-Lite access that is in progress at a core reset alone
+completes after it.
 
 Port budgets
 ------------
@@ -139,21 +140,27 @@ Resets
 ------
 
 ``core_rst_n`` and ``csr_rst_n`` are asynchronous, active low, and
-synchronized inside the block for both assertion and release. A reset takes
-effect three to four cycles of its clock after the pin changes at the top's
-own ports, and ``4 + e`` to ``5 + e`` cycles after it at the row ports of
-engine ``e``. What each reset does alone and its minimum length are given in
+synchronized inside the block for both assertion and release. The edges at
+which each port is held low, counted from the first edge that sees the pin's
+new level, what each reset does alone and its minimum length are given in
 *Interface*, "Resets". Both may be asserted at any time, and while a domain
 is in reset the block completes no transfer on that domain's ports.
 
 At power-up ``core_clk`` must run. Both resets are asserted, ``core_rst_n`` is
 held for at least 8 ``core_clk`` cycles and released first, and ``csr_rst_n``
-is released after it. ``csr_clk`` restarts only after the core reset ends
-inside the block, and ``csr_rst_n`` must then still be low for four ``csr_clk``
-rising edges, so it is held low for at least 12 ``core_clk`` cycles after
-``core_rst_n`` rises. The first AXI4-Lite access may follow at once. Queries
+is released after it. ``csr_phase`` shows ``csr_clk`` edges only after the
+core reset ends inside the block, and ``csr_rst_n`` must then still be low for
+four of them, so it is held low for at least 12 ``core_clk`` cycles after
+``core_rst_n`` rises. The same holds for any csr reset that is low during a
+core reset, which must also fall at least 8 ``core_clk`` cycles before
+``core_rst_n`` rises (*Interface*, "Resets"). The first AXI4-Lite access may follow at once. Queries
 may be offered at any time after the core reset, and ``query_ready`` rises
-when the block can take them. Leaving shift mode also requires a core reset.
+when the block can take them. ``csr_phase``, the AXI4-Lite handshakes and the
+result port are undefined before ``core_clk`` edge 4 (*Interface*, "Resets"),
+so the AXI4-Lite master and the result sink must not act on them at the first
+three ``core_clk`` edges. A master or sink held in its own reset ignores
+them. Leaving shift mode requires both resets, in the power-up order, since
+shifting overwrites every flip-flop on the chains.
 
 Graph memory
 ------------
@@ -162,19 +169,26 @@ The row protocol and its ordering rules are specified in *Interface*, "Rows".
 The graph memory may return rows in any order, and may hold
 ``row_req_ready`` low for any time. Accepting a row never depends on
 ``row_req_ready``, because each engine holds every request that it cannot
-send. Each engine stays busy while the round trip of a row, from the request
-transfer to the row transfer plus the engine's own hop of 9 cycles, stays
-within 64 cycles, so the graph memory's latency should stay within 52 cycles
-at the hop bound of 12 (55 at the measured hop).
+send. The graph memory's latency is counted from the edge that transfers a
+request to the edge after which its row is offered (``row_valid`` high), so
+that the row can be transferred at the next edge. Every engine takes a row in
+every second cycle on the sustained workload while the latency stays within
+42 cycles (latency-1, *Plan*, "Throughput").
 
 The graph memory's side of each row channel must be reset with
-``core_rst_n``, the same pin. While the pin is low the graph memory drops every
-request that it holds for the block and returns no row for it, and its own
-reset must be complete within the 8 cycles of the block's minimum. A row that
-still arrives after the reset for a slot with no request outstanding is
-dropped and counted in ``STALE_ROWS``, so a count above zero after a reset
-shows that the channel reset was missed. A ``csr_rst_n`` alone does not touch
-the row channels.
+``core_rst_n``, the same pin. While the pin is low the graph memory drops
+every request that it holds for the block, those taken while the pin is low
+included, and returns no row for any of them, and its own reset must be
+complete within the 8 cycles of the block's minimum. With the pin low for
+those 8 cycles, edge 9 is the first that sees it high again, and the row
+ports of every engine are low from edge 6 at the latest through edge 12 at
+the earliest (*Interface*, "Resets"). So no request of a query that the reset
+clears reaches a graph memory whose reset ends with the pin, and the first
+request after the reset comes at edge 13 at the earliest. A row that still
+arrives after the reset for a slot with no request outstanding is dropped and
+counted in ``STALE_ROWS``, so a count above zero after a reset shows that the
+channel reset was missed. A ``csr_rst_n`` alone does not touch the row
+channels.
 
 Control registers
 -----------------
@@ -243,6 +257,10 @@ The block has eight scan chains from ``scan_in[7:0]`` to ``scan_out[7:0]``.
 high shifts the chains. In shift mode every flip-flop is clocked by
 ``core_clk`` at 10 ns (100 MHz), ``csr_clk`` included, and a capture cycle is
 applied at the same period.
+
+Shifting overwrites every flip-flop on the chains, ``CONTROL``,
+``EXPANSION_LIMIT`` and the AXI4-Lite port's state included, so leaving shift
+mode requires both resets in the power-up order (`Resets`_).
 
 Chain ``i`` runs from ``scan_in[i]`` east and back west through the top's own
 flip-flops and then through chain ``i`` of engines 0 to 5 in turn, and engine

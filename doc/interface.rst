@@ -16,11 +16,13 @@ than eight neighbors is padded by repeating one of them.
 
 The distance of a node with code ``C`` is ``popcount(C ^ Q)`` (0 to 64).
 
-Each query keeps a beam of 16 entries. An entry holds an index, a distance and
-an expanded flag. The beam is kept in beam order: ascending distance, and among
+Each query keeps a beam of ``BEAM_DEPTH`` entries (16 in ``gse_cluster``;
+``gse_engine`` accepts 16 to 20). Every step uses the whole beam, and a result
+carries its first 16 entries. An entry holds an index, a distance and an
+expanded flag. The beam is kept in beam order: ascending distance, and among
 equal distances the entry that entered the beam earlier comes first. An empty
 entry has index 0, distance 127 and the expanded flag set. A new query starts
-with all 16 entries empty.
+with every entry empty.
 
 The first row request of a query is for ``E``. Each row returned for the query
 is one expansion, processed as follows.
@@ -34,19 +36,19 @@ is one expansion, processed as follows.
    beam, as it was before this expansion, is dropped.
 6. Merge. The surviving lanes are ordered by distance, and among equal distances
    by lane number. They are merged into the beam, old entries first among equal
-   distances, and the beam keeps its first 16 entries. A survivor therefore
-   enters only if it is strictly better than the worst entry of a full beam.
-   Survivors enter with the expanded flag clear.
+   distances, and the beam keeps its first ``BEAM_DEPTH`` entries. A survivor
+   therefore enters only if it is strictly better than the worst entry of a
+   full beam. Survivors enter with the expanded flag clear.
 7. Finish or issue. The expansion count of the query is incremented. The query
-   finishes if the count has reached the expansion limit, or if no entry with a
-   clear expanded flag is left. Otherwise the first entry in beam order whose
-   expanded flag is clear is marked expanded, and a row request for its index is
-   sent.
+   finishes if the count is equal to or greater than the expansion limit, or if
+   no entry with a clear expanded flag is left. Otherwise the first entry in
+   beam order whose expanded flag is clear is marked expanded, and a row
+   request for its index is sent.
 
 An expansion limit of 0 acts as 1. A finished query gives one result: its query
-ID and the 16 beam entries in beam order. The result is the same whatever the
-timing, the order in which rows return and the other queries in flight, because
-each query's filter and beam are its own.
+ID and the first 16 beam entries in beam order. The result is the same whatever
+the timing, the order in which rows return and the other queries in flight,
+because each query's filter and beam are its own.
 
 Visited filter
 ~~~~~~~~~~~~~~
@@ -100,7 +102,8 @@ Ports of gse_cluster
      - control register domain reset, asynchronous, active low
    * - ``csr_phase``
      - out
-     - high in the ``core_clk`` cycle that ends on a ``csr_clk`` rising edge
+     - high in the ``core_clk`` cycle that ends on a ``csr_clk`` rising edge,
+       low while the core domain is in reset (`Clocks`_)
    * - ``query_valid``, ``query_ready``
      - in, out
      - query handshake
@@ -199,7 +202,8 @@ accepted. A row accepted at the issue edge itself finds no request
 outstanding. A row for a slot with no request outstanding is accepted,
 dropped without effect and counted as a stale row.
 
-Hop bound. When ``row_req_ready`` and ``result_ready`` are high, the row
+Hop bound. When ``row_req_ready`` and ``result_ready`` have been high at every
+edge since one at which the engine's ``row_req_valid`` was low, the row
 request that follows an accepted row of the same slot is accepted at most 12
 cycles after the row: the request transfer takes place at most 12 rising edges
 after the row transfer.
@@ -216,11 +220,15 @@ Control registers
 The registers are on ``csr_clk``. Every access completes with response OKAY
 (``2'b00``), except an access to an address that no register decodes, which
 completes with SLVERR (``2'b10``); such a read returns 0 and such a write
-changes nothing. Address bits ``[1:0]`` are ignored. A write takes place only
-when ``axil_awvalid`` and ``axil_wvalid`` are both high, and its response comes
-in a later cycle. ``axil_wstrb`` selects the bytes written. A read and a write
-that are accepted at the same edge to the same register return the old value
-to the read. One write response and one read response can be outstanding.
+changes nothing. Address bits ``[1:0]`` are ignored. ``axil_awready`` and
+``axil_wready`` rise together, only while ``axil_awvalid`` and ``axil_wvalid``
+are both high, so the address and data of a write are taken at one edge. The
+write response comes in a later cycle. ``axil_wstrb`` selects the bytes
+written. A read and a write that are accepted at the same edge to the same
+register return the old value to the read. The port takes the next write only
+after the previous write response has been taken, and the next read only
+after the previous read response has been taken, so a master may present the
+next access early.
 
 .. list-table::
    :header-rows: 1
@@ -241,8 +249,7 @@ to the read. One write response and one read response can be outstanding.
      - ``EXPANSION_LIMIT``
      - RW
      - ``0x20``
-     - ``[7:0]`` expansions a query, 0 acts as 1; a finish decision uses the
-       value at that time
+     - ``[7:0]`` expansions a query, 0 acts as 1
    * - ``0x008``
      - ``STATUS``
      - RO
@@ -279,8 +286,44 @@ Writes to a read-only register are ignored and answered OKAY.
 ``FILTER_HITS`` and ``FILTER_OVERFLOWS`` count only lanes that the duplicate
 and entry drops have left. An AXI4-Lite master in the ``csr_clk`` domain
 abandons an access in progress when ``csr_rst_n`` is asserted. The counters are
-32 bits wide, wrap, and are cleared by a core reset alone. A read returns the
-counter's value at the ``csr_clk`` edge that accepts the read.
+32 bits wide, wrap, and are cleared by a core reset alone.
+
+Edges below are ``core_clk`` edges, and every ``csr_clk`` rising edge is one of
+them. A write of ``CONTROL`` accepted at edge ``t`` applies to dispatch and to
+``query_ready`` from edge ``t + 1``. A write of ``EXPANSION_LIMIT`` accepted at
+edge ``t`` passes one register for each engine position and one in the
+engine, so it applies to the finish decisions of engine ``e`` on the rows
+transferred at edge ``t + e - 4`` or later, and earlier rows use the old
+value. A csr reset applies the reset values as a write accepted at edge 2
+after ``csr_rst_n`` falls would, or at edge 3 where its synchronizer takes
+the pin one edge late (`Resets`_).
+
+Counts and ``STATUS`` lag the ports. For engine ``e``, a read accepted at edge
+``t`` returns:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - register
+     - counts
+   * - ``EXPANSIONS``, ``FILTER_HITS``, ``FILTER_OVERFLOWS``
+     - the rows transferred at or before edge ``t - 8``
+   * - ``STALE_ROWS``
+     - the stale rows transferred at or before edge ``t - 4``
+   * - ``QUERIES``
+     - the results that left the engine at or before edge ``t - 2``. A result
+       leaves engine ``e`` at least ``e + 1`` edges before its transfer at the
+       result port, so every result transferred there at or before edge
+       ``t - 1`` is counted, and results still on their way can be counted.
+   * - ``STATUS`` bit ``e``
+     - 0 (busy) while a query dispatched to the engine at or before edge
+       ``t - 1`` has not left it at or before edge ``t - 2 - e``. The bit
+       therefore reads 1 once every query dispatched to the engine has had
+       its result transferred at the result port at or before edge ``t - 1``.
+       A query transferred at the query port at edge ``q`` is dispatched at
+       edge ``q + 1`` if the intake holds no earlier query and an enabled
+       engine with a free slot has no load on its way, and later otherwise.
 
 Clocks
 ------
@@ -289,26 +332,63 @@ Clocks
 ``core_clk``, and every transfer between the two domains is timed. ``csr_phase``
 shows its phase: an AXI4-Lite master on ``core_clk`` drives and samples the
 port only at the ``core_clk`` edges that end a cycle with ``csr_phase`` high.
-While the core domain is in reset ``csr_clk`` stops low, after a complete high
-phase, and ``csr_phase`` is low. The first ``core_clk`` edge after the core
-reset is released inside the top is a ``csr_clk`` rising edge.
+While the core domain is in reset ``csr_phase`` is low, and ``csr_clk`` stops
+low after a complete high phase unless the csr reset is asserted as well. With
+both resets asserted ``csr_clk`` runs on inside the top, so that the csr reset
+takes effect during the core reset, and the master sees none of its edges. The
+first ``core_clk`` edge after the core reset is released inside the top is a
+``csr_clk`` rising edge.
 
 In shift mode (``scan_mode`` high) ``csr_clk`` is ``core_clk``. Leaving shift
-mode requires a core reset.
+mode requires both resets, in the power-up order, since shifting overwrites
+every flip-flop on the chains.
 
 Resets
 ------
 
-Each reset is synchronized inside the top, assertion and release, and the
-core reset is then carried east along the strip one register stage for each
-engine position. A reset therefore takes effect, and ends, three to four
-cycles of its clock after the pin changes at the top's own ports, and
-``4 + e`` to ``5 + e`` cycles after it at the row ports of engine ``e``.
-Because every stage keeps the pulse's length, the minimum lengths below clear
-every part of the cluster. Every ``valid`` and ``ready`` that the domain
-drives at a port is low at the edge at which the reset takes effect behind that
-port and at every edge after it until the reset ends, so no transfer completes
-on a port while the logic behind it is in reset.
+Each reset pin is synchronized inside the top on ``core_clk``, assertion and
+release alike. Edges are counted in the domain's clock, ``core_clk`` for the
+core reset and ``csr_clk`` rising edges for the csr reset, those inside a core
+reset included, and edge 1 is the first edge that sees the pin's new level.
+Every ``valid`` and ``ready`` that the domain drives at a port is low from the
+first edge to the last edge given below, and the logic behind the port is in
+reset only at edges inside that window, so no transfer completes on a port
+while the logic behind it is in reset. Where the synchronizer takes the pin
+one edge late, a window can start or end one edge later. Where a csr reset
+starts ``csr_clk`` inside a core reset, its window can start one edge
+earlier.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 14 16 28
+
+   * - ports
+     - reset
+     - low from edge, after the pin falls
+     - through edge, after the pin rises
+   * - ``query_ready``, ``result_valid``, ``csr_phase``
+     - ``core_rst_n``
+     - 4
+     - 3
+   * - ``row_req_valid[e]``, ``row_ready[e]``, every engine alike
+     - ``core_rst_n``
+     - 5
+     - 4
+   * - ``axil_awready``, ``axil_wready``, ``axil_bvalid``, ``axil_arready``,
+       ``axil_rvalid``
+     - ``csr_rst_n``
+     - 4
+     - 3
+
+At power-up edge 1 of the core windows is the first ``core_clk`` edge, and
+each core port is undefined before its window begins, ``csr_phase`` before
+edge 4. The AXI4-Lite handshakes are undefined before ``core_clk`` edge 4 as
+well. From edge 4 on they are low at every ``csr_clk`` rising edge that
+``csr_phase`` shows, through edge 3 after ``csr_rst_n`` rises, because the
+csr reset takes effect inside the core reset (`Clocks`_).
+
+Every stage keeps the pulse's length, so the minimum lengths below clear every
+part of the cluster (*Plan*, "Resets").
 
 .. list-table::
    :header-rows: 1
@@ -321,20 +401,23 @@ on a port while the logic behind it is in reset.
      - 8 ``core_clk`` cycles
      - Clears the engines, the query intake, dispatch, result collection and
        the counters. Every query in flight is lost and every engine gets its 64
-       slots back. ``csr_clk`` stops low. ``CONTROL`` and
-       ``EXPANSION_LIMIT`` keep their values, and an AXI4-Lite access in
-       progress resumes when ``csr_clk`` runs again. The graph memory's row
-       channels must be reset with ``core_rst_n``; a row that still arrives for
-       a slot with no request outstanding is dropped and counted.
+       slots back. ``csr_clk`` stops low unless ``csr_rst_n`` is low too.
+       ``CONTROL`` and ``EXPANSION_LIMIT`` keep their values, and an
+       AXI4-Lite access in progress resumes when ``csr_clk`` runs again. The
+       graph memory's row channels must be reset with ``core_rst_n``; a row
+       that still arrives for a slot with no request outstanding is dropped
+       and counted.
    * - ``csr_rst_n``
      - 4 ``csr_clk`` rising edges
      - Returns ``CONTROL`` and ``EXPANSION_LIMIT`` to their reset values and
        abandons any AXI4-Lite access; its response is not given. Queries in the
-       core domain go on, under the reset values from the second ``core_clk``
-       edge after the pin falls, also while ``csr_clk`` is stopped. Because
-       ``csr_clk`` stops during a core reset, the edges count only while
-       ``csr_clk`` runs: with both resets asserted together, ``csr_rst_n``
-       must stay low for 12 ``core_clk`` cycles after ``core_rst_n`` rises.
+       core domain go on under the reset values from the edges given in
+       `Control registers`_, also while ``csr_clk`` is stopped. The edges of
+       the minimum count only outside a core reset, where ``csr_phase`` shows
+       them. A ``csr_rst_n`` that is low during a core reset falls at least 8
+       ``core_clk`` cycles before ``core_rst_n`` rises and stays low for 12
+       ``core_clk`` cycles after it; a csr reset needed later in a core reset
+       lengthens the core reset.
 
 A transfer in the first cycle after a reset ends is accepted normally.
 
@@ -342,7 +425,9 @@ Ports of gse_engine
 -------------------
 
 Each engine has 64 query slots. The engine chooses the slot of each query; the
-slot tag identifies the query on the row port.
+slot tag identifies the query on the row port. Its parameter ``BEAM_DEPTH``
+sets the beam (`Search function`_), and the result port carries the first 16
+entries at any depth.
 
 .. list-table::
    :header-rows: 1
@@ -409,6 +494,11 @@ register that drives ``core_rst_n``, so no load or result transfer takes place
 at that edge. When ``core_rst_n`` rises, the four stay low at the first edge
 with ``core_rst_n`` high and may rise for the next one.
 
+Events of rows taken before a reset can still show at the first two edges at
+which ``core_rst_n`` is low. From the third such edge the event outputs are low
+until the engine takes a row again. The top clears its counters with the same
+reset, so it counts none of these events.
+
 The top raises ``load_valid`` only while ``load_ready`` is high, so a load
 never waits. A result that is not taken keeps ``result_valid`` and its payload
 at the next edge whenever ``core_rst_n`` is high at both edges. At an edge at
@@ -419,6 +509,8 @@ otherwise. The top predicts the engine's ``result_valid`` by this rule in a
 register and raises ``result_ready`` only from that register, so the rule must
 hold exactly.
 
-``load_ready`` is high whenever the engine's load buffer has room. The top
-sends an engine at most 64 queries more than the results that have left it, so
-every loaded query finds a slot.
+``load_ready`` is high whenever the engine's load buffer has room. How long it
+stays low is free: a code waits in the load buffer until a context write
+cycle frees (*Plan*, "Port schedule"). The top sends an engine at most 64
+queries more than the results that have left it, so every loaded query finds
+a slot.

@@ -445,19 +445,27 @@ every transfer between the domains is a timed path of one ``core_clk`` period.
 Clocks
 ------
 
-``core_clk`` has a period of 909 ps. ``csr_clk`` is divided by two from it by
-one flip-flop inside the clock wrapper ``gse_clock_divider``, with the
-generated clock declared on the gate after the flip-flop, and is synchronous to
-``core_clk``. The divider is reset synchronously from the registered core
-reset. Its flip-flop always completes a high phase and then stays low while the
-core domain is in reset, and its first rising edge follows the release as
-stated in *Interface*, "Clocks". ``csr_phase`` is the divider's next state,
-gated by the same registered reset, so it is high in the ``core_clk`` cycle
-before each ``csr_clk`` rising edge.
+``core_clk`` has a period of 909 ps. ``csr_clk`` is divided by two from it
+inside the clock wrapper ``gse_clock_divider``, where one flip-flop enables a
+clock gate on ``core_clk``, and the generated clock is declared on the gate's
+output, so ``csr_clk`` is synchronous to ``core_clk``. The flip-flop toggles
+while the core domain runs.
+During a core reset it completes a high phase and then stays low, unless the
+csr pin's ``core_clk`` synchronizer holds the csr reset as well. It then
+toggles on, so that ``csr_clk`` clears ``csr_stage_reset_n``,
+``csr_reset_n`` and the AXI4-Lite port's registers inside the core reset. The
+core synchronizer's output forces the flip-flop high one edge before the
+registered core reset is released, so the first edge after the release is a
+``csr_clk`` rising edge (*Interface*, "Clocks"). ``csr_phase`` is the
+flip-flop gated by the registered core reset, so it is high in the
+``core_clk`` cycle before each ``csr_clk`` rising edge while the core domain
+runs, and low throughout a core reset.
 
 In shift mode ``scan_mode`` selects ``core_clk`` in the divider wrapper, so
-every flip-flop shifts on ``core_clk`` at 10 ns. Shifting moves the divider's
-phase, so leaving shift mode requires a core reset.
+every flip-flop shifts on ``core_clk`` at 10 ns. Shifting overwrites every
+flip-flop on the chains, the divider's phase, ``CONTROL``,
+``EXPANSION_LIMIT`` and the AXI4-Lite port's state among them, so leaving
+shift mode requires both resets in the power-up order.
 
 Clock gates are ``ICGx*`` cells behind the wrapper ``gse_clock_gate``, with
 their test enable on ``scan_enable``.
@@ -469,39 +477,94 @@ Each domain has its own reset pin, and each is synchronized inside the top,
 assertion and release alike, by a plain two-flop synchronizer with no
 asynchronous clear. Every other flip-flop has a synchronous reset, because no
 ASAP7 scan flip-flop has an asynchronous one. The core reset's synchronizer
-runs on ``core_clk`` and its output is registered once, and then once more
-for each engine position east of the first. At each position the top keeps a
-second copy of that position's register, which drives only the engine's
+runs on ``core_clk``, and its output is loaded at the same edge into the
+domain reset register (``core_reset_n``), into one reset register for each
+engine position east of the first and into one boundary register for each
+engine (``engine_reset_n``). A boundary register drives only its engine's
 ``core_rst_n`` and the gates of the load and result handshakes at the
 engine's ports. Inside the engine the reset is registered once more, into a
-local reset for its logic and a port reset for its port handshakes. Every
-copy is kept from merging in synthesis, and the copies change in the same
-cycles as the registers they copy, so no latency is added. The csr reset's
-synchronizer runs on ``core_clk`` too, since ``csr_clk`` is stopped during a
-core reset, and two ``csr_clk`` registers follow it. While its output is low
-the core domain uses the reset values of ``CONTROL`` and ``EXPANSION_LIMIT``,
-so the engine enables and the limit are known from power-up on. The registered reset drives the domain's logic and
-gates every ``valid`` and ``ready`` that the domain drives at a port, at the top
-and at the engines. In the cycle before the edge at which a synchronous reset
-takes effect these signals are already low, so no handshake completes at that
-edge, and none in the cycles that follow.
+local reset for its logic and a port reset for its port handshakes. Every copy
+is kept from merging in synthesis. The whole core domain therefore enters and
+leaves its reset together, the top one edge ahead of the engines' logic and
+row ports. The csr reset's synchronizer runs on ``core_clk`` too, so that the
+core domain and the divider see the csr reset whether or not ``csr_clk``
+runs, and two ``csr_clk`` stages (``csr_reset_n`` the second) follow it.
+While the synchronizer's output is low the core domain uses the reset values
+of ``CONTROL`` and ``EXPANSION_LIMIT``, so the engine enables and the limit
+are known from ``core_clk`` edge 3 after power-up. The registered reset drives
+the domain's logic and gates every ``valid`` and ``ready`` that the domain
+drives at a port, at the top and at the engines. In the cycle before the edge
+at which a synchronous reset takes effect these signals are already low, so
+no handshake completes at that edge, and none in the cycles that follow.
 
 Assertion is synchronized as well as release. An asynchronous assertion could
 cut a ``csr_clk`` high phase short during a core reset alone, and could change
 a ``valid`` or ``ready`` inside a peer's setup window.
 
-What a reset of one domain alone does, and each reset's minimum length, are
-given in *Interface*, "Resets". The lengths are derived as follows. A pin held
-low for ``N`` cycles of its clock holds the registered reset low at ``N - 1``
-edges at least, since the first synchronizer flop may miss the first cycle.
-Every register needs one such edge. ``core_rst_n`` is held 8 cycles, which
-gives at least seven. One of them lets the divider finish a high phase and
-stop, and the rest covers the graph memory's row channels, which are reset by
-the same pin and must have dropped their outstanding requests before the
-engines accept rows again. ``csr_rst_n`` is held 4 ``csr_clk`` rising edges,
-which gives at least three, enough for the control registers and for
-abandoning an AXI4-Lite response. Because ``csr_clk`` stops during a core
-reset, these edges count only while the core domain runs.
+What a reset of one domain alone does, each port's window and each reset's
+minimum length are given in *Interface*, "Resets". The windows and lengths
+are derived as follows, with edge 1 the first edge that sees the pin's new
+level. The synchronizer's output changes after edge 2, or after edge 3 where
+its first flop misses the pin's first cycle. The top's registers and ports
+follow it one register later (low from edge 4 after the pin falls through
+edge 3 after it rises), and the engines' logic and row ports two registers
+later (edge 5 through edge 4). A pin held low for ``N`` cycles of its clock
+thus holds every reset register low at ``N - 1`` edges at least, and every
+register needs one such edge.
+
+``core_rst_n`` is held 8 cycles, which gives at least seven. One of them lets
+the divider finish a high phase and stop. The rest covers the graph memory's
+row channels, which are reset by the same pin. A pin of 8 cycles is low at
+edges 1 to 8 and seen high again at edge 9. The row ports of every engine are
+low from edge 5, or 6 with a late synchronizer, so they are quiet three or
+four edges before edge 9, and they stay low through edge 12 or 13. A request
+that an engine transfers after the pin falls is therefore transferred while
+the pin is low, where the graph memory's reset drops it, and the next comes
+at least four edges after the graph memory's reset has ended with the pin, so
+no request of a cleared query reaches the graph memory after its reset
+(*Integration*, "Graph memory").
+
+``csr_rst_n`` is held 4 ``csr_clk`` rising edges, which gives at least three,
+enough for the control registers and for abandoning an AXI4-Lite response.
+These edges count only outside a core reset, where ``csr_phase`` shows them,
+so a csr reset asserted with a core reset still holds when the core reset
+ends. The AXI4-Lite handshakes are gated by ``csr_reset_n`` alone, so every
+path to the AXI4-Lite outputs starts on ``csr_clk``, against which their
+640 ps output budget is timed. The synchronizer's output changes after
+``core_clk`` edge 2, and the first ``csr_clk`` rising edge that samples its
+new level is ``csr_clk`` edge 2 in either phase of the divider.
+``csr_stage_reset_n`` takes it at that edge and ``csr_reset_n`` at edge 3, so
+the handshakes are low from ``csr_clk`` edge 4 after the pin falls through
+edge 3 after it rises.
+
+At power-up the two ``csr_clk`` stages, which have no reset, hold their
+power-up values until ``csr_clk`` has loaded them. Were ``csr_clk`` stopped
+through the core reset, no register that it clocks could hold a known value
+at its first edge after the core reset, since it would not have run since
+power-up, and no gate from
+the ``core_clk`` side can hold the handshakes low without a ``core_clk`` path
+to the AXI4-Lite outputs. The divider therefore runs ``csr_clk`` through a
+core reset while the csr synchronizer holds the csr reset. Both synchronizers
+hold their pins from ``core_clk`` edge 3, ``csr_reset_n`` takes the reset at
+edge 5 or 6, and the port's registers take theirs at edge 7 or 8, inside the
+8-cycle minimum of the core reset, so the csr domain is in reset before the
+first ``csr_clk`` edge after the core reset. Before edge 4 the divider's
+flip-flop and the registered core reset still hold power-up values, so
+``csr_phase`` and the handshakes are undefined there (*Verification*, "Reset
+misses").
+
+At the release of the core reset the divider's flip-flop is forced high. If
+it was toggling, ``csr_clk`` passes two consecutive ``core_clk`` pulses there
+once. That happens only when the csr synchronizer held the csr reset at the
+edge before. *Interface*, "Resets" has a csr reset that is low during a core
+reset fall at least 8 ``core_clk`` cycles before the core pin rises and end
+at least 12 after it, so at both pulses ``csr_stage_reset_n`` and
+``csr_reset_n`` are low and stay low, every register behind them has its
+reset value at its input, and the short cycle changes nothing; the four-state
+reset simulation checks this at every short cycle it meets (*Verification*,
+"csr_clk at a core release"), which the sign-off bench cannot, since it may not
+reach inside the design. Without
+a csr reset, ``csr_clk`` stops in a core reset and never gives a short cycle.
 
 Scan
 ----
@@ -924,12 +987,19 @@ per thousand cycles over a window of 20,000 cycles (*Verification*, "Workload
 figures"), so the planned figure is 3,000. The workload run measured 3,000
 (*Verification*, "Results").
 
-An engine stays saturated while 32 active slots cover the round trip of a row,
-that is, while the hop plus the graph memory's latency stays within
-2 x 32 = 64 cycles. At the measured hop of 9 cycles the latency may reach 55
-cycles, and at the hop bound of 12 it may reach 52. With 40 cycles of latency,
-for example, 25 active slots keep the engine saturated, so the few cycles
-between a finish and the partner slot's first request cost no row.
+An engine takes a row every second cycle while its slots with a row on the
+way cover the round trip of a slot: from a request's transfer through the
+graph memory's latency and the row's transfer to the next request, 9 cycles
+later at the measured hop. 32 active slots would cover 2 x 32 = 64 cycles, but
+a filter carries no row from its query's finish until the row of the next
+query's first request on it returns, which is about one round trip for every
+query. The round trip must therefore stay some way below 64 cycles, by a
+margin that depends on how many expansions the queries take. The sustained
+workload (expansion limit 32) holds 3,000 rows a thousand cycles up to a
+graph memory latency of 42 cycles (*Integration*, "Graph memory"), a round
+trip of 52 or 53 cycles. Rows are lost beyond that, up to 0.3% at 52 cycles
+of latency and 2% at 53 (latency-1). Every cycle that timing closure adds to
+the hop takes one cycle from this latency.
 
 When queries are offered without pause, an engine holds about 64 queries, so
 48 slots or more hold written codes, and each code is written in the odd cycle
@@ -1022,17 +1092,16 @@ timing of own-checks-13: setup -18.72 ps and -2.27 ps at SS from
 ``delayed_reset_n[5]`` through the top's NOR2 that gates the load valid and
 the engine's load port to a slot-table clock-gate enable; the crossing report
 lists paths of the same kind from the other positions, and through the result
-stage's ``engine_ready`` into the result buffer's clock gates). The position's reset register, with its fan-out over the whole
-position, was launched about 155 ps later than the engine's clock gates are
-clocked and needed three buffers. Each engine now has a copy of that register
-at its boundary, loaded in the same cycle, which drives the engine's
-``core_rst_n`` and gates ``load_valid`` and ``result_ready``. Inside the
-engine the port reset register gates ``row_ready``, ``load_ready`` and
-``row_req_valid`` as well as ``result_valid``. The reset reaches every port in
-the same cycle as before, so the reset sequence and the minimum reset lengths
-in *Interface*, "Resets", are unchanged.
+stage's ``engine_ready`` into the result buffer's clock gates). The
+position's reset register, with its fan-out over the whole position, was
+launched about 155 ps later than the engine's clock gates are clocked and
+needed three buffers. Each engine has a boundary reset register of its own
+(`Resets`_), which drives the engine's ``core_rst_n`` and gates
+``load_valid`` and ``result_ready``. Inside the engine the port reset
+register gates ``row_ready``, ``load_ready`` and ``row_req_valid`` as well as
+``result_valid``.
 
-The request port was changed last (flat timing of own-checks-13: hold
+The request port was changed next (flat timing of own-checks-13: hold
 -13.72 ps at FF from ``row_req_ready`` to the request queue's
 ``read_pointer[0]``, while the setup of the same cone was close as well).
 ``row_req_ready`` drove the queue's pop, its read pointer and count, and the

@@ -260,28 +260,28 @@ comparison.
   left to the scan shift simulation (``make scan-shift``).
 
 The first compared edge follows from the reset pins in the legacy trace and
-the register stages of *Interface*, "Resets", which the RTL implements as
-listed below. Edge ``n`` is the ``n + 1``-th rising edge of ``core_clk``, and a
-pin is seen at the first edge that samples its new level.
+the rules below. Edge ``n`` is the ``n + 1``-th rising edge of ``core_clk``,
+and a pin is seen at the first edge that samples its new level.
 
 =================================== ================================================= ========
 event                               rule                                              workload
 =================================== ================================================= ========
 ``core_rst_n`` seen high            from the trace                                    18
-last engine's logic out of reset    pin edge + 9                                      27
+core registers out of reset         pin edge + 9                                      27
 ``csr_rst_n`` seen high             from the trace                                    30
 csr registers out of reset          third ``csr_clk`` edge at or after pin edge + 2   37
 first compared edge                 the later of the two                              37
 =================================== ================================================= ========
 
-The nine core stages are the two of ``u_core_reset_sync``, the domain reset
-``core_reset_n``, four stages of ``delayed_reset_n`` to the sixth position,
-the engine's boundary register ``engine_reset_n[5]`` and the engine's own
-``local_reset_n``. The csr reset passes the two stages of
-``u_csr_reset_sync`` on ``core_clk`` and then ``csr_stage_reset_n`` and
-``csr_reset_n`` on ``csr_clk``, whose rising edges are the edges at which the
-trace shows ``csr_phase`` high (33, 35 and 37 in the workload). Edges 0 to
-36 are therefore skipped, and the workload's first AXI4-Lite access and first
+The core rule waits nine edges. The RTL needs four: the two stages of
+``u_core_reset_sync``, an engine's boundary register ``engine_reset_n`` and
+the engine's own ``local_reset_n``, so every core register is out of reset
+from pin edge + 4 and the rule is later than it needs to be. The csr reset
+passes the two stages of ``u_csr_reset_sync`` on ``core_clk`` and then
+``csr_stage_reset_n`` and ``csr_reset_n`` on ``csr_clk``, whose rising edges
+are the edges at which the trace shows ``csr_phase`` high (33, 35 and 37 in
+the workload). Edges 0 to 36 are therefore skipped, and the workload's first
+AXI4-Lite access and first
 query follow at edges 38 and 45. The edge comes from the reset sequence and
 not from the results, and it is later than the power-up state needs: the RTL
 replays from a random power-up agree from edge 6 or 7, and the netlist

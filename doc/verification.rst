@@ -113,10 +113,7 @@ The checks are made at the ports in every run.
   transfer, at the result port, at each row request port (which is the
   engine's own, since the top has no stage on the row ports) and on the
   AXI4-Lite write and read response channels. The rule is not applied at an
-  edge at which the source may be in reset: for a core port from edge
-  ``3 + p`` after the core reset pin falls to edge ``4 + p`` after it rises
-  (see `Reset windows`_), and for a response from ``csr_clk`` edge 3 after the
-  csr reset pin falls to edge 4 after it rises.
+  edge at which the port is held low by its reset (see `Reset windows`_).
 
 The held-valid rule was seen to fail on two altered copies of the RTL: one
 whose request port stage took its data from the write pointer (directed and
@@ -127,37 +124,51 @@ waited``).
 
 The load and result ports of the engines and ``result_more`` lie inside the
 top, and the testbench does not reach inside the design, so their rules are
-checked in the four-state reset simulation instead (see "Engine port rules").
+checked in the four-state reset simulation instead (see "Engine port rules"),
+and so are the csr reset stages at the release of a core reset (see "csr_clk
+at a core release").
 
 Reset windows
 ~~~~~~~~~~~~~
 
 The testbench changes a reset pin between two clock edges and counts the edges
 of the domain's own clock from the change, so that edge 1 is the first one that
-sees the new level. The core reset reaches the top's own ports (query, result
-and ``csr_phase``) one stage before the row ports of engine 0, and the row
-ports of engine ``e`` one stage before those of engine ``e + 1``. Part ``p`` is
-0 for the top's own ports and ``e + 1`` for the row ports of engine ``e``.
-The csr reset has only part 0, counted in ``csr_clk`` rising edges as seen
-through ``csr_phase``.
+sees the new level. Each port is checked against its window in *Interface*,
+"Resets". The ``csr_clk`` edges that the testbench counts are those that the
+``csr_phase`` port shows, which are the only ones at which a master samples
+the AXI4-Lite port. Inside a core reset ``csr_phase`` shows none, while
+``csr_clk`` runs on there if the csr reset is asserted. Such a clock has
+passed its edge 4, or its edge 3 where the csr reset started it, by
+``core_clk`` edge 7 after the csr pin falls, so the AXI4-Lite window starts
+at csr edge 4 or at that ``core_clk`` edge, whichever comes first, and ends at
+csr edge 3 after the pin rises.
 
-============================== ===============================================
-check                          edges, with the pin low and after it rises
-============================== ===============================================
-reset takes effect             at edge ``3 + p`` or ``4 + p`` after the pin falls
-every ``valid`` and ``ready``  low at the edges from ``5 + p`` after the pin
-of the part                    falls to ``3 + p`` after it rises
-transfer held through the      completes at edge ``4 + p`` or ``5 + p`` after
-release                        the pin rises
-============================== ===============================================
+================================= ============================================
+check                             edges, with the pin low and after it rises
+================================= ============================================
+every ``valid`` and ``ready`` of  low in the port's window: the top's own
+a port                            ports, the row ports of every engine and
+                                  the AXI4-Lite port
+query held through the release    accepted at edge 4 exactly
+row held through the release      accepted at edge 5 or 6, since an engine
+                                  takes a row at most every second cycle
+``csr_phase`` after the release   high at edge 4, the first ``csr_clk`` rising
+                                  edge, and alternating from then on until
+                                  the pin falls again
+================================= ============================================
 
-A transfer before edge ``5 + p`` is taken as a normal transfer. The testbench
-drops its own record of the part at that edge: results and the counters'
-expected values at the top's edge 5, the queries that engine ``e`` has
-started, its slots and its stale rows at edge ``6 + e``, and the queries still
-on their way to an engine at edge 11. ``csr_phase`` must be low in the top's
-window, must rise at edge 4 or 5 after the core reset pin rises, and must
-alternate from edge 7 on until the pin falls again.
+The min_reset run also models a core reset synchronizer that takes the pin
+one edge late, at the fall, at the rise or at both. The change reaches the
+design one cycle after the pin, while the graph memories and the windows
+follow the pin, and each bound of the core windows that counts from that
+change moves one edge later. Every other run, and the csr reset in every run,
+has the synchronizer take the pin at the first edge.
+
+A transfer before the first edge of its port's window is taken as a normal
+transfer. The testbench drops its own record of a part at that edge: results
+and the counters' expected values at the top's, and the queries that the
+engines have started, their slots and stale rows, and the queries still on
+their way to an engine at the engines'.
 
 An AXI4-Lite access held through the release of a csr reset must be accepted
 no earlier than ``csr_clk`` edge 4 after the pin rises and no later than that
@@ -167,8 +178,8 @@ accepted after as many ``csr_clk`` edges as outside a reset.
 
 The resets are applied at their minimum lengths (*Interface*, "Resets"): the
 core reset for 8 ``core_clk`` cycles, the csr reset for 4 ``csr_clk`` rising
-edges, and, with both asserted together, the csr reset for 12 ``core_clk``
-cycles after the core reset pin rises.
+edges, and, with both asserted, the csr reset for 12 ``core_clk`` cycles after
+the core reset pin rises.
 
 Workload figures
 ----------------
@@ -207,8 +218,8 @@ figure                             definition
 The run fails if ``expansions_per_kcycle`` is below 3000, if
 ``hop_max_cycles`` is above 12, or if the window has not opened by cycle
 10,000. In this run every graph memory answers after 20 to 28 cycles, in random
-order, so the round trip stays below 64 cycles with a hop of up to 12 cycles,
-and ``row_req_ready`` and ``result_ready`` are always high. The workload also
+order, within the 42 cycles up to which the workload holds 3,000 (*Plan*,
+"Throughput"), and ``row_req_ready`` and ``result_ready`` are always high. The workload also
 prints, for each engine, the cycles of the window in which it could have taken
 a row and had none offered, and those in which a row was offered and not
 taken. With ``+verbose`` it also prints each of the latter with its cycle.
@@ -216,50 +227,83 @@ taken. With ``+verbose`` it also prints each of the latter with its cycle.
 Runs
 ----
 
-============= ========================================================================
-run           what it does and checks
-============= ========================================================================
-workload      sustained workload and its figures, counters at the end
-directed      the directed case with random memory latency (1 to 40 cycles), rows
-              out of order, ``row_req_ready`` and ``result_ready`` low 30% of the
-              time; then expansion limit 1, one query at a time, with a stale row
-              sent to the slot that has just finished (and to an unused slot every
-              fourth query); then expansion limit 0, which must act as 1
-drain         ``result_ready`` held low for 1,000 cycles once every engine has 32
-              active slots; every query must return within 6,000 cycles of its
-              acceptance
-fairness      expansion limit 1 and ``result_ready`` high one cycle in four with
-              every engine busy; each engine's share of results 300 to 2,700 must
-              lie within 10% of one sixth
-deadlock      ``row_req_ready`` held low for 400 cycles with every engine's slots
-              outstanding; every row that the memories hold must be accepted
-registers     reset values, access types and SLVERR on unmapped addresses (reads
-              return 0, writes change nothing), byte strobes, ignored address
-              bits, register bits outside the fields (read 0, writes to them
-              ignored), a read and a write of one register at the same edge, engine
-              enable (disabled engines get no queries and finish theirs, no query
-              is accepted with every engine disabled, and with one engine enabled
-              at a time, in turn engines 0, 1, 3, 0, 4, 3 and 3, each query goes
-              to that engine)
-core_reset    core reset in mid-traffic with a register read under way and a
-              query held through the release; a register read started during the
-              reset; rows outstanding at a core reset that arrive afterwards as
-              stale rows; the reset taking effect in each cycle of a handshake on
-              the query, row request, row and result ports (for the row ports at
-              the engine that holds the transfer)
-csr_reset     csr reset in mid-traffic with a read under way (abandoned, and
-              ``CONTROL`` and ``EXPANSION_LIMIT`` back to their reset values while
-              queries go on); the reset taking effect in each cycle of a write,
-              a read, a write response and a read response; a write and a read
-              held through the release
-reset_length  both resets at their minimum lengths from the start state, each
-              alone and both together in mid-traffic, and a core or csr reset of
-              minimum length started in each of eight cycles of an
-              ``EXPANSION_LIMIT`` write and of a counter read (the write must take
-              effect in the engines after a core reset and be undone by a csr
-              reset; the read returns the old count or 0; across a core reset
-              both are accepted after their usual number of ``csr_clk`` edges)
-============= ========================================================================
+=============== ========================================================================
+run             what it does and checks
+=============== ========================================================================
+workload        sustained workload and its figures, counters at the end
+directed        the directed case with random memory latency (1 to 40 cycles), rows
+                out of order, ``row_req_ready`` and ``result_ready`` low 30% of the
+                time; then expansion limit 1, one query at a time, with a stale row
+                sent to the slot that has just finished (and to an unused slot every
+                fourth query); then expansion limit 0, which must act as 1
+drain           ``result_ready`` held low for 1,000 cycles once every engine has 32
+                active slots; every query must return within 6,000 cycles of its
+                acceptance
+fairness        expansion limit 1 and ``result_ready`` high one cycle in four with
+                every engine busy; each engine's share of results 300 to 2,700 must
+                lie within 10% of one sixth
+deadlock        ``row_req_ready`` held low for 400 cycles with every engine's slots
+                outstanding; every row that the memories hold must be accepted
+registers       reset values, access types and SLVERR on unmapped addresses (reads
+                return 0, writes change nothing), byte strobes, ignored address
+                bits, register bits outside the fields (read 0, writes to them
+                ignored), a read and a write of one register at the same edge, engine
+                enable (disabled engines get no queries and finish theirs, no query
+                is accepted with every engine disabled, and with one engine enabled
+                at a time, in turn engines 0, 1, 3, 0, 4, 3 and 3, each query goes
+                to that engine)
+core_reset      core reset in mid-traffic with a register read under way and a
+                query held through the release; a register read started during the
+                reset; rows outstanding at a core reset that arrive afterwards as
+                stale rows; the reset taking effect in each cycle of a handshake on
+                the query, row request, row and result ports
+csr_reset       csr reset in mid-traffic with a read under way (abandoned, and
+                ``CONTROL`` and ``EXPANSION_LIMIT`` back to their reset values while
+                queries go on); the reset taking effect in each cycle of a write,
+                a read, a write response and a read response; a write and a read
+                held through the release
+reset_length    both resets at their minimum lengths from the start state, each
+                alone and both together in mid-traffic, both again with the csr
+                pin falling 4 cycles into a core reset of 9 cycles (``csr_clk``
+                has stopped and the csr reset starts it, and the release gives
+                two consecutive ``csr_clk`` pulses), in both cases with a write
+                response held behind ``axil_bready`` (it must not be given, and
+                ``axil_bvalid`` must be low at the first ``csr_clk`` edge after
+                the core release), and a core or csr reset of
+                minimum length started in each of eight cycles of an
+                ``EXPANSION_LIMIT`` write and of a counter read (the write must take
+                effect in the engines after a core reset and be undone by a csr
+                reset; the read returns the old count or 0; across a core reset
+                both are accepted after their usual number of ``csr_clk`` edges)
+min_reset       engine 5 alone (``CONTROL`` 0x20) with its graph memory answering
+                after exactly 150 cycles and reset with the pin, in four rounds
+                with the synchronizer taking the pin at the first edge, late at the
+                fall, late at the rise and late at both. In each round 16 queries
+                under ``EXPANSION_LIMIT`` 255 fill engine 5 and their first
+                requests wait behind ``row_req_ready[5]`` held low. ``core_rst_n``
+                is then low for its minimum of 8 cycles, the graph memory may take
+                a request again from edge 9, the first that sees the pin high, and
+                16 queries under limit 32 follow from edge 12. No request for a
+                cleared query's entry node may be transferred once the pin is high,
+                the 16 old queries must be removed and the 16 new ones must give
+                their results, and engine 5 must take no stale row (``STALE_ROWS``
+                reads 0)
+power_up        run with ``+verilator+rand+reset+2``, so every flip-flop starts from a
+                random value. Both pins are low from time 0, ``core_rst_n`` for 8
+                cycles and ``csr_rst_n`` for 12 to 15 more, every valid of the
+                AXI4-Lite master is low and ``axil_bready`` and ``axil_rready`` are
+                high, and a read of ``CONTROL`` waits through the csr release. At no
+                ``csr_clk`` rising edge that ``csr_phase`` shows from ``core_clk``
+                edge 4 until that read is accepted may ``axil_bvalid`` or
+                ``axil_rvalid`` be high, nor a ready before ``csr_clk`` edge 4 after
+                ``csr_rst_n`` rises. The read must be accepted at edge 4 to 4 plus
+                its usual number of edges and return the reset value, and the
+                directed case then runs. The core windows are checked from edge 4.
+                ``csr_phase`` and the handshakes at ``core_clk`` edges 1 to 3, where
+                they are undefined, are printed and not judged
+power_up_strict power_up judged from the first ``core_clk`` edge. It is the listed
+                miss of `Reset misses`_ and is not one of the sign-off runs
+=============== ========================================================================
 
 The bound of the drain run follows from the workload: a query may wait for its
 partner slot for up to 32 expansions of at most 64 cycles, take as many itself,
@@ -269,32 +313,62 @@ results ahead of it, which gives 5,480 cycles.
 Results
 -------
 
-Measured with Verilator 5.046 on the RTL of this checkout, with
-``+verilator+seed+1`` as ``signoff`` runs the bench (the bench check of
-``signoff run signoff/gse_cluster.toml --only
-lock,design,bench,coverage,mutants -j 1``, out folder ``cluster-bench9``),
-after the top's request slice was taken out again. The bench check took
-563 s with its build, beside other jobs; the times of single runs were not
-taken this time.
+Measured with Verilator 5.046 on the RTL of this checkout in run
+reset-mend-1, with ``+verilator+seed+1`` as ``signoff`` runs the bench. The
+first eleven rows are the bench check of ``signoff run
+signoff/gse_cluster.toml --only lock,design,bench,coverage,mutants``
+(159 s with its build). The last row and the seed sweeps are
+single runs of the same testbench.
 
-============= ======== ==================================================
-run           result   figures and notes
-============= ======== ==================================================
-workload      pass     ``expansions_per_kcycle`` 3000.00 (also with
-                       seeds 1 to 400 with the result stage change),
-                       ``hop_max_cycles`` 9,
-                       ``filter_overflow_pct`` 1.78,
-                       ``expansions_with_overflow_pct`` 13.04,
-                       24,344 cycles
-directed      pass     5,364 cycles
-drain         pass     longest query 3,465 cycles (bound 6,000)
-fairness      pass     every engine 0.1667 of the results
-deadlock      pass     7,472 cycles
-registers     pass     9,352 cycles
-core_reset    pass     17 queries removed by the reset
-csr_reset     pass     5,800 cycles
-reset_length  pass     23,874 cycles
-============= ======== ==================================================
+================ ======== ==================================================
+run              result   figures and notes
+================ ======== ==================================================
+workload         pass     ``expansions_per_kcycle`` 3000.00,
+                          ``hop_max_cycles`` 9,
+                          ``filter_overflow_pct`` 1.79,
+                          ``expansions_with_overflow_pct`` 13.04,
+                          24,320 cycles
+directed         pass     5,322 cycles
+drain            pass     longest query 3,573 cycles (bound 6,000)
+fairness         pass     every engine 0.1667 of the results
+deadlock         pass     7,306 cycles
+registers        pass     9,356 cycles
+core_reset       pass     17 queries removed by the reset
+csr_reset        pass     5,972 cycles
+reset_length     pass     25,109 cycles
+min_reset        pass     128 queries accepted, 64 removed by the resets,
+                          19,666 cycles, also with seeds 1 to 10
+power_up         pass     2,352 cycles, also with seeds 1 to 200. The csr
+                          release came 12 to 15 cycles after the core
+                          release and the first read was accepted at
+                          ``csr_clk`` edge 5 after it in all 200
+power_up_strict  fail     63 of seeds 1 to 200 (see `Reset misses`_)
+================ ======== ==================================================
+
+The min_reset run fails on the RTL of the previous release, which carried the
+core reset east one register a position, at the first round::
+
+   BENCH FAIL cycle 289: engine 5 sends a request of a query that the core
+   reset cleared (slot 0, node e7d80) at edge 1 after the pin rose, and the
+   graph memory, out of its reset, takes it
+
+followed by a result that differs from the model and ``round 0: engine 5
+took 1 stale rows after the reset``. On the same RTL, whose ``csr_clk``
+stopped through every core reset, the power_up run fails with seed 7::
+
+   BENCH FAIL cycle 11: axi4-lite port at the csr_clk rising edge of core_clk
+   edge 12 after power-up: awready 1 wready 1 bvalid 1 arready 1 rvalid 1
+   BENCH FAIL cycle 11: axi4-lite ready or valid high in reset at csr_clk
+   edge 1 with csr_rst_n low: awready 1 wready 1 bvalid 1 arready 1 rvalid 1
+   BENCH FAIL cycle 11: write response without an accepted write
+   BENCH FAIL cycle 11: read response without an accepted read
+
+The second line is the AXI4-Lite window's start at ``core_clk`` edge 7 after
+the csr pin falls (`Reset windows`_). The window checks were seen to fail on
+a copy with ``row_req_valid`` also gated by the domain reset (``row request
+port of engine 0 valid fell before its transfer``) and on a copy with
+``query_ready`` one edge late (``query held through a core reset not
+accepted by edge 4 after the pin rose``).
 
 The workload's figure depends on the order in which the graph memories return
 rows, which each build draws from the seed in its own way. Before the result
@@ -307,6 +381,45 @@ query and read 2999.95, as did seed 3 on the synthesized top and seed 1 on
 the routed top of top-route-8; with the change every seed of 1 to 400 reads
 3000.00, with Verilator's random start state; those seeds were run with the
 request slice in the RTL, and on the RTL above only seed 1 was run.
+
+Reset misses
+------------
+
+The requirement that no port complete a transfer while the logic behind it is
+in reset is missed at power-up, and some reset checks are weaker than the
+rest.
+
+- At power-up ``csr_phase`` and the AXI4-Lite handshakes are undefined
+  before ``core_clk`` edge 4 (*Interface*, "Resets"), and *Integration*,
+  "Resets" requires the master not to act on them then. At edges 1 to 3 the
+  divider's phase flop and the registered core reset hold power-up values and
+  can show a ``csr_clk`` rising edge at which a ready or valid still holds its
+  power-up value, so a write or read response can be given without a
+  request. The power_up_strict run judges the port from the first edge and
+  failed with 63 of seeds 1 to 200 (reset-mend-1): first at edge 1 with 21
+  seeds, at edge 2 with 32 and at edge 3 with 10. Of its 68 failing edges, 55
+  in 54 seeds gave a response (``axil_bvalid`` 30 times, ``axil_rvalid`` 40
+  times) and 13 showed only a ready. No seed failed from edge 4 on, and the
+  power_up run passed with all 200.
+- Only the core reset's synchronizer can be made to take the pin late in the
+  testbench, and only the min_reset run does so. The AXI4-Lite windows assume
+  that the csr pin's synchronizer takes the pin at the first edge.
+- The testbench sees no ``csr_clk`` edge inside a core reset, and the
+  AXI4-Lite window's start there is the ``core_clk`` bound of `Reset
+  windows`_, not a count of ``csr_clk`` edges.
+- The held-valid rule on the AXI4-Lite responses applies again from
+  ``csr_clk`` edge 4 after the pin rises. No bad input has been shown to fail
+  at that edge.
+- The csr reset stages at the two consecutive ``csr_clk`` pulses of a core
+  release are checked only in the four-state simulation, and not at the
+  power-up release (see "csr_clk at a core release").
+- In the four-state simulation the divider's phase flop, which has no reset,
+  toggles from X and stays X through the power-up core reset, so ``csr_clk``
+  is X there until the release. Icarus takes each change of ``csr_clk`` to or
+  from X as an edge, and those clear the csr reset stages by ``core_clk`` edge
+  4, so that run shows the handshakes known without real ``csr_clk`` edges
+  inside the core reset (`Four-state reset`_). The testbench's power_up run
+  covers the real edges from random start states.
 
 Coverage and mutants
 --------------------
@@ -332,7 +445,7 @@ mutants 30 of 30 and control mutants 19 of 20, the survivor being engine 5's
 gave lines 866 of 866, branches 305 of 306 (the same ``gse_csr`` branch),
 mutants 30 of 30 and control mutants 19 of 20 with the same survivor, and the
 engine passed with its two listed survivors. With the slice taken out again
-(RTL of this checkout, ``cluster-bench9``, one job, 43 minutes for the
+(``cluster-bench9``, one job, 43 minutes for the
 mutants) the top gave lines 844 of 844, branches 294 of 295 (the same
 branch), mutants 30 of 30 and control mutants 19 of 20, the survivor again
 engine 5's ``load_window``. The engine's own run was not repeated on this
@@ -347,9 +460,8 @@ passed bench, coverage and mutants on the unchanged engine RTL.
 On the RTL with the result select from flip-flops (``bce548e``), the reset
 copies at each engine's boundary (``f06deaf``) and the request port stage
 (``7b792e8``), with the held-valid checks in the testbench, both levels were
-run with two jobs. The bench check passed on both levels with the figures of
-the table above (3000.00 expansions a thousand cycles, longest hop 9 cycles,
-drain 3,465 cycles). ``--only coverage,mutants`` gave on the engine lines and
+run with two jobs. The bench check passed on both levels (3000.00 expansions
+a thousand cycles, longest hop 9 cycles, drain 3,465 cycles). ``--only coverage,mutants`` gave on the engine lines and
 branches 100%, mutants 29 of 30 and control mutants 20 of 20 (7 minutes for
 the mutants), and on the top lines 100%, branches 99.7% (the same
 ``gse_csr`` branch), mutants 30 of 30 and control mutants 19 of 20 (23
@@ -361,14 +473,35 @@ results, 48 writes and 140 reads), and ``make rebank`` gave identical traces
 in all nine runs, with a longest hop of 9 cycles over 65,491 hops of the
 workload.
 
-The one branch that no run reaches is a read address that is withdrawn while
-``arready`` is high, which an AXI4-Lite master never does.
+On the RTL of this checkout (reset-mend-1, the bench of eleven runs,
+``--only lock,design,bench,coverage,mutants`` with three jobs, 14 minutes for
+the mutants) the top gave lines 873 of 873, branches 308 of 309, mutants 30 of
+30 and control mutants 19 of 20, the survivor engine 5's ``load_window`` stuck
+at 0. The engine (the same options, 5 minutes for the
+mutants) gave lines 588 of 588, branches 188 of 188, mutants 29 of 30, the
+survivor the filter bank's write clock listed below, and control mutants 20
+of 20. The rebank trace comparison
+(``scripts/rebank/compare_traces.py`` with the eleven runs of ``make
+rebank``) gave identical traces in all eleven, with a longest hop of 9 cycles
+over 65,377 hops of the workload.
+
+The branch that is never reached is a read address withdrawn while
+``arready`` is high (``gse_csr``), which an AXI4-Lite master never does.
 
 The directed case's far rows and its two complementary entry nodes, and the
 registers run's single-engine sequence, were added for survivors of the first
 draw (a compare bit of the sorter's fifth layer, bit 14 of the entry index
 kept for the entry drop, and one step of the dispatch's round-robin search).
-The survivors that remain change nothing at the cluster's ports:
+The write response that reset_length holds through both resets was added for
+a survivor of the reset-mend-1 draw, ``!csr_early_reset_n`` stuck at 0 in
+``gse_clock_divider``, which stops ``csr_clk`` inside every core reset. On a
+copy of the RTL with that change the run fails::
+
+   BENCH FAIL cycle 5343: axi4-lite ready or valid high in reset at csr_clk
+   edge 2 with csr_rst_n low: awready 0 wready 0 bvalid 1 arready 0 rvalid 0
+
+In the sign-off run of reset-mend-1 the reset_length run catches it (mutant
+22 of the draw). The survivors that remain change nothing at the cluster's ports:
 
 - a write clock of a filter bank inverted. The filter never reads a word in
   the cycle in which it writes it, because a slot's rows are a hop apart.
@@ -551,17 +684,24 @@ in this order, with the resets at their minimum lengths (*Interface*,
 "Resets"):
 
 1. both resets low from time 0, ``core_rst_n`` for 8 ``core_clk`` cycles and
-   ``csr_rst_n`` for 12 cycles more
+   ``csr_rst_n`` for 12 cycles more, with every AXI4-Lite valid low and
+   ``axil_bready`` and ``axil_rready`` high from time 0
 2. 700 cycles of traffic
 3. ``core_rst_n`` alone for 8 cycles, in traffic, then 700 cycles of traffic
 4. ``csr_rst_n`` alone for 4 ``csr_clk`` rising edges, in traffic, then 700
    cycles of traffic
 5. both together as in step 1, in traffic, then 700 cycles of traffic
-6. ``core_rst_n`` alone 20 times for 8 cycles each, 13 to 122 cycles apart,
-   then 700 cycles of traffic. Before every second reset ``result_ready`` is
-   held low for about 60 cycles and released 0 to 7 cycles before the pin
+6. ``core_rst_n`` alone 20 times for 8 cycles each, 13 to 122 cycles apart
+   (268 before the first), then 700 cycles of traffic. Before every second
+   reset ``result_ready`` is held low, for 268 cycles the first time and 63
+   to 121 cycles after that, and released 0 to 7 cycles before the pin
    falls, so the reset meets results waiting in the engines and in the result
    chain, result transfers starting again and loads on their way.
+7. ``core_rst_n`` for 9 cycles, in traffic, with ``csr_rst_n`` falling 4
+   cycles after it and rising 12 cycles after it rises, then 700 cycles of
+   traffic. ``csr_clk`` has stopped for the core reset when the csr reset
+   starts it again, and the release comes on the phase at which ``csr_clk``
+   passes two consecutive ``core_clk`` pulses.
 
 In traffic a query is offered in three cycles out of four, each engine's graph
 memory answers every request after 4 to 19 cycles, ``result_ready`` is high
@@ -569,7 +709,8 @@ in three cycles out of four, and an AXI4-Lite master that follows
 ``csr_phase`` writes ``EXPANSION_LIMIT`` (2, so that queries finish quickly)
 in every fourth access and reads ``STATUS`` and the counters in the others.
 The graph memories drop their requests while ``core_rst_n`` is low, and the
-master abandons its access while ``csr_rst_n`` is low.
+master abandons its access while ``csr_rst_n`` is low and holds
+``axil_bready`` and ``axil_rready`` high.
 
 The control outputs are ``csr_phase``, ``query_ready``, ``result_valid``,
 ``axil_awready``, ``axil_wready``, ``axil_bvalid``, ``axil_bresp``,
@@ -579,22 +720,62 @@ checked. The run passes when
 
 - no control output is X or Z at the falling edge of any ``core_clk`` cycle
   from the release of ``csr_rst_n`` in step 1 to the end
-- in step 1 the core domain's control outputs of each part are known from the
-  edge ``5 + p`` after ``core_rst_n`` falls on (see "Reset windows")
+- in step 1 each core control output is known from the first edge at which
+  its reset holds it low, counted in ``core_clk`` edges from time 0: edge 4
+  for the top's own ports, ``csr_phase`` included, and edge 5 for the row
+  ports of every engine (*Interface*, "Resets"). The AXI4-Lite readies and
+  valids are known from edge 4 at every ``csr_clk`` rising edge that
+  ``csr_phase`` shows, the only edges at which a master samples them, and
+  ``axil_bresp`` and ``axil_rresp`` from the csr release.
+- from ``core_clk`` edge 4 until the first access accepted after the csr
+  release in step 1, no ``csr_clk`` rising edge sees ``axil_bvalid`` or
+  ``axil_rvalid`` at 1, and none before ``csr_clk`` edge 4 after the release
+  sees ``axil_awready``, ``axil_wready`` or ``axil_arready`` at 1. A ``csr_clk``
+  rising edge is one at which ``csr_phase`` is a known 1, and an X on a
+  ready or valid is not counted as a handshake here. The check of unknown
+  outputs above covers the X.
 - every traffic period after a reset has at least one transfer of a query, a
   row, a result, a write response and a read response
 - no assertion of the RTL fails
 - no engine port rule below fails at any engine, and every rule except
   ``load_held`` applies at least once at every engine
+- ``csr_stage_reset_n`` and ``csr_reset_n`` are a known 0 at both pulses
+  wherever a known ``csr_clk`` passes two consecutive ``core_clk`` pulses,
+  and at least one such pair is checked
 
 The assertions of ``gse_dispatch_stage`` and ``gse_result_stage`` start after
 the first reset: sign-off's gate-level runs start from random register
 values, in which the registered reset may read 1 before any reset has acted.
 The cluster testbench also holds every assertion of the design (``$assertoff``)
 until its first reset sequence ends, since in the top's gate-level runs the
-engines are RTL behind the top's netlist and their resets arrive through a
-chain of registers; the result buffer's assertion otherwise fired at the
+engines are RTL behind the top's netlist and their resets arrive through
+registers of the top; the result buffer's assertion otherwise fired at the
 first edge of every run (top-route-7).
+
+csr_clk at a core release
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Where ``csr_clk`` runs inside a core reset, it passes two consecutive
+``core_clk`` pulses at the release, which is safe only while the csr domain
+is held in reset (*Integration*, "Resets"). The simulation reads
+``csr_clk``, ``csr_stage_reset_n`` and ``csr_reset_n`` of ``dut`` by
+hierarchical reference at every ``csr_clk`` rising edge and prints ``FAIL
+cycle N: csr_clk passed two consecutive core_clk pulses`` with both stages'
+values where either is not a known 0 at either pulse. A pulse of an unknown
+``csr_clk`` is not counted, so the release of the power-up core reset, where
+``csr_clk`` is X, is not checked. Step 7 gives one such pair with every seed.
+``+csr_release_after=N`` sets how long ``csr_rst_n`` stays low after
+``core_rst_n`` rises in step 7 (12 if it is not given). With 0, against the
+integration rule, seed 1 fails (reset-mend-1)::
+
+   RESET csr inside core, core released at cycle 5235, csr at cycle 5235
+   FAIL cycle 5239: csr_clk passed two consecutive core_clk pulses,
+   csr_stage_reset_n 0 then 1, csr_reset_n 0 then 0
+   RESET_SIM FAIL 1
+
+The testbench cannot make this check, since sign-off's design check forbids
+a bench that reaches inside the design, and a ``bind`` to ``gse_csr`` failed
+it (``bench/inside``).
 
 Engine port rules
 ~~~~~~~~~~~~~~~~~
@@ -638,22 +819,23 @@ never applied at an engine fails the run too (``FAIL engine E RULE never
 exercised``), and the counts are printed in ``PORTS`` lines. ``load_held``
 never applies, because the dispatch raises ``load_valid`` only while
 ``load_ready`` is high (asserted in ``gse_dispatch_stage``). On the RTL of
-this checkout with seed 1 the rules applied as follows.
+this checkout with seed 1 (reset-mend-1) the rules applied as follows.
 
 ======== ================ ============= =============== ============= ====================
 engine   ``engine_quiet`` ``top_quiet`` ``result_held`` ``load_held`` ``result_predicted``
 ======== ================ ============= =============== ============= ====================
-0        22               5             1,528           0             1,247
-1        22               5             1,165           0             993
-2        22               5             696             0             681
-3        22               2             330             0             478
-4        22               6             168             0             337
-5        22               3             12              0             251
+0        23               6             1,797           0             1,600
+1        23               5             1,169           0             1,170
+2        23               1             679             0             883
+3        23               1             441             0             698
+4        23               2             290             0             581
+5        23               4             203             0             484
 ======== ================ ============= =============== ============= ====================
 
-Before step 6 was added, ``top_quiet`` applied at none of engines 2 to 5 and
-``result_held`` not at engine 5, the east end of the result chain, which
-waits only when the whole chain is held.
+``result_held`` applies at engine 5, the east end of the result chain, only
+while the whole chain is held, which is why the first hold of step 6 lasts
+268 cycles. With 68 cycles it applied there at no edge with seed 2 (``FAIL
+engine 5 result_held never exercised``).
 
 Each rule was seen to fail on an altered copy of the RTL, run as
 ``scripts/reset_sim/run_reset_sim.py --rtl COPY``. Every copy failed the run
@@ -713,9 +895,9 @@ engines only) and a top after clock tree synthesis from a development run on a
 stand-in engine view, whose chains run through the top's 7,759 scan flops
 first. The reset simulation was run with Icarus
 13.0 and yosys 0.69, with seeds 1 and 2 of the traffic before the top's
-request slice was added, with seed 1 while it was in, and with seed 1
-(``make reset-sim``) on the RTL of this checkout, after it was taken out,
-both before and after the engine port rules and step 6 were added.
+request slice was added, with seed 1 while it was in, with seed 1 after it
+was taken out, both before and after the engine port rules and step 6 were
+added, and with seeds 1 to 3 on the RTL of this checkout (reset-mend-1).
 
 ==================== ==================================================== ==============
 run                  result                                               time
@@ -743,9 +925,18 @@ the request slice    results, 48 writes and 138 reads
 reset, seed 1, steps pass, 2,856 cycles, 1,945 queries, 3,687 rows, 1,779 82 s (convert,
 1 to 5               results, 48 writes and 140 reads                     compile and
                                                                           simulate)
-reset, seed 1, this  pass, 5,026 cycles, 3,346 queries, 5,516 rows, 2,259 129 s (convert,
-checkout             results, 82 writes and 241 reads, every engine port  compile and
-                     rule held                                            simulate)
+reset, seed 1,       pass, 5,026 cycles, 3,346 queries, 5,516 rows, 2,259 129 s (convert,
+engines reset in     results, 82 writes and 241 reads, every engine port  compile and
+turn                 rule held                                            simulate)
+reset, seed 1,       pass, 5,947 cycles, 3,935 queries, 6,686 rows, 2,711 118 s (convert,
+reset-mend-1         results, 95 writes and 280 reads, every engine port  compile and
+                     rule held, one double ``csr_clk`` pulse checked      simulate)
+reset, seed 2,       pass, 5,947 cycles, 3,946 queries, 6,692 rows, 2,693 121 s (convert,
+reset-mend-1         results, 97 writes and 283 reads, one double pulse   compile and
+                                                                          simulate)
+reset, seed 3,       pass, 5,947 cycles, 3,939 queries, 6,684 rows, 2,701 118 s (convert,
+reset-mend-1         results, 96 writes and 282 reads, one double pulse   compile and
+                                                                          simulate)
 ==================== ==================================================== ==============
 
 The time is wall clock for the whole command, the scan runs on two threads,
@@ -767,6 +958,14 @@ stopped ``csr_clk``; with real edges the enables stay unknown until about the
 fourth ``csr_clk`` edge after the core release. With the check extended to the
 whole of step 1, the RTL before that commit fails (``FAIL cycle 11:
 query_ready is x``), and the RTL after it passes.
+
+On the RTL of the previous release, whose ``csr_clk`` stopped through every
+core reset and whose core reset reached the engines one register a position,
+the run fails in step 1 with 35 failed checks: ``row_req_valid`` and
+``row_ready`` of engines 1 to 5 are unknown through cycles 4 to 8 (``FAIL
+cycle 4: row_req_valid[1] is x``), and the five AXI4-Lite handshakes at cycle
+11, before the first ``csr_clk`` edge that ``csr_phase`` shows after the core
+release.
 
 The same treatment of X clock edges applies everywhere, and a memory write
 whose enable is X is skipped. In those places the simulation can show a known

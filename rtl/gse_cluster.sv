@@ -45,10 +45,11 @@ module gse_cluster (
   localparam int Engines = 6;
 
   logic               core_sync_reset_n;
-  logic               core_reset_n;
-  logic [Engines-1:1] delayed_reset_n;
+  // the reset copies carry keep, since synthesis merges equal registers
+  (* keep *) logic               core_reset_n;
+  (* keep *) logic [Engines-1:1] strip_reset_n;
   logic [Engines-1:0] position_reset_n;
-  logic [Engines-1:0] engine_reset_n;
+  (* keep *) logic [Engines-1:0] engine_reset_n;
   logic               csr_clk;
   logic               csr_sync_reset_n;
   logic               csr_stage_reset_n;
@@ -107,40 +108,55 @@ module gse_cluster (
   );
 
   // The domain reset is the synchronizer output registered once more, so the
-  // divider can see its release one cycle ahead. Engine positions east of the
-  // first get it through one more register each.
+  // divider can see its release one cycle ahead. Every engine position gets
+  // a copy of that register, loaded from the synchronizer at the same edge,
+  // so that the whole domain enters and leaves its reset together: the row
+  // ports of every engine are then quiet from the fifth edge after the pin
+  // falls, within the pin's minimum length (Plan, "Resets").
   (* keep *)
   always_ff @(posedge core_clk) begin
     core_reset_n <= core_sync_reset_n;
-    delayed_reset_n <= {delayed_reset_n[Engines-2:1], core_reset_n};
   end
 
-  assign position_reset_n = {delayed_reset_n, core_reset_n};
+  // one register a copy
+  for (genvar p = 1; p < Engines; p++) begin : g_strip_reset
+    (* keep *)
+    always_ff @(posedge core_clk) begin
+      strip_reset_n[p] <= core_sync_reset_n;
+    end
+  end
+
+  assign position_reset_n = {strip_reset_n, core_reset_n};
 
   // engine boundary resets
-  // Each is a copy of its position's reset register, loaded from the same
-  // stage, and drives only that engine's core_rst_n and the gates of the load
-  // and result handshakes at its ports. Both sets carry keep, since synthesis
-  // merges equal registers.
-  (* keep *)
-  always_ff @(posedge core_clk) begin
-    engine_reset_n <= {delayed_reset_n[Engines-2:1], core_reset_n, core_sync_reset_n};
+  // One more copy for each engine, loaded from the synchronizer as well,
+  // drives only that engine's core_rst_n and the gates of the load and result
+  // handshakes at its ports.
+  for (genvar p = 0; p < Engines; p++) begin : g_engine_reset
+    (* keep *)
+    always_ff @(posedge core_clk) begin
+      engine_reset_n[p] <= core_sync_reset_n;
+    end
   end
 
   // csr clock and reset
   gse_clock_divider u_clock_divider (
-    .core_clk      (core_clk),
-    .scan_mode     (scan_mode),
-    .early_reset_n (core_sync_reset_n),
-    .reset_n       (core_reset_n),
-    .csr_clk       (csr_clk),
-    .csr_phase     (csr_phase)
+    .core_clk          (core_clk),
+    .scan_mode         (scan_mode),
+    .early_reset_n     (core_sync_reset_n),
+    .reset_n           (core_reset_n),
+    .csr_early_reset_n (csr_sync_reset_n),
+    .csr_clk           (csr_clk),
+    .csr_phase         (csr_phase)
   );
 
   // The csr reset pin is synchronized on core_clk, which runs through a core
   // reset, so that the core domain sees the control registers' reset values
   // from power-up on (gse_csr). Two csr_clk stages follow, which put the csr
-  // domain's reset three csr_clk edges after the pin.
+  // domain's reset three csr_clk edges after the pin. While the synchronizer
+  // holds the csr reset, csr_clk runs through a core reset too
+  // (gse_clock_divider), so that the stages and the AXI4-Lite port's
+  // registers are cleared before the first csr_clk edge after a power-up.
   gse_reset_sync u_csr_reset_sync (
     .clk           (core_clk),
     .async_reset_n (csr_rst_n),
@@ -309,8 +325,8 @@ module gse_cluster (
     );
 
     // Load and slot returns go back west one position a cycle. Each return
-    // register is cleared by the reset of its own position, which sweeps
-    // east and so meets every return still on its way.
+    // register is cleared by the reset of its own position; every position
+    // is reset at the same edges, so no return survives a reset.
     if (p == 0) begin : g_return
       logic load_pipe;
       logic slot_pipe;

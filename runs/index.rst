@@ -733,3 +733,43 @@ column.
      - —
      - —
      - engine-route-16.rst
+   * - latency-1
+     - gse_cluster
+     - workload over fixed graph memory latencies: 3,000 rows a thousand cycles up to 42 cycles of latency, 2,990.55 to 2,991.05 at 52, 2,870 at 55
+     - —
+     - —
+     - —
+     - —
+     - —
+     - —
+     - latency-1.rst
+   * - reset-mend-1
+     - gse_cluster, gse_engine
+     - issue-26 reset change on the bench (14 of 14; min_reset and power_up fail on the old RTL), coverage, mutants (no new survivor), four-state reset simulation and rebank traces; power_up_strict fails at core_clk edges 1 to 3 with 63 of 200 seeds (listed miss)
+     - —
+     - —
+     - —
+     - —
+     - —
+     - —
+     - reset-mend-1.rst
+   * - reset-top-1
+     - gse_cluster
+     - trial of the reset change at the top on engine-route-17's tree views, to detailed routing; reset paths met at both corners (+327.9 ps at the far copies)
+     - +8.5 (global routing)
+     - 0.0
+     - +11.7 (global routing, FF)
+     - 0
+     - 0
+     - —
+     - reset-top-1.rst
+   * - engine-route-17
+     - gse_engine
+     - rebuilt from synthesis on an empty build folder; global routing as engine-route-16; detailed routing at ten threads ended with 0 violations; ECO: 11 VT swaps and one hold buffer, 2 nets beside the repair rerouted
+     - -0.48 (global routing)
+     - —
+     - +9.50 (global routing)
+     - 0
+     - 0 (ordinary routing)
+     - —
+     - engine-route-17.rst

@@ -22,13 +22,21 @@ module gse_axil_master (
 
   // an abandoned access returns with done low
   input  bit          abandon,
-  input  bit          response_hold_low
+  input  bit          response_hold_low,
+  input  bit          response_ready_high
 );
 
   typedef enum int {IDLE, ADDRESS, RESPONSE} phase_t;
 
   // csr_clk rising edges seen since time zero
   longint csr_edges;
+
+  // bready and rready, forced high where a test holds them from power-up
+  logic bready_q;
+  logic rready_q;
+
+  assign axil_bready = bready_q || response_ready_high;
+  assign axil_rready = rready_q || response_ready_high;
 
   // write channel
   bit write_request;
@@ -76,8 +84,8 @@ module gse_axil_master (
         read_phase <= IDLE;
       end
     end else if (csr_phase) begin
-      axil_bready <= !response_hold_low;
-      axil_rready <= !response_hold_low;
+      bready_q <= !response_hold_low;
+      rready_q <= !response_hold_low;
 
       case (write_phase)
         IDLE:
@@ -196,10 +204,10 @@ module gse_axil_master (
     axil_wvalid = 1'b0;
     axil_wdata = '0;
     axil_wstrb = '0;
-    axil_bready = 1'b0;
+    bready_q = 1'b0;
     axil_arvalid = 1'b0;
     axil_araddr = '0;
-    axil_rready = 1'b0;
+    rready_q = 1'b0;
   end
 
 endmodule

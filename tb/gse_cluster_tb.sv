@@ -9,6 +9,20 @@ module gse_cluster_tb;
   logic csr_rst_n;
   logic csr_phase;
 
+  // A synchronizer may take a pin change one edge late. A test models that
+  // by passing the change on to the design one cycle after the pin, while the
+  // graph memories and the reset windows follow the pin.
+  bit core_late_fall;
+  bit core_late_rise;
+  logic dut_core_rst_n;
+
+  assign dut_core_rst_n = core_late_fall ? 1'b1 : core_late_rise ? 1'b0 : core_rst_n;
+
+  always @(posedge core_clk) begin
+    core_late_fall <= 1'b0;
+    core_late_rise <= 1'b0;
+  end
+
   // query and result
   logic query_valid;
   logic query_ready;
@@ -56,7 +70,7 @@ module gse_cluster_tb;
 
   gse_cluster dut (
     .core_clk        (core_clk),
-    .core_rst_n      (core_rst_n),
+    .core_rst_n      (dut_core_rst_n),
     .csr_rst_n       (csr_rst_n),
     .csr_phase       (csr_phase),
     .query_valid     (query_valid),
@@ -137,6 +151,7 @@ module gse_cluster_tb;
 
   bit axil_abandon;
   bit axil_response_hold;
+  bit axil_ready_from_start;
 
   gse_axil_master u_axil (
     .core_clk          (core_clk),
@@ -158,8 +173,9 @@ module gse_cluster_tb;
     .axil_rready       (axil_rready),
     .axil_rdata        (axil_rdata),
     .axil_rresp        (axil_rresp),
-    .abandon           (axil_abandon),
-    .response_hold_low (axil_response_hold)
+    .abandon             (axil_abandon),
+    .response_hold_low   (axil_response_hold),
+    .response_ready_high (axil_ready_from_start)
   );
 
   int memory_latency_min [ENGINES];
@@ -273,8 +289,14 @@ module gse_cluster_tb;
     return expected_1[index];
   endfunction
 
+  // Queries sent under the largest limit have no expected result and must be
+  // removed by a reset before they finish.
+  localparam int NO_REFERENCE = 3;
+
   function automatic int expected_expansions(input int index);
     logic [511:0] line;
+    if (query_choice[index] == NO_REFERENCE)
+      return 255;
     line = expected_line(index, query_choice[index]);
     return int'(line[63:48]);
   endfunction
@@ -286,6 +308,8 @@ module gse_cluster_tb;
       return 1;
     if (limit <= 1)
       return 2;
+    if (limit == 255)
+      return NO_REFERENCE;
     $fatal(1, "no expected results for expansion limit %0d", limit);
     return 0;
   endfunction
@@ -329,16 +353,22 @@ module gse_cluster_tb;
 
   // Reset windows. Edges are counted in the domain's own clock from a pin
   // change, edge 1 being the first that sees the new level. Part 0 is the
-  // top's own ports and part e + 1 the row ports of engine e, whose reset
-  // is piped east one stage for each engine position. The reset of part p
-  // takes effect at edge 3 + p or 4 + p with the pin low and ends at edge
-  // 3 + p or 4 + p after it rises.
+  // top's own ports and part e + 1 the row ports of engine e. Every part
+  // takes the core reset from the synchronizer at the same edge, and the
+  // engines register it once more, so the top's ports are low from edge 4
+  // after the pin falls to edge 3 after it rises, and the row ports of every
+  // engine from edge 5 to edge 4. Each bound moves one edge later where the
+  // synchronizer takes that change late.
   localparam int PARTS = ENGINES + 1;
 
   int core_since_fall;
   int core_since_rise;
   int csr_since_fall;
   int csr_since_rise;
+  int csr_low_edges;
+  bit csr_window_reached;
+  bit core_fall_late;
+  bit core_rise_late;
   bit last_csr_phase;
 
   function automatic void count_edges(input logic pin, inout int since_fall, inout int since_rise);
@@ -356,17 +386,39 @@ module gse_cluster_tb;
     end
   endfunction
 
-  // the ports of a part must be quiet from edge 5 + p low to edge 3 + p high
+  function automatic int part_delay(input int part);
+    return part == 0 ? 0 : 1;
+  endfunction
+
+  // first edge after the fall with the part's ports held low
+  function automatic int core_quiet_first(input int part);
+    return 4 + part_delay(part) + int'(core_fall_late);
+  endfunction
+
+  // first edge after the rise at which the part's ports may be high
+  function automatic int core_open_first(input int part);
+    return 4 + part_delay(part) + int'(core_rise_late);
+  endfunction
+
   function automatic bit core_quiet(input int part);
-    return core_since_fall >= 5 + part && (core_since_rise == 0 || core_since_rise <= 3 + part);
+    return core_since_fall >= core_quiet_first(part)
+           && (core_since_rise == 0 || core_since_rise < core_open_first(part));
   endfunction
 
+  // The csr ports are low from csr_clk edge 4 after the pin falls through
+  // edge 3 after it rises. The bench counts the csr_clk edges that csr_phase
+  // shows, and it shows none inside a core reset, although csr_clk runs on
+  // there while the csr reset is asserted. Such a clock has passed its edge
+  // 4, or edge 3 where the csr reset started it, by core_clk edge 7 after the
+  // pin fell, so the window also starts there.
   function automatic bit csr_quiet();
-    return csr_since_fall >= 5 && (csr_since_rise == 0 || csr_since_rise <= 3);
+    return csr_window_reached && (csr_since_rise == 0 || csr_since_rise <= 3);
   endfunction
 
-  // A transfer held through a release must complete in the first cycle after
-  // the reset ends, at edge 4 + p or 5 + p after the pin rose.
+  // A query held through a release must be accepted at the first edge at
+  // which the top's ports may be high again. A row may wait one edge more,
+  // because an engine opens row_ready from a register that its reset clears
+  // and accepts a row at most every second cycle.
   localparam int PORT_QUERY = 0;
   localparam int PORT_ROW = 1;
   localparam int PORT_CSR_EDGE = 2;
@@ -384,43 +436,42 @@ module gse_cluster_tb;
 
   function automatic void check_releases();
     string what;
+    int first;
     if (core_since_rise == 1)
       release_checked = '{default: 0};
     for (int part = 0; part < PARTS; part++) begin
       what = part == 0 ? "query" : $sformatf("row of engine %0d", part - 1);
-      if (core_since_rise == 3 + part)
+      first = core_open_first(part);
+      if (core_since_rise == first - 1)
         release_held[part] = part_valid(part);
-      if (release_held[part] && (core_since_rise == 4 + part || core_since_rise == 5 + part)
-          && part_transfer(part)) begin
-        release_held[part] = 1'b0;
+      if (release_held[part] && core_since_rise >= first && part_transfer(part)) begin
         release_checked[part == 0 ? PORT_QUERY : PORT_ROW]++;
+        release_held[part] = 1'b0;
       end
-      if (release_held[part] && core_since_rise == 5 + part) begin
-        fail($sformatf("%s held through a core reset not accepted at edge %0d or %0d after the pin rose", what,
-                       4 + part, 5 + part));
+      if (release_held[part] && core_since_rise == first + int'(part != 0)) begin
+        fail($sformatf("%s held through a core reset not accepted by edge %0d after the pin rose", what,
+                       first + int'(part != 0)));
         release_held[part] = 1'b0;
       end
     end
-    if (core_since_rise == 4 || core_since_rise == 5) begin
-      if (csr_phase && release_checked[PORT_CSR_EDGE] == 0)
-        release_checked[PORT_CSR_EDGE] = int'(core_since_rise);
-      if (core_since_rise == 5 && release_checked[PORT_CSR_EDGE] == 0)
-        fail("no csr_clk rising edge at edge 4 or 5 after the core reset pin rose");
+
+    // the first edge after the top's release is a csr_clk rising edge
+    first = core_open_first(0);
+    if (core_since_rise == first) begin
+      if (csr_phase)
+        release_checked[PORT_CSR_EDGE] = first;
+      else
+        fail($sformatf("no csr_clk rising edge at edge %0d after the core reset pin rose", first));
     end
-    if (core_since_rise >= 7 && csr_phase == last_csr_phase)
+    if (core_since_rise > first && csr_phase == last_csr_phase)
       fail($sformatf("csr_phase %b in two consecutive cycles", csr_phase));
   endfunction
 
-  // Every core port of the cluster lies in its part's reset from edge 3 + p
-  // after the pin falls, the earliest edge at which the reset takes effect
-  // there, to edge 4 + p after it rises, the latest at which it ends.
-  function automatic bit core_resetting(input int part);
-    return core_since_fall >= 3 + part && (core_since_rise == 0 || core_since_rise <= 4 + part);
-  endfunction
-
   // A valid that the design raises is held with its payload until the
-  // transfer. The rule is not applied at an edge at which the source may be
-  // in reset. The row request ports of the cluster are those of the engines.
+  // transfer. The rule is not applied at an edge at which the port is held
+  // low by its reset, which is also the first edge at which the source may
+  // be in reset. The row request ports of the cluster are those of the
+  // engines.
   localparam int HOLD_RESULT = 0;
   localparam int HOLD_REQUEST = 1;
   localparam int HOLD_WRITE_RESPONSE = 1 + ENGINES;
@@ -447,19 +498,18 @@ module gse_cluster_tb;
 
   function automatic void check_core_holds();
     check_hold(HOLD_RESULT, "result port", result_valid, result_ready, {result_id, result_index, result_distance},
-               core_resetting(0));
+               core_quiet(0));
     for (int e = 0; e < ENGINES; e++)
       check_hold(HOLD_REQUEST + e, $sformatf("row request port of engine %0d", e), row_req_valid[e], row_req_ready[e],
-                 448'(row_req_data[26*e +: 26]), core_resetting(e + 1));
+                 448'(row_req_data[26*e +: 26]), core_quiet(e + 1));
   endfunction
 
-  // at csr_clk edges, from the csr reset taking effect to the edge after it ends
+  // at csr_clk edges
   function automatic void check_csr_holds();
-    bit excused;
-    excused = csr_since_fall >= 3 && (csr_since_rise == 0 || csr_since_rise <= 4);
-    check_hold(HOLD_WRITE_RESPONSE, "axi4-lite write response", axil_bvalid, axil_bready, 448'(axil_bresp), excused);
+    check_hold(HOLD_WRITE_RESPONSE, "axi4-lite write response", axil_bvalid, axil_bready, 448'(axil_bresp),
+               csr_quiet());
     check_hold(HOLD_READ_RESPONSE, "axi4-lite read response", axil_rvalid, axil_rready, 448'({axil_rresp, axil_rdata}),
-               excused);
+               csr_quiet());
   endfunction
 
   function automatic longint holds_checked();
@@ -488,17 +538,33 @@ module gse_cluster_tb;
   // port monitor
   always @(posedge core_clk) begin
     count_edges(core_rst_n, core_since_fall, core_since_rise);
-    if (csr_phase)
-      count_edges(csr_rst_n, csr_since_fall, csr_since_rise);
+    if (core_since_fall == 1)
+      core_fall_late = core_late_fall;
+    if (core_since_rise == 1)
+      core_rise_late = core_late_rise;
+    csr_low_edges = csr_rst_n ? 0 : csr_low_edges + 1;
+    if (csr_low_edges == 1) begin
+      csr_since_fall = 0;
+      csr_since_rise = 0;
+      csr_window_reached = 1'b0;
+    end
+    if (csr_phase && !csr_rst_n)
+      csr_since_fall++;
+    if (csr_phase && csr_rst_n && csr_since_rise < 1000000)
+      csr_since_rise++;
+    if (csr_low_edges >= 7 || csr_since_fall >= 4)
+      csr_window_reached = 1'b1;
 
-    // bench state follows each part into reset
-    if (core_since_fall == 5 && core_since_rise <= 3)
+    // Bench state follows each part into reset at the first edge at which its
+    // ports are low. Queries that an engine has started are lost with it, and
+    // so are those still on their way to an engine.
+    if (core_since_fall == core_quiet_first(0) && core_quiet(0))
       clear_results();
-    for (int e = 0; e < ENGINES; e++)
-      if (core_since_fall == 6 + e && core_since_rise <= 4 + e)
+    if (core_since_fall == core_quiet_first(1) && core_quiet(1)) begin
+      for (int e = 0; e < ENGINES; e++)
         clear_engine(e);
-    if (core_since_fall == 5 + ENGINES && core_since_rise <= 3 + ENGINES)
       clear_waiting();
+    end
 
     if (judging) begin
       if (csr_phase) begin
@@ -534,9 +600,9 @@ module gse_cluster_tb;
     if (csr_quiet() && (axil_awready || axil_wready || axil_bvalid || axil_arready || axil_rvalid))
       fail($sformatf("axi4-lite ready or valid high in reset at csr_clk edge %0d %s: awready %b wready %b bvalid %b arready %b rvalid %b",
                      csr_since_rise == 0 ? csr_since_fall : csr_since_rise,
-                     csr_since_rise == 0 ? "with csr_rst_n low" : "after csr_rst_n rose",
+                     csr_since_rise == 0 ? string'("with csr_rst_n low") : string'("after csr_rst_n rose"),
                      axil_awready, axil_wready, axil_bvalid, axil_arready, axil_rvalid));
-    if (csr_since_fall == 5 && csr_since_rise <= 3) begin
+    if (csr_quiet()) begin
       writes_owed = 0;
       reads_owed = 0;
     end
@@ -564,9 +630,6 @@ module gse_cluster_tb;
     end
   endfunction
 
-  // Results leave through the top, whose reset takes effect first. Queries
-  // that an engine has started are lost with that engine, and queries still
-  // on their way to an engine may start there until its reset takes effect.
   function automatic void clear_results();
     for (int e = 0; e < ENGINES; e++) begin
       total_expansions[e] = 0;
@@ -710,6 +773,8 @@ module gse_cluster_tb;
           fail($sformatf("result for query %0d (ID %04h), which a core reset removed", index, result_id));
         else if (state[index] != STARTED)
           fail($sformatf("result for query %0d (ID %04h) before its first row request", index, result_id));
+        else if (query_choice[index] == NO_REFERENCE)
+          fail($sformatf("result for query %0d (ID %04h), which has no expected result", index, result_id));
         else begin
           if (query_requests[index] != expected_expansions(index) || query_rows[index] != expected_expansions(index))
             fail($sformatf("query %0d finished after %0d requests and %0d rows, the model expands %0d",
@@ -888,10 +953,11 @@ module gse_cluster_tb;
   endtask
 
   // resets
-  task automatic reset_both(input int core_cycles, input int csr_cycles_after);
+  task automatic reset_both(input int core_cycles, input int csr_cycles_after, input int csr_delay = 0);
     core_rst_n <= 1'b0;
+    cycles(csr_delay);
     csr_rst_n <= 1'b0;
-    cycles(core_cycles);
+    cycles(core_cycles - csr_delay);
     core_rst_n <= 1'b1;
     cycles(csr_cycles_after);
     csr_rst_n <= 1'b1;
@@ -1009,7 +1075,7 @@ module gse_cluster_tb;
   // Called just after a core reset pin rose. The monitor checks every
   // transfer held through the release; this makes sure that one was.
   task automatic check_first_cycle(input string what, input int port);
-    cycles(6 + PARTS);
+    cycles(8);
     if (release_checked[port] == 0)
       fail($sformatf("%s: nothing was held through the release of the core reset", what));
   endtask
@@ -1017,8 +1083,13 @@ module gse_cluster_tb;
   // workload
   task automatic run_workload();
     real rate;
+    int fixed_latency;
     start("workload", 1'b0, 80000);
-    memories(20, 28, 1'b1, 0, 0);
+    // +latency=L gives every graph memory one fixed latency (run latency-1)
+    if ($value$plusargs("latency=%d", fixed_latency))
+      memories(fixed_latency, fixed_latency, 1'b1, 0, 0);
+    else
+      memories(20, 28, 1'b1, 0, 0);
     check_register(EXPANSION_LIMIT, 32'h20, OKAY);
     send(query_count, 0);
     while (!window_done) begin
@@ -1185,13 +1256,6 @@ module gse_cluster_tb;
     check_counters();
   endtask
 
-  function automatic int lowest_engine(input logic [ENGINES-1:0] bits);
-    for (int e = 0; e < ENGINES; e++)
-      if (bits[e])
-        return e;
-    return 0;
-  endfunction
-
   function automatic longint rows_seen();
     longint total;
     total = 0;
@@ -1322,7 +1386,6 @@ module gse_cluster_tb;
     logic [1:0] response;
     bit done;
     longint normal_read;
-    int engine;
     start("workload", 1'b0, 80000);
     memories(10, 20, 1'b1, 10, 10);
     sink_stall <= 10;
@@ -1399,17 +1462,16 @@ module gse_cluster_tb;
         check_first_cycle("query held through a reset accepted", PORT_QUERY);
       wait_idle();
 
-      // row request port, ready rises as the reset takes effect at that engine
+      // row request port, ready rises as the reset takes effect at the engines
       keep_rows(1'b1);
       hold_requests(1'b1);
       send(source_index + 1, 0);
       while (row_req_valid == '0)
         @(negedge core_clk);
-      engine = lowest_engine(row_req_valid);
       for (int step = 0; step < 20; step++) begin
         if (step == offset)
           core_rst_n <= 1'b0;
-        if (step == 5 + engine)
+        if (step == 5)
           hold_requests(1'b0);
         if (step == offset + 8)
           core_rst_n <= 1'b1;
@@ -1423,12 +1485,9 @@ module gse_cluster_tb;
       send(source_index + 1, 0);
       while (memory_rows_pending() == 0)
         @(negedge core_clk);
-      for (int e = 0; e < ENGINES; e++)
-        if (memory_pending[e] != 0)
-          engine = e;
       cycles(10);
       core_rst_n <= 1'b0;
-      cycles(offset + engine);
+      cycles(offset);
       memories(8, 8, 1'b0, 0, 0);
       cycles(8 - offset);
       core_rst_n <= 1'b1;
@@ -1604,17 +1663,39 @@ module gse_cluster_tb;
     wait_idle();
     check_counters();
 
-    // core alone, csr alone and both, in mid-traffic
-    for (int kind = 0; kind < 3; kind++) begin
+    // Core alone, csr alone and both, in mid-traffic. In the last, the csr pin
+    // falls after csr_clk has stopped for the core reset and starts it again,
+    // and the core reset ends on the phase at which csr_clk passes two
+    // consecutive core_clk pulses. With both, a write response waits behind
+    // bready, so that the AXI4-Lite port shows whether the csr reset took
+    // effect inside the core reset.
+    for (int kind = 0; kind < 4; kind++) begin
       new_round(32);
       send(query_count, 0);
       cycles(60);
-      if (kind == 0)
+      if (kind == 0) begin
         reset_core(8);
-      else if (kind == 1)
+      end else if (kind == 1) begin
         reset_csr(4);
-      else
-        reset_both(8, 12);
+      end else begin
+        axil_response_hold <= 1'b1;
+        fork
+          u_axil.write(EXPANSION_LIMIT, 32'h20, 4'hf, response, done);
+          begin
+            while (!axil_bvalid)
+              @(negedge core_clk);
+            if (kind == 2)
+              reset_both(8, 12);
+            else
+              reset_both(9, 12, 4);
+            axil_abandon <= 1'b1;
+          end
+        join
+        axil_abandon <= 1'b0;
+        axil_response_hold <= 1'b0;
+        if (done)
+          fail("a write response held through both resets was given");
+      end
       wait_sent(query_count);
       wait_idle();
       check_register(EXPANSION_LIMIT, 32'h20, OKAY);
@@ -1692,6 +1773,165 @@ module gse_cluster_tb;
     end
   endtask
 
+  // Core reset of the minimum length while row requests wait inside engine 5,
+  // whose graph memory answers after 150 cycles and is reset by the same pin.
+  // A request of a cleared query that the memory took after its reset would
+  // come back as the row of a new query in the same slot, or as a stale row.
+  bit cleared_watch;
+  int cleared_watch_rise;
+
+  always @(posedge core_clk) begin
+    cleared_watch_rise = core_rst_n ? cleared_watch_rise + 1 : 0;
+    if (cleared_watch && core_rst_n)
+      for (int e = 0; e < ENGINES; e++)
+        if (row_req_valid[e] && row_req_ready[e] && index_of_entry.exists(int'(row_req_data[26*e +: 20]))
+            && state[index_of_entry[int'(row_req_data[26*e +: 20])]] == LOST)
+          fail($sformatf("engine %0d sends a request of a query that the core reset cleared (slot %0d, node %05h) at edge %0d after the pin rose, and the graph memory, out of its reset, takes it",
+                         e, row_req_data[26*e+20 +: 6], row_req_data[26*e +: 20], cleared_watch_rise));
+  end
+
+  task automatic run_min_reset();
+    int stop;
+    int lost_before;
+    int done_before;
+    start("workload", 1'b0, 80000);
+    write_register(CONTROL, 32'h20, OKAY);
+    memory_latency_min[5] <= 150;
+    memory_latency_max[5] <= 150;
+    memory_out_of_order[5] <= 1'b0;
+    cleared_watch = 1'b1;
+
+    // the synchronizer takes the fall late in rounds 1 and 3, the rise in rounds 2 and 3
+    for (int round = 0; round < 4; round++) begin
+      write_register(EXPANSION_LIMIT, 32'd255, OKAY);
+      current_choice = limit_choice(255);
+      lost_before = lost_count;
+      done_before = done_count;
+      memory_request_hold[5] <= 1'b1;
+      stop = source_index + 16;
+      send(stop, 0);
+      wait_sent(stop);
+      cycles(40 + int'($urandom_range(3)));
+      if (!row_req_valid[5])
+        fail($sformatf("round %0d: no row request waits in engine 5", round));
+
+      // pin low at edges 1 to 8, row_req_ready[5] high from edge 6 on
+      core_rst_n <= 1'b0;
+      core_late_fall <= round[0];
+      cycles(4);
+      memory_request_hold[5] <= 1'b0;
+      cycles(4);
+      core_rst_n <= 1'b1;
+      core_late_rise <= round[1];
+
+      // new queries from edge 12, under a limit with expected results
+      cycles(3);
+      current_choice = limit_choice(32);
+      stop = source_index + 16;
+      send(stop, 0);
+      write_register(EXPANSION_LIMIT, 32'd32, OKAY);
+      wait_sent(stop);
+      wait_idle();
+      if (lost_count - lost_before != 16 || done_count - done_before != 16)
+        fail($sformatf("round %0d: the reset removed %0d queries and %0d returned after it, expected 16 and 16", round,
+                       lost_count - lost_before, done_count - done_before));
+      if (total_stale[5] != 0)
+        fail($sformatf("round %0d: engine 5 took %0d stale rows after the reset", round, total_stale[5]));
+      check_register(counter_address(5, 4), 32'h0, OKAY);
+    end
+    cleared_watch = 1'b0;
+    check_counters();
+  endtask
+
+  // Power-up: both pins low from time zero, the core pin for 8 cycles and the
+  // csr pin for 12 to 15 more, with every valid of the master low and bready
+  // and rready high from the start. At no csr_clk rising edge that csr_phase
+  // shows before the first access after the csr reset is accepted may a
+  // response be given, nor a ready be high before the csr reset ends. The
+  // master sees csr_clk only through the csr_phase port, which is low inside
+  // the core reset and, like the handshakes, undefined before core_clk edge
+  // 4, so edges 1 to 3 are only reported. power_up_strict judges them too and
+  // stays a listed miss, since registers that no reset has reached yet drive
+  // csr_phase and the handshakes there.
+  bit power_watch;
+  bit power_strict;
+  int power_edge;
+  int power_csr_open;
+
+  always @(posedge core_clk)
+    if (power_watch) begin
+      power_edge++;
+      if (csr_phase)
+        power_csr_open = csr_rst_n ? power_csr_open + 1 : 0;
+      if (power_edge <= 3 && !power_strict) begin
+        if (csr_phase || axil_awready || axil_wready || axil_bvalid || axil_arready || axil_rvalid)
+          $display("power-up: core_clk edge %0d, where csr_phase and the axi4-lite port are undefined: csr_phase %b awready %b wready %b bvalid %b arready %b rvalid %b",
+                   power_edge, csr_phase, axil_awready, axil_wready, axil_bvalid, axil_arready, axil_rvalid);
+      end
+      else if (csr_phase && (axil_bvalid || axil_rvalid
+                             || (power_csr_open < 4 && (axil_awready || axil_wready || axil_arready))))
+        fail($sformatf("axi4-lite port at the csr_clk rising edge of core_clk edge %0d after power-up%s: awready %b wready %b bvalid %b arready %b rvalid %b",
+                       power_edge, power_edge <= 3 ? string'(", where csr_phase and the port are undefined") : string'(""),
+                       axil_awready, axil_wready, axil_bvalid, axil_arready, axil_rvalid));
+      else if (!csr_phase && power_csr_open < 4
+               && (axil_awready || axil_wready || axil_bvalid || axil_arready || axil_rvalid))
+        $display("power-up: axi4-lite port at core_clk edge %0d, where csr_phase shows no csr_clk edge: awready %b wready %b bvalid %b arready %b rvalid %b",
+                 power_edge, axil_awready, axil_wready, axil_bvalid, axil_arready, axil_rvalid);
+      if (csr_phase && axil_arvalid && axil_arready)
+        power_watch = 1'b0;
+    end
+
+  task automatic run_power_up();
+    logic [31:0] data;
+    logic [1:0] response;
+    bit done;
+    longint release_edge;
+    longint accepted_after;
+    longint normal_read;
+    int csr_extra;
+    watchdog_cycles = 40000;
+    load_case("directed", 1'b1);
+    memories(1, 30, 1'b1, 20, 20);
+    csr_extra = int'($urandom_range(3));
+
+    // Both pins have been low since time zero. The core domain's rules hold
+    // from the edge at which the top is in reset.
+    while (power_edge < 3)
+      @(negedge core_clk);
+    judging = 1'b1;
+    while (power_edge < 8)
+      @(negedge core_clk);
+    core_rst_n <= 1'b1;
+    cycles(12 + csr_extra);
+
+    // a read waits through the release
+    csr_rst_n <= 1'b1;
+    release_edge = u_axil.csr_edges;
+    u_axil.read(CONTROL, data, response, done);
+    accepted_after = u_axil.read_accept_edge + 1 - release_edge;
+    if (!done || data !== 32'h3f || response !== OKAY)
+      fail($sformatf("first read after power-up returned %08h (%b)", data, response));
+    if (power_watch)
+      fail("the first read after power-up was not seen accepted");
+    $asserton;
+    u_axil.read(EXPANSION_LIMIT, data, response, done);
+    normal_read = u_axil.read_accept_edge - u_axil.read_start_edge;
+    if (!done || data !== 32'h20 || response !== OKAY)
+      fail($sformatf("read of EXPANSION_LIMIT after power-up returned %08h (%b)", data, response));
+    if (accepted_after < 4 || accepted_after > 4 + normal_read)
+      fail($sformatf("the read held through the power-up release was accepted %0d csr_clk edges after the pin rose",
+                     accepted_after));
+    $display("power-up: csr_rst_n rose %0d cycles after core_rst_n, first read accepted at csr_clk edge %0d after it",
+             12 + csr_extra, accepted_after);
+
+    new_round(32);
+    check_counters();
+    send(query_count, 20);
+    wait_sent(query_count);
+    wait_idle();
+    check_counters();
+  endtask
+
   task automatic run_test(input string name);
     case (name)
       "workload": run_workload();
@@ -1703,6 +1943,9 @@ module gse_cluster_tb;
       "core_reset": run_core_reset();
       "csr_reset": run_csr_reset();
       "reset_length": run_reset_length();
+      "min_reset": run_min_reset();
+      "power_up": run_power_up();
+      "power_up_strict": run_power_up();
       default: fail({"unknown test ", name});
     endcase
   endtask
@@ -1725,6 +1968,8 @@ module gse_cluster_tb;
     core_since_rise = 0;
     csr_since_fall = 0;
     csr_since_rise = 0;
+    csr_low_edges = 0;
+    csr_window_reached = 1'b0;
     last_csr_phase = 1'b0;
     release_held = '{default: 1'b0};
     release_checked = '{default: 0};
@@ -1739,6 +1984,20 @@ module gse_cluster_tb;
     sink_period = 1;
     axil_abandon = 1'b0;
     axil_response_hold = 1'b0;
+    core_late_fall = 1'b0;
+    core_late_rise = 1'b0;
+    core_fall_late = 1'b0;
+    core_rise_late = 1'b0;
+    cleared_watch = 1'b0;
+    cleared_watch_rise = 0;
+    power_edge = 0;
+    power_csr_open = 0;
+    verbose = $test$plusargs("verbose");
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    axil_ready_from_start = test_name == "power_up" || test_name == "power_up_strict";
+    power_watch = axil_ready_from_start;
+    power_strict = test_name == "power_up_strict";
     window_open = 1'b0;
     window_done = 1'b0;
     window_rows = 0;
@@ -1770,9 +2029,6 @@ module gse_cluster_tb;
     for (int e = 0; e < ENGINES; e++)
       clear_engine(e);
     new_round(32);
-    verbose = $test$plusargs("verbose");
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
     run_test(test_name);
     finish_run();
   end

@@ -31,17 +31,22 @@ module gse_graph_memory
   logic [25:0] queue_request [$];
   longint queue_due [$];
   longint cycle;
+  logic ready_q;
 
   assign pending = queue_request.size() + int'(row_valid);
 
   // request side
+  // The pin gates ready, so no request is taken while it is low, and the
+  // first edge that sees it high again may take one.
+  assign row_req_ready = ready_q && (core_rst_n || keep_through_reset);
+
   always @(posedge core_clk) begin
-    if (!core_rst_n && !keep_through_reset)
-      row_req_ready <= 1'b0;
-    else if (request_hold_low)
-      row_req_ready <= 1'b0;
+    if (request_hold_low)
+      ready_q <= 1'b0;
+    else if (!core_rst_n && !keep_through_reset)
+      ready_q <= 1'b1;
     else
-      row_req_ready <= ($urandom_range(99) >= request_stall_percent);
+      ready_q <= ($urandom_range(99) >= request_stall_percent);
   end
 
   // row side
@@ -91,7 +96,7 @@ module gse_graph_memory
   initial begin
     cycle = 0;
     row_valid = 1'b0;
-    row_req_ready = 1'b0;
+    ready_q = 1'b0;
     row_data = '0;
   end
 

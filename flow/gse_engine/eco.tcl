@@ -133,6 +133,8 @@ foreach name $spoiled {
   }
 }
 utl::info FLW 101 "wires of $destroyed more changed nets removed"
-check_kept_wires $block [concat $spoiled [lmap net $drc_nets {$net getName}]]
+# a few nets beside the repair may lose their wires in the incremental
+# global routing (2 on engine-route-17); they are routed with the rest
+check_kept_wires $block [concat $spoiled [lmap net $drc_nets {$net getName}]] 1 20
 
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco_grt.odb

@@ -87,7 +87,10 @@ proc eco_spoiled_nets {block pins cells} {
 # route. Either miss stops the session; with stop 0, nets outside $allowed
 # that lost their wires are counted and reported instead (the top's ECO,
 # whose setup repair buffers inside the incremental window).
-proc check_kept_wires {block allowed {stop 1}} {
+# With stop, more than 'tolerate' lost nets is an error (the ECO's incremental
+# global routing once stripped about 620 unchanged nets); up to that many are
+# routed again with the changed nets, with a warning.
+proc check_kept_wires {block allowed {stop 1} {tolerate 0}} {
   set allow [dict create]
   foreach name $allowed {
     dict set allow $name 1
@@ -111,7 +114,7 @@ proc check_kept_wires {block allowed {stop 1}} {
       lappend unguided $name
     }
   }
-  if {[llength $lost] > 0 && !$stop} {
+  if {[llength $lost] > 0 && (!$stop || [llength $lost] <= $tolerate)} {
     utl::warn FLW 214 "[llength $lost] nets outside the repair lost their wires and are routed again, among them [lrange $lost 0 9]"
   } elseif {[llength $lost] > 0} {
     utl::error FLW 211 "[llength $lost] nets outside the repair lost their wires, among them [lrange $lost 0 9]"

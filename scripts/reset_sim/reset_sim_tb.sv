@@ -118,13 +118,23 @@ module reset_sim_tb;
   logic [1:0] shown;
   string      control_name [Controls];
 
-  // Part p is 0 for the top's own ports and e + 1 for the row ports of
-  // engine e. At power-up a part's outputs are checked from the edge 5 + p
-  // after the pin falls, where the part's reset has taken effect.
+  // At power-up each output is checked from the first edge at which its
+  // reset holds it low: edge 4 after the pin falls for the top's own core
+  // ports and edge 5 for the row ports of every engine. The AXI4-Lite
+  // handshakes are checked from edge 4 at the csr_clk edges that csr_phase
+  // shows, the only ones at which a master samples them, and at every edge
+  // after the csr release. The responses' codes are checked from the csr
+  // release on.
   logic   armed;
   integer power_fall;
   integer power_rise;
-  integer control_part [Controls];
+  integer control_known [Controls];
+
+  // from core_clk edge 4 after power-up, no AXI4-Lite response until an
+  // access is accepted after the csr reset, and no ready before csr_clk edge
+  // 4 after the csr release, with bready and rready high all the while
+  logic   power_watch;
+  integer power_open;
 
   always @* begin
     control_value[0] = {1'b0, csr_phase};
@@ -160,7 +170,7 @@ module reset_sim_tb;
     end
     for (int c = 0; c < Controls; c++) begin
       control_core[c] = !(c >= 3 && c <= 9);
-      control_part[c] = c >= 10 ? (c - 10) % Engines + 1 : 0;
+      control_known[c] = c >= 10 ? 5 : c == 6 || c == 9 ? MaxCycles : 4;
       control_wide[c] = c == 6 || c == 9;
       control_unknown[c] = 0;
       control_last_unknown[c] = -1;
@@ -170,6 +180,47 @@ module reset_sim_tb;
 
   integer failures;
   integer reports;
+
+  // csr_clk at a core release
+  // Where csr_clk runs inside a core reset, it passes two consecutive
+  // core_clk pulses at the release. Both csr reset stages must then be a
+  // known 0 at both pulses, or csr_clk paths get one core_clk period. A pulse
+  // of an unknown csr_clk is not counted.
+  integer double_pulses;
+  integer csr_release_after;
+  logic   pulsed;
+  logic   last_pulsed;
+  logic   stage_at_pulse;
+  logic   reset_at_pulse;
+  logic   last_stage_at_pulse;
+  logic   last_reset_at_pulse;
+
+  always @(posedge dut.csr_clk) begin
+    if (dut.csr_clk === 1'b1) begin
+      pulsed = 1'b1;
+      stage_at_pulse = dut.csr_stage_reset_n;
+      reset_at_pulse = dut.csr_reset_n;
+    end
+  end
+
+  always @(negedge core_clk) begin
+    if (pulsed && last_pulsed) begin
+      double_pulses = double_pulses + 1;
+      if (last_stage_at_pulse !== 1'b0 || last_reset_at_pulse !== 1'b0 || stage_at_pulse !== 1'b0
+          || reset_at_pulse !== 1'b0) begin
+        failures = failures + 1;
+        if (reports < ReportLimit) begin
+          $display("FAIL cycle %0d: csr_clk passed two consecutive core_clk pulses, csr_stage_reset_n %b then %b, csr_reset_n %b then %b",
+                   cycle, last_stage_at_pulse, stage_at_pulse, last_reset_at_pulse, reset_at_pulse);
+          reports = reports + 1;
+        end
+      end
+    end
+    last_pulsed = pulsed;
+    last_stage_at_pulse = stage_at_pulse;
+    last_reset_at_pulse = reset_at_pulse;
+    pulsed = 1'b0;
+  end
 
   // traffic state
   logic   traffic;
@@ -345,7 +396,7 @@ module reset_sim_tb;
 
     // unknown control outputs
     for (int c = 0; c < Controls; c++) begin
-      checked = armed || control_core[c] && cycle >= power_fall + 4 + control_part[c];
+      checked = armed || cycle + 1 >= power_fall + control_known[c] && (control_core[c] || csr_phase === 1'b1);
       if ($isunknown(control_value[c])) begin
         if (checked) begin
           control_unknown[c] = control_unknown[c] + 1;
@@ -421,6 +472,8 @@ module reset_sim_tb;
       axil_awvalid = 1'b0;
       axil_wvalid = 1'b0;
       axil_arvalid = 1'b0;
+      axil_bready = 1'b1;
+      axil_rready = 1'b1;
     end else if (csr_edge_next) begin
       if (write_fire) begin
         axil_awvalid = 1'b0;
@@ -476,6 +529,24 @@ module reset_sim_tb;
     bresp_fire = csr_edge_next && axil_bready && axil_bvalid === 1'b1;
     read_fire = csr_edge_next && axil_arvalid && axil_arready === 1'b1;
     rdata_fire = csr_edge_next && axil_rready && axil_rvalid === 1'b1;
+
+    if (power_watch && csr_edge_next && cycle + 1 >= power_fall + 4) begin
+      if (csr_rst_n) begin
+        power_open = power_open + 1;
+      end
+      if (axil_bvalid === 1'b1 || axil_rvalid === 1'b1
+          || power_open < 4 && (axil_awready === 1'b1 || axil_wready === 1'b1 || axil_arready === 1'b1)) begin
+        failures = failures + 1;
+        if (reports < ReportLimit) begin
+          $display("FAIL cycle %0d: AXI4-Lite handshake after power-up before the first access, awready %b wready %b bvalid %b arready %b rvalid %b",
+                   cycle + 1, axil_awready, axil_wready, axil_bvalid, axil_arready, axil_rvalid);
+          reports = reports + 1;
+        end
+      end
+      if (write_fire || read_fire) begin
+        power_watch = 1'b0;
+      end
+    end
   end
 
   always @(posedge core_clk) begin
@@ -495,11 +566,19 @@ module reset_sim_tb;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
+    if (!$value$plusargs("csr_release_after=%d", csr_release_after)) begin
+      csr_release_after = 12;
+    end
+    double_pulses = 0;
+    pulsed = 1'b0;
+    last_pulsed = 1'b0;
     cycle = 0;
     ports_report = 1'b0;
     csr_edges = 0;
     csr_edge_next = 1'b0;
     armed = 1'b0;
+    power_watch = 1'b1;
+    power_open = 0;
     power_fall = MaxCycles;
     power_rise = MaxCycles;
     failures = 0;
@@ -541,10 +620,10 @@ module reset_sim_tb;
     axil_wvalid = 1'b0;
     axil_wdata = '0;
     axil_wstrb = '0;
-    axil_bready = 1'b0;
+    axil_bready = 1'b1;
     axil_arvalid = 1'b0;
     axil_araddr = '0;
-    axil_rready = 1'b0;
+    axil_rready = 1'b1;
     row_req_ready = '0;
     row_valid = '0;
     row_data = '0;
@@ -614,7 +693,9 @@ module reset_sim_tb;
 
     // core resets in quick succession, every second one after result
     // back-pressure that ends up to seven cycles before the pin falls, so
-    // the reset meets results, loads and row requests on their way
+    // the reset meets results, loads and row requests on their way; the
+    // first back-pressure is long enough to fill the result chain up to
+    // engine 5, whose result waits only then
     queries_before = queries_accepted;
     results_before = results_taken;
     rows_before = rows_accepted;
@@ -622,7 +703,7 @@ module reset_sim_tb;
     reads_before = reads_done;
     for (int r = 0; r < RepeatedResets; r++) begin
       sink_hold = r % 2 == 0;
-      wait_cycles(8 + (r * 13) % 60 + 60 * (1 - r % 2) - r / 2 % 8);
+      wait_cycles(8 + (r * 13) % 60 + 60 * (1 - r % 2) - r / 2 % 8 + (r == 0 ? 200 : 0));
       sink_hold = 1'b0;
       wait_cycles(r / 2 % 8);
       core_rst_n = 1'b0;
@@ -632,6 +713,26 @@ module reset_sim_tb;
     $display("RESET core %0d times in succession, last released at cycle %0d", RepeatedResets, cycle);
     wait_cycles(TrafficCycles);
     segment("core repeated", queries_before, results_before, rows_before, writes_before, reads_before);
+
+    // The csr pin falls after csr_clk has stopped for a core reset and starts
+    // it again, and the core reset ends on the phase at which csr_clk passes
+    // two consecutive core_clk pulses. +csr_release_after=N shortens the csr
+    // reset after the core release, below 12 against the integration rule.
+    queries_before = queries_accepted;
+    results_before = results_taken;
+    rows_before = rows_accepted;
+    writes_before = writes_done;
+    reads_before = reads_done;
+    core_rst_n = 1'b0;
+    wait_cycles(4);
+    csr_rst_n = 1'b0;
+    wait_cycles(5);
+    core_rst_n = 1'b1;
+    wait_cycles(csr_release_after);
+    csr_rst_n = 1'b1;
+    $display("RESET csr inside core, core released at cycle %0d, csr at cycle %0d", cycle - csr_release_after, cycle);
+    wait_cycles(TrafficCycles);
+    segment("csr inside core", queries_before, results_before, rows_before, writes_before, reads_before);
 
     for (int c = 0; c < Controls; c++) begin
       if (control_settle[c] >= 0) begin
@@ -646,8 +747,13 @@ module reset_sim_tb;
     for (int e = 0; e < Engines; e++) begin
       failures = failures + ports_failed[e];
     end
-    $display("TOTALS cycles %0d queries %0d row_requests %0d rows %0d results %0d writes %0d reads %0d",
-             cycle, queries_accepted, requests_taken, rows_accepted, results_taken, writes_done, reads_done);
+    $display("TOTALS cycles %0d queries %0d row_requests %0d rows %0d results %0d writes %0d reads %0d double_csr_pulses %0d",
+             cycle, queries_accepted, requests_taken, rows_accepted, results_taken, writes_done, reads_done,
+             double_pulses);
+    if (double_pulses == 0) begin
+      $display("FAIL no double csr_clk pulse was checked");
+      failures = failures + 1;
+    end
     if (failures == 0) begin
       $display("RESET_SIM PASS");
     end else begin

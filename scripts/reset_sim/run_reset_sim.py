@@ -107,7 +107,8 @@ def main():
              f"{len(assertions)} RTL assertions failed; {seconds}")
     if assertions:
         fail(f"{len(assertions)} RTL assertions failed, the first {assertions[0]}; {seconds}")
-    print(f"reset_sim: pass, no control output unknown after power-up and after each reset, engine port rules held; "
+    print(f"reset_sim: pass, no control output unknown after power-up and after each reset, engine port rules held, "
+          f"csr reset stages low at every double csr_clk pulse; "
           f"{totals[-1][len('TOTALS '):]}; {seconds}")
 
 

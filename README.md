@@ -12,7 +12,7 @@ the slow corner. Each engine keeps its 64-slot context store in eight
 `fakeram7_128x64` banks, since the 64x256 shape was withdrawn, and its visited
 filters in eight `fakeregfile_128x64` banks.
 
-![routed gse_engine, engine-route-13](runs/engine-route-13.png)
+![routed gse_engine before its ECO, engine-route-17](runs/engine-route-17.png)
 
 The design is **not signed off**, and `make signoff` has not run to its
 end. The last full sign-off runs were engine-eco-6's (SIGNOFF FAIL, 24
@@ -25,10 +25,27 @@ that flat timing showed (rtl-boundary-1), and the engine's port budgets are
 derived from the top's layout (port-budgets-1). The bench, coverage,
 mutants, rebank traces and reset simulation pass on that RTL.
 
-- Engine (engine-route-16, from placement with the new scan stitch, at
-  twelve threads): global routing ended at -0.48 ps of setup, +9.50 ps of
-  hold and one slew pin; its detailed routing was running at landing, so no
-  final engine, final views or engine sign-off exist.
+- Reset change (issue 26; reset-mend-1, reset-top-1): every engine
+  position's reset copy and every engine's boundary reset is loaded from the
+  core synchronizer at the same edge, so every engine's row ports are quiet
+  from edge 5 after the pin falls, well inside the 8-cycle minimum, and a
+  graph memory reset with the pin takes no request of a cleared query; and
+  `csr_clk` runs through a core reset while the csr synchronizer holds the
+  csr reset, so the AXI4-Lite port is in reset before its first `csr_clk`
+  edge after power-up (the `csr_phase` port stays low in a core reset).
+  The new runs `min_reset` and `power_up` fail on the old RTL and pass on
+  this one; sign-off's bench, coverage and mutants pass at both levels with
+  only the listed survivors. The top with the change was laid out to
+  detailed routing on the engine's tree views (reset-top-1, no violation,
+  +8.5 / +11.7 ps at global routing; the far reset copies keep +327.9 ps at
+  SS). The change is in the top only; no top has been laid out with it on a
+  routed engine, and no sign-off has run on a layout with it.
+- Engine (engine-route-17, rebuilt from synthesis on an empty build
+  folder): global routing as engine-route-16 (-0.48 ps, +9.50 ps, no
+  overflow); detailed routing at ten threads ended with no violation, the
+  first ordinary routing to do so since engine-route-13; its ECO (11 VT
+  swaps, one hold buffer) was routing at this record's writing, see the
+  record for how it ended.
 - Engine ECO (engine-eco-route-1): the ECO's incremental global routing
   had stripped the wires of about 620 nets that the repair never changed,
   through the setup repair's undone trial moves and the router's rounds
@@ -74,6 +91,25 @@ records in `runs/`.
 
 Known misses and weaknesses:
 
+- Power-up: before `core_clk` edge 4 the divider's flip-flop and the
+  registered core reset still hold power-up values, so `csr_phase` can show
+  a `csr_clk` edge at which an AXI4-Lite ready or valid holds its power-up
+  value. `power_up_strict` (judged from power-up) fails with 63 of 200
+  random start states, at edges 1 to 3 only, 54 of them with a response
+  given (reset-mend-1). The specification gives the port as undefined
+  before edge 4; no synchronous gate can hold it earlier, since no
+  flip-flop but a synchronizer's first stage holds a known value there.
+  Issue 26 asked for no response at any edge from power-up, so this part of
+  it stays open.
+- `csr_clk` gives one short cycle at the release of a core reset that a csr
+  reset overlaps. It is safe only under the integration rule that such a csr
+  reset falls at least 8 `core_clk` cycles before `core_rst_n` rises and
+  stays low 12 after; the four-state reset simulation checks the csr reset
+  stages at every short cycle it meets, and fails on a run that breaks the
+  rule, but the sign-off bench cannot reach inside the design to check it.
+- The engine's ECO lets up to 20 nets beside its repair lose their wires in
+  the incremental global routing and routes them again (2 on
+  engine-route-17); more stop it (FLW-0211).
 - Clock skew: 100.8 ps on `core_clk` and 102.2 ps across both clocks on
   trial-15, against 100; the engine's own tree spreads over about 84 ps
   after routing (78.3 ps at its global routing), which leaves no room for
@@ -115,7 +151,8 @@ Known misses and weaknesses:
   between `core_clk` and `csr_clk` to the one-corner repairs at global
   routing.
 - The workload figure has no margin: 3,000 expansions per kcycle is the
-  port's full rate.
+  port's full rate. It holds up to 42 cycles of graph memory latency
+  (latency-1).
 - IR drop: in sign-off's analysis of the top each engine counts as one
   instance with its own run's power, so the engine's own drop is judged in
   the engine's run only. The top's 1.80% (top-route-13) leaves 0.2% of
@@ -178,8 +215,8 @@ all timing rests on the typical-only SRAM models, so it is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| `core_clk` at SS, 0.63 V, 100 C, 5% OCV | 909 ps, setup slack >= 0 | engine +2.17 ps (signoff, engine-eco-6); top -53.3 ps, 77 endpoints of the result chain (signoff); flat -28.74 ps on top-route-14 with engine-route-13 before its ECO (own-checks-14; -136.08 ps in own-checks-13) | engine-eco-6, top-route-13, own-checks-14 |
-| hold at SS and FF | >= 0 | engine +0.39 ps at FF (signoff, engine-eco-6); top -3.5 ps at FF on 4 scan-input endpoints, both modes (signoff); flat -82.40 ps at FF from `csr_clk` to `core_clk` at the top, `row_req_ready` met (own-checks-14; -13.72 ps at `row_req_ready` in own-checks-13) | engine-eco-6, top-route-13, own-checks-14 |
+| `core_clk` at SS, 0.63 V, 100 C, 5% OCV | 909 ps, setup slack >= 0 | engine at the current port budgets: engine-eco-6 misses by 47.77 ps (`result_ready`, OpenSTA on its sign-off layout, port-budgets-1); trial-15 (engine-route-15's ordinary routing as the final engine, without its ECO, not a candidate for sign-off) misses by 8.31 ps at SS in func on 9 of 26,312 endpoints (sign-off's timing group); pending row `gse_engine:slack`; top -53.3 ps, 77 endpoints of the result chain (signoff); flat -28.74 ps on top-route-14 with engine-route-13 before its ECO (own-checks-14; -136.08 ps in own-checks-13) | port-budgets-1, trial-15, top-route-13, own-checks-14 |
+| hold at SS and FF | >= 0 | engine at the current port budgets: engine-eco-6 misses by 41.27 ps at FF (`result_index[97]`, port-budgets-1); trial-15 meets with +4.8 ps at FF in func (sign-off's timing group); pending row `gse_engine:slack`; top -3.5 ps at FF on 4 scan-input endpoints, both modes (signoff); flat -82.40 ps at FF from `csr_clk` to `core_clk` at the top, `row_req_ready` met (own-checks-14; -13.72 ps at `row_req_ready` in own-checks-13) | port-budgets-1, trial-15, top-route-13, own-checks-14 |
 | insertion delay | 595 ps `core_clk`, 715 ps `csr_clk` | `core_clk` missed by 0.5 ps at 595.5 ps with the clock at the middle of the south edge (770.6 ps from the southwest corner in own-checks-13), about 440 ps estimated with top-clock-15's trunk, and more from the spine's end; `csr_clk` met at 432.3 ps | own-checks-14 (`make targets`), top-clock-15 |
 | skew | 100 ps | missed: 123.8 ps on `core_clk`, 165.6 ps across both clocks, 2.4 ps on `csr_clk` (`make targets`; own-checks-13 met 87.1 ps from the southwest corner) | own-checks-14 |
 | hop, row accepted to next row request | 12 cycles at most | 9 cycles | rtl-boundary-1, workload run |
