@@ -204,7 +204,11 @@ crossings between the engines and the top that flat timing missed
 (own-checks-13): the result select from flip-flops, with the engine's new
 `result_more` output, a reset copy at each engine, and a request port stage.
 The bench, coverage, mutants, rebank traces and reset simulation passed
-again after them (rtl-boundary-1).
+again after them (rtl-boundary-1). The reset change of issue 26 (`f670b08`) is in the top only: the
+reset copies of the engine positions and the engines' boundary resets are
+loaded from the core synchronizer at the same edge, and the divider runs
+`csr_clk` through a core reset while the csr reset is asserted; the same
+checks passed again after it (reset-mend-1).
 
 Targets and measured results
 ----------------------------
