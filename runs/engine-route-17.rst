@@ -45,3 +45,44 @@ routing. The first run stopped there on ``FLW-0211``, which stops on any
 such net since the loss of about 620 nets in engine-eco-route-1; the check
 now lets up to 20 through with ``FLW-0214`` and routes them with the changed
 nets, and the second run went on to the ECO's detailed routing.
+
+The ECO's detailed routing (ten threads, 54 min, peak 29.2 GB) routed the
+132 nets left without wires (``FLW-0117``): 2,139, 473, 403, 214, 160, 150,
+101, 99, 81, 69, 21, 8, 7, 7 and 0 violations, with no stop on a pin
+without access; 714,971 um of wire, 1,014,693 vias, no antenna violation.
+On the ECO's extraction after routing (``5_4_eco_after.rpt``)::
+
+   FLW-0100 after: setup -4.5 ps, hold 4.7 ps, slew violations 11, capacitance violations 0
+   u_request_queue.port_valid[0]$_SDFFE_PN0P_/D   -4.51 (VIOLATED)
+   stage0_code[429]$_DFF_P_/D                     -4.47 (VIOLATED)
+   stage0_index[37]$_DFF_P_/D                     -3.10 (VIOLATED)
+   max slew: _078798_/A1 214.44, _073393_/B1 213.17, _074151_/B2 212.33,
+   _074673_/A1 210.77, _072551_/A1 207.23, _071298_/B1 201.21,
+   _073733_/A 193.27, _072927_/B2 193.17, local_reset_n/D 176.74,
+   hold37656/Y 175.77, load_ready 154.44 (limit 150)
+
+So the repair's +5.07 ps of setup on its estimate came back to -4.5 ps once
+the changed nets were routed, and ten slew pins appeared that the estimate
+before routing did not show (one, ``load_ready``, before the ECO). Their
+nets were not read further in this session. ``6_final``, the GDS and the
+views at the three corners were then written by ``make engine-gds
+engine-views``.
+
+Sign-off's timing and electrical groups
+---------------------------------------
+
+``signoff run signoff/gse_engine.toml --only slack,electrical,clocks -j 4``
+on the final database (signoff 1.6d)::
+
+   OPEN  electrical   13 of 19 items passed
+     fail slew/func/SS: 11 pins over; worst _078798_/A1 0.2144 ns (at most 0.15), _073393_/B1 0.2132 ns
+     fail slew/func/TT: 8 pins over; worst _078798_/A1 0.2059 ns
+     fail slew/func/FF: 8 pins over; worst _078798_/A1 0.2041 ns
+     (the same in shift mode)
+   OPEN  slack        35 of 36 items passed
+     fail setup/func/SS: -0.00976 ns, row_req_ready to u_request_queue.port_valid[0]$_SDFFE_PN0P_/D;
+          6 of 26321 endpoints miss, by 0.02957 ns in all
+
+The six setup misses are inputs: ``row_req_ready`` into the request queue
+(-9.8 ps) and ``row_data`` into ``stage0_code`` and ``stage0_index`` (-9.7 to
+-0.2 ps). Hold is met at every corner, by +2.2 ps at FF in func at worst.

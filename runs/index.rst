@@ -765,10 +765,10 @@ column.
      - reset-top-1.rst
    * - engine-route-17
      - gse_engine
-     - rebuilt from synthesis on an empty build folder; global routing as engine-route-16; detailed routing at ten threads ended with 0 violations; ECO: 11 VT swaps and one hold buffer, 2 nets beside the repair rerouted
-     - -0.48 (global routing)
-     - —
-     - +9.50 (global routing)
+     - rebuilt from synthesis on an empty build folder; global routing as engine-route-16; detailed routing at ten threads ended with 0 violations; ECO: 11 VT swaps and one hold buffer, 132 nets routed to 0 violations; final and views written; sign-off's slack check setup -9.76 ps on 6 input endpoints, hold met; slew up to 214.4 ps on 11 pins
+     - -9.76 (sign-off, final)
+     - -29.57 (sign-off)
+     - +2.2 (sign-off, FF)
      - 0
      - 0 (ordinary routing)
      - —

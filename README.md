@@ -43,9 +43,14 @@ mutants, rebank traces and reset simulation pass on that RTL.
 - Engine (engine-route-17, rebuilt from synthesis on an empty build
   folder): global routing as engine-route-16 (-0.48 ps, +9.50 ps, no
   overflow); detailed routing at ten threads ended with no violation, the
-  first ordinary routing to do so since engine-route-13; its ECO (11 VT
-  swaps, one hold buffer) was routing at this record's writing, see the
-  record for how it ended.
+  first ordinary routing to do so since engine-route-13. Its ECO (11 VT
+  swaps, one hold buffer) routed its 132 nets to 0 violations in 54
+  minutes, but read -4.5 ps of setup and 11 slew pins once they were
+  routed. Sign-off's slack check on the final engine: setup -9.76 ps at SS
+  on 6 of 26,321 endpoints, all behind the `row_req_ready` and `row_data`
+  inputs, and hold met (+2.2 ps at FF); its electrical check: slew up to
+  214.4 ps on 11 pins at SS. The engine's final views exist, but no top has
+  been laid out on them yet.
 - Engine ECO (engine-eco-route-1): the ECO's incremental global routing
   had stripped the wires of about 620 nets that the repair never changed,
   through the setup repair's undone trial moves and the router's rounds
