@@ -83,6 +83,19 @@ on the final database (signoff 1.6d)::
      fail setup/func/SS: -0.00976 ns, row_req_ready to u_request_queue.port_valid[0]$_SDFFE_PN0P_/D;
           6 of 26321 endpoints miss, by 0.02957 ns in all
 
+   PASS  clocks       10 of 10 items passed
+   figures: period_ns=0.909 setup_slack_ns=-0.00976 hold_slack_ns=0.002161
+
 The six setup misses are inputs: ``row_req_ready`` into the request queue
 (-9.8 ps) and ``row_data`` into ``stage0_code`` and ``stage0_index`` (-9.7 to
 -0.2 ps). Hold is met at every corner, by +2.2 ps at FF in func at worst.
+
+The slew pins, read on ``6_final.odb`` (an odb query of each pin's net,
+driver, sinks and bounding box): eight of the eleven are the sinks of one
+net, ``eco_slew_net_37614``, driven by ``eco_slew_37615`` (BUFx6f), a buffer
+that the ECO's slew repair inserted, with 8 sinks over a 39.1 um box; one is
+``local_reset_n``'s D pin behind ``hold37656`` (HB4xp67), the one hold
+buffer that the ECO inserted, 35.8 um from the flop; the eleventh is
+``load_ready``. So the ECO's own new cells make most of the misses; why a
+BUFx6f over 39 um gives 214 ps (its input slew, or the route of its net)
+was not read.

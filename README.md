@@ -49,8 +49,9 @@ mutants, rebank traces and reset simulation pass on that RTL.
   routed. Sign-off's slack check on the final engine: setup -9.76 ps at SS
   on 6 of 26,321 endpoints, all behind the `row_req_ready` and `row_data`
   inputs, and hold met (+2.2 ps at FF); its electrical check: slew up to
-  214.4 ps on 11 pins at SS. The engine's final views exist, but no top has
-  been laid out on them yet.
+  214.4 ps on 11 pins at SS, eight of them on the net of a buffer that the
+  ECO's slew repair inserted and one behind its hold buffer. The engine's
+  final views exist, but no top has been laid out on them yet.
 - Engine ECO (engine-eco-route-1): the ECO's incremental global routing
   had stripped the wires of about 620 nets that the repair never changed,
   through the setup repair's undone trial moves and the router's rounds
