@@ -222,28 +222,30 @@ Running
 
 The top ``Makefile`` includes ``flow/gse_engine/rules.mk``.
 
-======================= ================================================================
-target                  result under ``build/flow_engine/results/asap7/gse_engine/base``
-======================= ================================================================
-``engine-synth``        ``1_synth.odb``
-``engine-floorplan``    ``2_floorplan.odb``: outline, pins, scan cells, macros, taps, grid
-``engine-place-gp``     ``3_3_place_gp.odb``: global placement and scan chains (CI)
-``engine-place``        ``3_place.odb``: resized, legalized and timing repaired
-``engine-cts``          ``4_cts.odb``: clock tree, macro clocks joined, repair at both corners
-``engine-grt``          ``5_1_grt.odb``: global routing and its repair
-``engine-route``        ``5_route.odb``: detailed routing and fill cells
-``engine-eco``          ``5_4_eco_grt.odb``: repair on the extracted routed wires
-``engine-eco-route``    ``5_5_eco_route.odb``: its detailed routing
-``engine-final``        ``6_final.odb``, ``.v``, ``.def``, ``.spef`` from ``5_route`` (or
-                        ``ENGINE_FINAL_SOURCE``, such as ``5_5_eco_route``)
-``engine-tree-views``   the views of ``4_cts`` in ``cts4_views/``
-``engine-gds``          ``6_final.gds``
-``engine-views``        ``gse_engine.lef`` and ``gse_engine_{fast,typical,slow}.lib``
-``engine-placed-views`` the same views of ``3_place`` (or ``ENGINE_PLACED_SOURCE``) in
-                        ``placed_views/``, for a top that starts early
-``engine-check``        runs ``scripts/check_floorplan.py`` on ``3_3_place_gp.odb``
-``engine-image``        ``build/flow_engine/engine_placed.png`` of the placed engine
-======================= ================================================================
+========================= ================================================================
+target                    result under ``build/flow_engine/results/asap7/gse_engine/base``
+========================= ================================================================
+``engine-synth``          ``1_synth.odb``
+``engine-floorplan``      ``2_floorplan.odb``: outline, pins, scan cells, macros, taps, grid
+``engine-place-gp``       ``3_3_place_gp.odb``: global placement and scan chains (CI)
+``engine-place``          ``3_place.odb``: resized, legalized and timing repaired
+``engine-cts``            ``4_cts.odb``: clock tree, macro clocks joined, repair at both corners
+``engine-grt``            ``5_1_grt.odb``: global routing and its repair
+``engine-route``          ``5_route.odb``: detailed routing and fill cells
+``engine-eco``            ``5_4_eco_grt.odb``: repair on the extracted routed wires
+``engine-eco-route``      ``5_5_eco_route.odb``: its detailed routing
+``engine-eco-fix``        ``5_6_fix_grt.odb``: the last repair on the ECO's routed block
+``engine-eco-fix-route``  ``5_6_fix_route.odb``: its detailed routing
+``engine-final``          ``6_final.odb``, ``.v``, ``.def``, ``.spef`` from ``5_6_fix_route`` (or
+                          ``ENGINE_FINAL_SOURCE``, such as ``5_5_eco_route`` or ``5_route``)
+``engine-tree-views``     the views of ``4_cts`` in ``cts4_views/``
+``engine-gds``            ``6_final.gds``
+``engine-views``          ``gse_engine.lef`` and ``gse_engine_{fast,typical,slow}.lib``
+``engine-placed-views``   the same views of ``3_place`` (or ``ENGINE_PLACED_SOURCE``) in
+                          ``placed_views/``, for a top that starts early
+``engine-check``          runs ``scripts/check_floorplan.py`` on ``3_3_place_gp.odb``
+``engine-image``          ``build/flow_engine/engine_placed.png`` of the placed engine
+========================= ================================================================
 
 Each stage depends on a stamp under ``build/flow_engine/stamps`` that is
 rewritten only when the hash of the stage's inputs changes (its scripts, the
@@ -457,7 +459,29 @@ extraction gives more slew than the global route's estimate does
    supplies, writes ``5_5_eco_route.odb`` and only then extracts for its
    report.
 
-4. ``eco2.tcl`` (``make engine-eco2``) repairs the ECO's routed block once
+4. ``eco_fix.tcl`` (``make engine-eco-fix``) is the last repair, on the
+   ECO's routed block and the parasitics that ``eco_route.tcl`` extracted.
+   It changes only the cells that its two rules name. Every signal net
+   with a load over 140 ps is split or has its buffer moved, from the net's
+   own geometry: a net with several loads gets a BUFx6f at the centroid
+   of its far group of loads (two groups by location) and its driving
+   buffer moves to the centroid of the rest; a hold cell with one load
+   moves next to it; another buffer with one load moves halfway between its
+   driver and the load and is sized to BUFx6f. On every path under +10 ps
+   of setup, each hold cell is swapped for the slowest hold cell (HB1 to
+   HB4, RVT, LVT or SLVT) that brings the endpoint to +10 ps while the
+   worst hold through the cell stays at +15 ps or more. Unchanged cells
+   are locked in legalisation, the changed nets lose their wires under the
+   same checks as the ECO's (FLW-0211, FLW-0212), and ``eco_fix_route.tcl``
+   routes them among the kept wires through ``eco_route.py``. On
+   engine-route-17 the ECO's slew buffer had been put halfway to the
+   centroid of eight loads spread over 20 um, whose wires brought the far
+   ones to 214 ps, and the ECO's hold buffers left 52 to 59 ps of hold on
+   input paths that missed setup by up to 9.76 ps; ``eco_fix.tcl`` swapped
+   10 hold cells from RVT to LVT, split that net, moved three buffers and
+   routed 29 nets clean, and sign-off passed on the result (engine-fix-1).
+
+5. ``eco2.tcl`` (``make engine-eco2``) repairs the ECO's routed block once
    more on the parasitics that ``eco_route.tcl`` extracted, with the same
    steps and with setup and hold margins of 10 ps and 11 ps, and routes it
    in full again. engine-eco-6's full routing had taken its worst setup
@@ -468,10 +492,10 @@ extraction gives more slew than the global route's estimate does
    scan flop's SE pin). engine-eco2-7 ended with two shorts on the same
    net and 14 slew misses, and was not adopted.
 
-``make engine-final`` copies the first ECO's routed block
-(``ENGINE_FINAL_SOURCE`` defaults to ``5_5_eco_route``, engine-eco-6), or
-another stage's result (``5_route``, ``5_7_eco2_route``), to
-``6_1_fill.odb`` and runs the stock final report on it.
+``make engine-final`` copies the last repair's routed block
+(``ENGINE_FINAL_SOURCE`` defaults to ``5_6_fix_route``, engine-fix-1), or
+another stage's result (``5_5_eco_route``, ``5_route``, ``5_7_eco2_route``),
+to ``6_1_fill.odb`` and runs the stock final report on it.
 
 The views are written by ``views.tcl``, one corner in each session,
 from the constraints without the driving cell. ``write_timing_model``

@@ -773,3 +773,13 @@ column.
      - 0 (ordinary routing)
      - —
      - engine-route-17.rst
+   * - engine-fix-1
+     - gse_engine
+     - last repair of engine-route-17 on its ECO's routed database (eco_fix.tcl): 10 hold cells from RVT to LVT for input setup, one slew net split, three buffers moved, 29 nets routed to 0 violations; SIGNOFF PASS (28 checks)
+     - +4.40 (sign-off, final)
+     - 0.0 (sign-off)
+     - +2.3 (sign-off, FF)
+     - 0
+     - 0
+     - 11,816 (cells)
+     - engine-fix-1.rst

@@ -17,21 +17,21 @@ gse_cluster,setup_slack_ns,-0.021085
 gse_cluster,synth_cells,33509
 gse_cluster,timed_endpoints,42010
 gse_cluster,wire_length_um,751763
-gse_engine,bench_cycles,24344
-gse_engine,bench_drain_latency_max_cycles,3465
+gse_engine,bench_cycles,24320
+gse_engine,bench_drain_latency_max_cycles,3573
 gse_engine,bench_expansions_per_kcycle,3000
 gse_engine,bench_expansions_with_overflow_pct,13.04
-gse_engine,bench_filter_overflow_pct,1.78
+gse_engine,bench_filter_overflow_pct,1.79
 gse_engine,bench_hop_max_cycles,9
-gse_engine,cell_area_um2,11453
-gse_engine,core_area_um2,27378.7
-gse_engine,die_area_um2,27783
+gse_engine,cell_area_um2,11815.7
+gse_engine,core_area_um2,27266.5
+gse_engine,die_area_um2,27669.6
 gse_engine,excepted_endpoints,0
 gse_engine,exceptions,2
-gse_engine,hold_slack_ns,0.000394
+gse_engine,hold_slack_ns,0.002343
 gse_engine,period_ns,0.909
-gse_engine,power_mw,129.29
-gse_engine,setup_slack_ns,0.002173
-gse_engine,synth_cells,65074
-gse_engine,timed_endpoints,53448
-gse_engine,wire_length_um,737340
+gse_engine,power_mw,129.097
+gse_engine,setup_slack_ns,0.004398
+gse_engine,synth_cells,64923
+gse_engine,timed_endpoints,53636
+gse_engine,wire_length_um,714925

@@ -51,7 +51,7 @@ ENGINE_LATE_ORFS = $(ENGINE_ORFS) DONT_USE_CELLS="$(ENGINE_DONT_USE)" CORNERS="s
   SLOW_LIB_FILES='$$(WC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' FAST_LIB_FILES='$$(BC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
 
 .PHONY: engine-synth engine-floorplan engine-place-gp engine-place engine-cts engine-grt engine-route \
-  engine-eco engine-eco-route engine-eco2 engine-final engine-gds engine-views engine-placed-views engine-tree-views engine-route-views engine-check engine-image FORCE
+  engine-eco engine-eco-route engine-eco-fix engine-eco-fix-route engine-eco2 engine-final engine-gds engine-views engine-placed-views engine-tree-views engine-route-views engine-check engine-image FORCE
 
 engine-synth: $(ENGINE_RESULTS)/1_synth.odb
 engine-floorplan: $(ENGINE_RESULTS)/2_floorplan.odb
@@ -90,6 +90,8 @@ engine-route: $(ENGINE_RESULTS)/5_route.odb
 engine-eco: $(ENGINE_RESULTS)/5_4_eco_grt.odb
 engine-eco-route: $(ENGINE_RESULTS)/5_5_eco_route.odb
 engine-eco2: $(ENGINE_RESULTS)/5_7_eco2_route.odb
+engine-eco-fix: $(ENGINE_RESULTS)/5_6_fix_grt.odb
+engine-eco-fix-route: $(ENGINE_RESULTS)/5_6_fix_route.odb
 engine-final: $(ENGINE_RESULTS)/6_final.odb
 engine-gds: $(ENGINE_RESULTS)/6_final.gds
 engine-views: $(ENGINE_RESULTS)/gse_engine.lef
@@ -123,14 +125,12 @@ $(ENGINE_STAMPS)/drt.stamp: ENGINE_STAMP_ARGS = --text "$(ENGINE_LATE_TEXT)" --t
 $(ENGINE_RESULTS)/5_route.odb: $(ENGINE_RESULTS)/5_1_grt.odb $(ENGINE_STAMPS)/drt.stamp
 	$(ENGINE_LATE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# The final database is the routed flow's (5_route), whose global-route stage
-# carries the clock and hold repairs (post_global_route.tcl). The ECO on the
-# routed block (engine-eco, a full detailed routing of about three hours)
-# stays as a stage for repairs after routing: ENGINE_FINAL_SOURCE=5_5_eco_route
-# makes its result the final database.
+# The final database is the last repair's (eco_fix.tcl) on the ECO's routed
+# block. ENGINE_FINAL_SOURCE=5_5_eco_route makes the ECO's result the final
+# database, and 5_route the routed flow's.
 # The stock finish stage starts from 6_1_fill.odb (the platform has no
 # density fill).
-ENGINE_FINAL_SOURCE ?= 5_5_eco_route
+ENGINE_FINAL_SOURCE ?= 5_6_fix_route
 $(ENGINE_RESULTS)/6_final.odb: $(ENGINE_RESULTS)/$(ENGINE_FINAL_SOURCE).odb
 	cp $(ENGINE_RESULTS)/$(ENGINE_FINAL_SOURCE).odb $(ENGINE_RESULTS)/6_1_fill.odb
 	cp $(ENGINE_RESULTS)/5_route.sdc $(ENGINE_RESULTS)/6_1_fill.sdc
@@ -167,6 +167,22 @@ $(ENGINE_RESULTS)/5_5_eco_route.odb: $(ENGINE_RESULTS)/5_4_eco_grt.odb $(ENGINE_
 	  --released $(ENGINE_RESULTS)/5_5_eco_released_pins.txt -- \
 	  $(ENGINE_LATE_ORFS) ENGINE_ECO_ROUTE=$(ENGINE_ECO_ROUTE) RUN_SCRIPT=$(ENGINE_FLOW_DIR)/eco_route.tcl \
 	  RUN_LOG_NAME_STEM=5_5_eco_route run
+
+# The last repair on the ECO's routed block (eco_fix.tcl): hold cells swapped
+# for setup, and the nets of slew misses split or their buffers moved; the
+# changed nets are routed among the kept wires (eco_fix_route.tcl).
+$(ENGINE_STAMPS)/eco_fix.stamp: ENGINE_STAMP_ARGS = --text "$(ENGINE_LATE_TEXT)" \
+  $(addprefix $(ENGINE_FLOW_DIR)/,eco_fix.tcl eco_wires.tcl eco_reports.tcl clock_slew.tcl eco_clock.tcl eco_slew.tcl checks.tcl)
+$(ENGINE_STAMPS)/eco_fix_route.stamp: ENGINE_STAMP_ARGS = --text "$(ENGINE_LATE_TEXT)" \
+  $(addprefix $(ENGINE_FLOW_DIR)/,eco_fix_route.tcl eco_route.py eco_reports.tcl checks.tcl)
+$(ENGINE_RESULTS)/5_6_fix_grt.odb: $(ENGINE_RESULTS)/5_5_eco_route.odb $(ENGINE_STAMPS)/eco_fix.stamp
+	$(ENGINE_LATE_ORFS) RUN_SCRIPT=$(ENGINE_FLOW_DIR)/eco_fix.tcl RUN_LOG_NAME_STEM=5_6_fix run
+	test -s $@
+$(ENGINE_RESULTS)/5_6_fix_route.odb: $(ENGINE_RESULTS)/5_6_fix_grt.odb $(ENGINE_STAMPS)/eco_fix_route.stamp
+	python3 $(ENGINE_FLOW_DIR)/eco_route.py --log $(ENGINE_WORK)/logs/asap7/gse_engine/base/5_6_fix_route.log \
+	  --released $(ENGINE_RESULTS)/5_6_fix_released_pins.txt -- \
+	  $(ENGINE_LATE_ORFS) RUN_SCRIPT=$(ENGINE_FLOW_DIR)/eco_fix_route.tcl RUN_LOG_NAME_STEM=5_6_fix_route run
+	test -s $@
 
 # A second repair on the first ECO's routed block, routed in full again
 # (eco2.tcl).

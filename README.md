@@ -12,13 +12,14 @@ the slow corner. Each engine keeps its 64-slot context store in eight
 `fakeram7_128x64` banks, since the 64x256 shape was withdrawn, and its visited
 filters in eight `fakeregfile_128x64` banks.
 
-![routed gse_engine before its ECO, engine-route-17](runs/engine-route-17.png)
+![final gse_engine, engine-fix-1](runs/engine-fix-1.png)
 
-The design is **not signed off**, and `make signoff` has not run to its
-end. The last full sign-off runs were engine-eco-6's (SIGNOFF FAIL, 24
-checks passed, routing and electrical open) and top-route-12's (27 checks
-passed, slack and levels open); top-route-13 passed 11 of the checks run on
-it and missed setup by 53.3 ps on the result chain.
+The engine is signed off: `signoff run signoff/gse_engine.toml` gave
+SIGNOFF PASS on engine-fix-1 (28 checks passed; setup +4.40 ps at SS, hold
++2.34 ps at FF). The cluster is **not signed off**: no top has yet been laid
+out and judged on that engine, and `make signoff` has not run to its end.
+The last full sign-off of a top was top-route-12's (27 checks passed, slack
+and levels open).
 
 The boundary between the engines and the top is registered at the causes
 that flat timing showed (rtl-boundary-1), and the engine's port budgets are
@@ -40,18 +41,16 @@ mutants, rebank traces and reset simulation pass on that RTL.
   +8.5 / +11.7 ps at global routing; the far reset copies keep +327.9 ps at
   SS). The change is in the top only; no top has been laid out with it on a
   routed engine, and no sign-off has run on a layout with it.
-- Engine (engine-route-17, rebuilt from synthesis on an empty build
-  folder): global routing as engine-route-16 (-0.48 ps, +9.50 ps, no
-  overflow); detailed routing at ten threads ended with no violation, the
-  first ordinary routing to do so since engine-route-13. Its ECO (11 VT
-  swaps, one hold buffer) routed its 132 nets to 0 violations in 54
-  minutes, but read -4.5 ps of setup and 11 slew pins once they were
-  routed. Sign-off's slack check on the final engine: setup -9.76 ps at SS
-  on 6 of 26,321 endpoints, all behind the `row_req_ready` and `row_data`
-  inputs, and hold met (+2.2 ps at FF); its electrical check: slew up to
-  214.4 ps on 11 pins at SS, eight of them on the net of a buffer that the
-  ECO's slew repair inserted and one behind its hold buffer. The engine's
-  final views exist, but no top has been laid out on them yet.
+- Engine (engine-route-17, then engine-fix-1): rebuilt from synthesis on
+  an empty build folder, routed with no violation at ten threads, and its
+  ECO's 132 nets routed to 0 violations. Sign-off then read setup -9.76 ps
+  on input paths behind hold buffers and slew up to 214.4 ps on 11 pins,
+  eight of them on a buffer that the ECO's slew repair had put halfway to
+  its loads. A last repair on the routed database (`eco_fix.tcl`, stage
+  `engine-eco-fix`) swapped 10 hold buffers from RVT to LVT while keeping
+  at least 38 ps of hold through each, split that net at its far group of
+  loads, moved two buffers next to their loads, and routed its 29 nets to 0
+  violations in 26 minutes. Sign-off on the result: SIGNOFF PASS.
 - Engine ECO (engine-eco-route-1): the ECO's incremental global routing
   had stripped the wires of about 620 nets that the repair never changed,
   through the setup repair's undone trial moves and the router's rounds
@@ -225,8 +224,8 @@ all timing rests on the typical-only SRAM models, so it is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| `core_clk` at SS, 0.63 V, 100 C, 5% OCV | 909 ps, setup slack >= 0 | engine at the current port budgets: engine-eco-6 misses by 47.77 ps (`result_ready`, OpenSTA on its sign-off layout, port-budgets-1); trial-15 (engine-route-15's ordinary routing as the final engine, without its ECO, not a candidate for sign-off) misses by 8.31 ps at SS in func on 9 of 26,312 endpoints (sign-off's timing group); pending row `gse_engine:slack`; top -53.3 ps, 77 endpoints of the result chain (signoff); flat -28.74 ps on top-route-14 with engine-route-13 before its ECO (own-checks-14; -136.08 ps in own-checks-13) | port-budgets-1, trial-15, top-route-13, own-checks-14 |
-| hold at SS and FF | >= 0 | engine at the current port budgets: engine-eco-6 misses by 41.27 ps at FF (`result_index[97]`, port-budgets-1); trial-15 meets with +4.8 ps at FF in func (sign-off's timing group); pending row `gse_engine:slack`; top -3.5 ps at FF on 4 scan-input endpoints, both modes (signoff); flat -82.40 ps at FF from `csr_clk` to `core_clk` at the top, `row_req_ready` met (own-checks-14; -13.72 ps at `row_req_ready` in own-checks-13) | port-budgets-1, trial-15, top-route-13, own-checks-14 |
+| `core_clk` at SS, 0.63 V, 100 C, 5% OCV | 909 ps, setup slack >= 0 | engine met, +4.40 ps at SS in func (sign-off, engine-fix-1); top -53.3 ps, 77 endpoints of the result chain (signoff); flat -28.74 ps on top-route-14 with engine-route-13 before its ECO (own-checks-14; -136.08 ps in own-checks-13) | engine-fix-1, top-route-13, own-checks-14 |
+| hold at SS and FF | >= 0 | engine met, +2.34 ps at FF (sign-off, engine-fix-1); top -3.5 ps at FF on 4 scan-input endpoints, both modes (signoff); flat -82.40 ps at FF from `csr_clk` to `core_clk` at the top, `row_req_ready` met (own-checks-14; -13.72 ps at `row_req_ready` in own-checks-13) | engine-fix-1, top-route-13, own-checks-14 |
 | insertion delay | 595 ps `core_clk`, 715 ps `csr_clk` | `core_clk` missed by 0.5 ps at 595.5 ps with the clock at the middle of the south edge (770.6 ps from the southwest corner in own-checks-13), about 440 ps estimated with top-clock-15's trunk, and more from the spine's end; `csr_clk` met at 432.3 ps | own-checks-14 (`make targets`), top-clock-15 |
 | skew | 100 ps | missed: 123.8 ps on `core_clk`, 165.6 ps across both clocks, 2.4 ps on `csr_clk` (`make targets`; own-checks-13 met 87.1 ps from the southwest corner) | own-checks-14 |
 | hop, row accepted to next row request | 12 cycles at most | 9 cycles | rtl-boundary-1, workload run |
