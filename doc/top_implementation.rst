@@ -415,8 +415,21 @@ whose setup at SS had about 690 ps to spare (an own timing probe of the
 trial top).
 ``eco_route.tcl`` routes those nets among the kept wires, and the engine's
 ``eco_route.py`` releases the net of any pin that an attempt finds without
-access (DRT-1231) and routes again. The final report starts from the ECO's
-database, and the final GDS merges the engine's GDS (``ENGINE_GDS``). The kit's ``fakeram`` and ``fakeregfile``
+access (DRT-1231) and routes again.
+
+A last repair (``cluster-eco-fix``) follows on the ECO's routed database,
+on an extraction of its own (``eco_fix_extract.tcl``). ``eco_fix.tcl``
+takes every register clock pin over 55 ps of slew at SS on the extracted
+wires, groups the slow pins of each clock leaf net by place, no group
+wider than 20 um, and gives each group a copy of the net's leaf buffer at
+its centroid, fed from the buffer's input, as ``repair_clock_slew`` does
+after CTS on estimated wires. Only the copies move in legalisation, the
+changed nets lose their wires, up to 20 other nets that lose theirs are
+routed again with a warning and more stop it, and ``eco_fix_route.tcl``
+routes them through ``eco_route.py``. On top-route-18 sign-off's clocks
+check had read 103.96 ps at TT (against 60) on three registers 45 um from
+their leaf buffer; five copies and 11 routed nets took it under the limit.
+The final report starts from the last repair's database, and the final GDS merges the engine's GDS (``ENGINE_GDS``). The kit's ``fakeram`` and ``fakeregfile``
 cells in the engine have no layout, which ``GDS_ALLOW_EMPTY`` allows.
 
 Running the flow
@@ -424,7 +437,7 @@ Running the flow
 
 The make fragment ``flow/gse_cluster/rules.mk`` has the targets
 ``cluster-synth``, ``cluster-floorplan``, ``cluster-place``, ``cluster-cts``,
-``cluster-grt``, ``cluster-route`` and ``cluster-final``, each of which runs the ones before
+``cluster-grt``, ``cluster-route``, ``cluster-eco``, ``cluster-eco-fix`` and ``cluster-final``, each of which runs the ones before
 it, so ``make cluster-final`` builds the top from a clean checkout once the
 engine's views exist. ``cluster-final`` leaves ``6_final.odb``, ``.v``,
 ``.spef`` and ``.gds``. The work folder is ``build/flow_top`` unless

@@ -783,3 +783,13 @@ column.
      - 0
      - 11,816 (cells)
      - engine-fix-1.rst
+   * - top-route-18
+     - gse_cluster
+     - the top with the issue-26 reset change on engine-route-17's routed views, ECO and a last repair (five clock leaf-buffer copies) on engine-fix-1's final views; SIGNOFF PASS (29 checks); flat timing PASS; targets 7 of 8
+     - +7.37 (sign-off, final)
+     - 0.0 (sign-off)
+     - +2.38 (sign-off, FF)
+     - 0
+     - 0
+     - 6,370 (cells)
+     - top-route-18.rst

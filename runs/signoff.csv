@@ -1,22 +1,23 @@
 name,figure,value
-gse_cluster,bench_cycles,24344
-gse_cluster,bench_drain_latency_max_cycles,3465
+gse_cluster,bench_cycles,24320
+gse_cluster,bench_drain_latency_max_cycles,3573
 gse_cluster,bench_expansions_per_kcycle,3000
 gse_cluster,bench_expansions_with_overflow_pct,13.04
-gse_cluster,bench_filter_overflow_pct,1.78
+gse_cluster,bench_filter_overflow_pct,1.79
 gse_cluster,bench_hop_max_cycles,9
-gse_cluster,cell_area_um2,6011.06
-gse_cluster,core_area_um2,212883
-gse_cluster,die_area_um2,214909
+gse_cluster,cell_area_um2,6369.72
+gse_cluster,core_area_um2,212139
+gse_cluster,die_area_um2,214163
 gse_cluster,excepted_endpoints,8
 gse_cluster,exceptions,8
-gse_cluster,hold_slack_ns,-0.055385
+gse_cluster,hold_slack_ns,0.002378
 gse_cluster,max_delays_ns,0.909
 gse_cluster,period_ns,0.909
-gse_cluster,setup_slack_ns,-0.021085
-gse_cluster,synth_cells,33509
-gse_cluster,timed_endpoints,42010
-gse_cluster,wire_length_um,751763
+gse_cluster,power_mw,787.086
+gse_cluster,setup_slack_ns,0.00737
+gse_cluster,synth_cells,27306
+gse_cluster,timed_endpoints,42098
+gse_cluster,wire_length_um,786098
 gse_engine,bench_cycles,24320
 gse_engine,bench_drain_latency_max_cycles,3573
 gse_engine,bench_expansions_per_kcycle,3000

@@ -79,11 +79,11 @@ CLUSTER_GRT_INPUTS = $(CLUSTER_WORK)/cts.stamp $(CLUSTER_FLOW_DIR)/post_global_r
   $(call cluster_settings,routing global.and.detailed.route)
 CLUSTER_ROUTE_INPUTS = $(CLUSTER_WORK)/grt.stamp $(CLUSTER_LATE_TEXT) \
   $(call cluster_settings,routing global.and.detailed.route)
-CLUSTER_FINAL_INPUTS = $(CLUSTER_WORK)/eco.stamp $(CLUSTER_FLOW_DIR)/layer_rc.tcl $(ENGINE_FINAL_LIBS) \
+CLUSTER_FINAL_INPUTS = $(CLUSTER_WORK)/fix.stamp $(CLUSTER_FLOW_DIR)/layer_rc.tcl $(ENGINE_FINAL_LIBS) \
   $(CLUSTER_FLOW_DIR)/picture_routed.tcl $(ENGINE_GDS) $(CLUSTER_LATE_TEXT) \
   $(call cluster_settings,power.grid final)
 
-.PHONY: cluster-synth cluster-floorplan cluster-place cluster-cts cluster-grt cluster-route cluster-eco cluster-final cluster-bumps cluster-ir-trial
+.PHONY: cluster-synth cluster-floorplan cluster-place cluster-cts cluster-grt cluster-route cluster-eco cluster-eco-fix cluster-final cluster-bumps cluster-ir-trial
 
 cluster-synth:
 	@$(CLUSTER_STAMP) check $(CLUSTER_WORK)/synth.stamp $(CLUSTER_SYNTH_INPUTS) || { \
@@ -172,12 +172,31 @@ cluster-eco: cluster-route
 	  test -s $(CLUSTER_RESULTS)/5_5_eco_route.odb && \
 	  $(CLUSTER_STAMP) write $(CLUSTER_WORK)/eco.stamp $(CLUSTER_ECO_INPUTS); }
 
-# 6_final.odb, .v and .spef from the final report on the ECO's database
+# The last repair on the ECO's routed top (eco_fix.tcl): clock leaf nets
+# whose far loads read over 55 ps of slew at SS on the extracted wires get a
+# copy of their driver beside those loads; the changed nets are routed
+# among the kept wires.
+CLUSTER_FIX_INPUTS = $(CLUSTER_WORK)/eco.stamp $(CLUSTER_LATE_TEXT) \
+  $(addprefix $(CLUSTER_FLOW_DIR)/,eco_fix_extract.tcl eco_fix.tcl eco_fix_route.tcl clock_trunk.tcl flow_exceptions.tcl) \
+  $(addprefix $(CLUSTER_ROOT)/flow/gse_engine/,eco_wires.tcl clock_slew.tcl eco_route.py) $(ENGINE_FINAL_LIBS)
+cluster-eco-fix: cluster-eco
+	@$(CLUSTER_STAMP) check $(CLUSTER_WORK)/fix.stamp $(CLUSTER_FIX_INPUTS) || { \
+	  rm -f $(CLUSTER_RESULTS)/5_6_fix_grt.odb $(CLUSTER_RESULTS)/5_6_fix_route.odb && \
+	  $(CLUSTER_CLOSE_ORFS) RUN_SCRIPT=$(CLUSTER_FLOW_DIR)/eco_fix_extract.tcl RUN_LOG_NAME_STEM=5_6_fix_extract run && \
+	  $(CLUSTER_CLOSE_ORFS) RUN_SCRIPT=$(CLUSTER_FLOW_DIR)/eco_fix.tcl RUN_LOG_NAME_STEM=5_6_fix run && \
+	  test -s $(CLUSTER_RESULTS)/5_6_fix_grt.odb && \
+	  python3 $(CLUSTER_ROOT)/flow/gse_engine/eco_route.py --log $(CLUSTER_WORK)/logs/asap7/gse_cluster/base/5_6_fix_route.log \
+	    --released $(CLUSTER_RESULTS)/5_6_fix_released_pins.txt -- \
+	    $(CLUSTER_CLOSE_ORFS) RUN_SCRIPT=$(CLUSTER_FLOW_DIR)/eco_fix_route.tcl RUN_LOG_NAME_STEM=5_6_fix_route run && \
+	  test -s $(CLUSTER_RESULTS)/5_6_fix_route.odb && \
+	  $(CLUSTER_STAMP) write $(CLUSTER_WORK)/fix.stamp $(CLUSTER_FIX_INPUTS); }
+
+# 6_final.odb, .v and .spef from the final report on the last repair's database
 # (the platform has no density fill), then the GDS merged with the engine's
-cluster-final: cluster-eco
+cluster-final: cluster-eco-fix
 	@$(CLUSTER_STAMP) check $(CLUSTER_WORK)/final.stamp $(CLUSTER_FINAL_INPUTS) || { \
 	  $(CLUSTER_CLOSE_ORFS) clean_finish && \
-	  cp $(CLUSTER_RESULTS)/5_5_eco_route.odb $(CLUSTER_RESULTS)/6_1_fill.odb && \
+	  cp $(CLUSTER_RESULTS)/5_6_fix_route.odb $(CLUSTER_RESULTS)/6_1_fill.odb && \
 	  cp $(CLUSTER_RESULTS)/5_route.sdc $(CLUSTER_RESULTS)/6_1_fill.sdc && \
 	  $(CLUSTER_CLOSE_ORFS) do-6_final.sdc do-6_report elapsed && \
 	  $(CLUSTER_CLOSE_ORFS) do-gds && \

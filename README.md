@@ -14,33 +14,32 @@ filters in eight `fakeregfile_128x64` banks.
 
 ![final gse_engine, engine-fix-1](runs/engine-fix-1.png)
 
-The engine is signed off: `signoff run signoff/gse_engine.toml` gave
-SIGNOFF PASS on engine-fix-1 (28 checks passed; setup +4.40 ps at SS, hold
-+2.34 ps at FF). The cluster is **not signed off**: no top has yet been laid
-out and judged on that engine, and `make signoff` has not run to its end.
-The last full sign-off of a top was top-route-12's (27 checks passed, slack
-and levels open).
+Sign-off status. `signoff run` gave SIGNOFF PASS on the engine
+(engine-fix-1: 28 checks passed; setup +4.40 ps at SS, hold +2.34 ps at FF).
+It gave SIGNOFF PASS on the cluster too (top-route-18: 29 checks passed;
+setup +7.37 ps at SS, hold +2.38 ps at FF), laid out on that engine, so
+both levels are signed off. Two misses stand outside the command's checks:
+the skew across both clocks, 100.4 ps against the 100 ps target (`make
+targets`), and the power-up residual of issue 26 (below). `make signoff`
+was not run as one command; its steps were run one at a time on the final
+pair.
 
 The boundary between the engines and the top is registered at the causes
 that flat timing showed (rtl-boundary-1), and the engine's port budgets are
 derived from the top's layout (port-budgets-1). The bench, coverage,
 mutants, rebank traces and reset simulation pass on that RTL.
 
-- Reset change (issue 26; reset-mend-1, reset-top-1): every engine
-  position's reset copy and every engine's boundary reset is loaded from the
-  core synchronizer at the same edge, so every engine's row ports are quiet
-  from edge 5 after the pin falls, well inside the 8-cycle minimum, and a
-  graph memory reset with the pin takes no request of a cleared query; and
-  `csr_clk` runs through a core reset while the csr synchronizer holds the
-  csr reset, so the AXI4-Lite port is in reset before its first `csr_clk`
-  edge after power-up (the `csr_phase` port stays low in a core reset).
-  The new runs `min_reset` and `power_up` fail on the old RTL and pass on
-  this one; sign-off's bench, coverage and mutants pass at both levels with
-  only the listed survivors. The top with the change was laid out to
-  detailed routing on the engine's tree views (reset-top-1, no violation,
-  +8.5 / +11.7 ps at global routing; the far reset copies keep +327.9 ps at
-  SS). The change is in the top only; no top has been laid out with it on a
-  routed engine, and no sign-off has run on a layout with it.
+- Reset change (issue 26; reset-mend-1, reset-top-1, top-route-18): every
+  engine position's reset copy and every engine's boundary reset is loaded
+  from the core synchronizer at the same edge. Every engine's row ports are
+  therefore quiet from edge 5 after the pin falls, well inside the 8-cycle
+  minimum, and a graph memory reset with the pin takes no request of a
+  cleared query. `csr_clk` runs through a core reset while the csr
+  synchronizer holds the csr reset, so the AXI4-Lite port is in reset
+  before its first `csr_clk` edge after power-up (the `csr_phase` port
+  stays low in a core reset). The new runs `min_reset` and `power_up` fail
+  on the old RTL and pass on this one. The change is in the top only, and
+  top-route-18 is its layout.
 - Engine (engine-route-17, then engine-fix-1): rebuilt from synthesis on
   an empty build folder, routed with no violation at ten threads, and its
   ECO's 132 nets routed to 0 violations. Sign-off then read setup -9.76 ps
@@ -51,48 +50,28 @@ mutants, rebank traces and reset simulation pass on that RTL.
   at least 38 ps of hold through each, split that net at its far group of
   loads, moved two buffers next to their loads, and routed its 29 nets to 0
   violations in 26 minutes. Sign-off on the result: SIGNOFF PASS.
-- Engine ECO (engine-eco-route-1): the ECO's incremental global routing
-  had stripped the wires of about 620 nets that the repair never changed,
-  through the setup repair's undone trial moves and the router's rounds
-  over the overflowed gcells. The ECO now repairs in two incremental
-  windows with congestion allowed, compares nets by their pins, and stops
-  if any other net lost its wires: on engine-route-15 the same repair left
-  147 nets to route instead of 695. Their routing went from 2,798
-  violations after the first iteration to 1 by the tenth, and that one is
-  the M3 spacing between `_029622_` and VSS that the ordinary routing had
-  left: the net's load pin stands beside a VSS via stack. The ECO now
-  mirrors a cell whose pin stands beside a supply shape named by the
-  routing report (`_075826_` here); that routing has not been run.
-- Top (top-route-15): laid out and routed clean on engine-route-15's
-  views before its ECO. After extraction it read -9.49 ps of setup inside
-  the result chain and +9.3 ps of hold; its ECO repaired to +21.8 / +12.0
-  ps on those parasitics and routed clean in its second attempt, after the
-  router had stopped on a pin without access (DRT-1231) and the released
-  pin's escaped name had stopped the retry (fixed).
-- Trial pair (trial-15, not a sign-off candidate): engine-route-15's
-  ordinary routing taken as the final engine (no ECO, one routing
-  violation) and top-route-15 with its ECO on that engine's views, judged
-  by sign-off's timing group on copies of the configurations, by flat
-  timing and by the targets' script. The top met setup in both modes at
-  every corner and missed hold by 41.37 ps at FF on 30 paths from
-  `csr_clk` to `core_clk`, which no repair after routing saw; the ECO now
-  repairs those paths at FF alone (`eco_crossings.tcl`), and with it the
-  rerouted trial top passed sign-off's slack check (trial-15b: setup
-  +21.9 ps, hold +11.5 ps, both modes, all corners). The engine missed setup by 8.31 ps on input paths
-  behind hold buffers and inside `stage6_old_index`, and met hold. Flat
-  timing met every path across an engine's boundary. Targets 6 of 8:
-  `core_clk` insertion 518.0 ps (595.5 before), skew 100.8 ps and skew
-  across both clocks 102.2 ps against 100, both from the engine's own
-  84 ps spread.
-- Rebank traces at gate level (rebank-gates-2): the cluster's port traces
-  of all nine bench runs, replayed on the synthesized netlists, on the
-  post-CTS netlists and on a routed top with the post-CTS engine, match the
-  old 64x256 store from the end of the first reset (`make rebank-gates`).
+- Top (top-route-18): laid out from synthesis on engine-route-17's routed
+  views before its ECO, routed with no violation at six threads in 37
+  minutes; its ECO (setup -7.0 to +7.2 ps, and the crossings' hold at FF
+  -41.2 to +12.0 ps) routed clean in its second attempt. Sign-off on that
+  database failed only its clocks check: 103.96 ps of clock-pin slew at TT
+  against 60, on a leaf net whose wire reaches three registers 45 um from
+  its buffer. A last repair of the top (`eco_fix.tcl`, stage
+  `cluster-eco-fix`) gives each group of slow clock pins, no wider than
+  20 um, a copy of its leaf buffer; five copies, 11 nets routed clean in 9
+  minutes. Sign-off on the result: SIGNOFF PASS.
+- Own checks on the final pair (top-route-18 with engine-fix-1): flat
+  timing passes (setup +7.37 ps, hold +2.38 ps at FF, every path across an
+  engine's boundary met); `make targets` meets 7 of 8 (skew across both
+  clocks 100.4 ps against 100, a listed miss); scan shift, hand-off views
+  and the withdrawn-shape check pass; reset simulation and the rebank
+  traces pass on the RTL, and the rebank traces also on the final
+  netlists of both levels (`make rebank-gates`).
 
 The open items, each with its figure, are in `signoff/pending`, and the run
 records in `runs/`.
 
-![routed gse_cluster, top-route-14](runs/top-route-14.png)
+![routed gse_cluster, top-route-18](runs/top-route-18.png)
 
 Known misses and weaknesses:
 
@@ -115,17 +94,19 @@ Known misses and weaknesses:
 - The engine's ECO lets up to 20 nets beside its repair lose their wires in
   the incremental global routing and routes them again (2 on
   engine-route-17); more stop it (FLW-0211).
-- Clock skew: 100.8 ps on `core_clk` and 102.2 ps across both clocks on
-  trial-15, against 100; the engine's own tree spreads over about 84 ps
-  after routing (78.3 ps at its global routing), which leaves no room for
-  the 17 ps between the engines' pins.
+- Clock skew across `core_clk` and `csr_clk`: 100.4 ps against 100 on
+  top-route-18 (`make targets`); `core_clk` alone 85.2 ps. The engine's
+  own tree spreads over about 67 ps (418 to 485 ps inside engine 2), which
+  leaves little room between the two clocks' trees.
 - Clock entry latency: the chip must deliver `core_clk` at the pin, about
   345 um from the southwest corner, where its spine ends. The plan's clock
   entry section gives the budget that this leaves the chip.
-- Flat timing on trial-15 misses setup by 5.70 ps inside engine 0 (the
-  unrepaired engine's own miss) and hold by 41.37 ps from `csr_clk` to
-  `core_clk` at the top (before the crossings' repair, which trial-15b
-  routed; flat timing did not run again on it).
+- Hold margins on the final pair are thin: sign-off reads +2.34 ps at FF
+  inside the engine and +2.38 ps at the top (`slack` passes at both
+  levels), and flat timing reads its worst hold, +2.38 ps at FF, on the
+  scan path `position_limit[5][1]` to `position_limit[5][3]/SI`, whose
+  two registers the top's last repair put on different copies of their
+  leaf buffer (+6.33 ps at the top before that repair).
 - Each hold buffer that the engine's global-route hook inserts routes the
   block again (about 3 s each), so its hold margin is 12 ps, and the
   repair session on the final routes (`grt_repair.tcl`) repairs outside the
@@ -146,9 +127,15 @@ Known misses and weaknesses:
   compares nets by their pins too, and counts nets outside the repair
   that lose their wires (none in that trial) instead of stopping.
 - After extraction the engine loses about 5 ps of setup and 10 ps of hold
-  against its global routes (engine-route-13, engine-route-15), and its
-  hold at FF (+1.32 ps) is under the 4 to 6 ps that flat timing takes off
-  inside a block.
+  against its global routes (engine-route-13, engine-route-15), so its
+  timing after routing is closed by the ECO and a last repair on the
+  routed database, each with an incremental routing of 25 to 55 minutes.
+- The engine ECO's slew repair (`eco_slew.tcl`) puts its buffer halfway
+  from the driver to the far loads' centroid; on engine-route-17 one such
+  buffer drove eight loads spread over 20 um up to 214 ps, which the last
+  repair had to split again. The top's tree repair after CTS sees
+  estimated wires only, and 25 clock pins read over 55 ps at SS once
+  routed (top-route-18), which the top's last repair mended.
 - The top's repair sessions estimate M6 at the data bundles' 0.240 fF/um,
   so they read the far engines' clock pins up to about 50 ps late; only the
   clock balance uses the trunk's 0.125 fF/um.
@@ -160,7 +147,7 @@ Known misses and weaknesses:
   (latency-1).
 - IR drop: in sign-off's analysis of the top each engine counts as one
   instance with its own run's power, so the engine's own drop is judged in
-  the engine's run only. The top's 1.80% (top-route-13) leaves 0.2% of
+  the engine's run only. The top's 1.76% (top-route-18) leaves 0.24% of
   margin.
 - Extraction in OpenROAD moves routed wires (OpenROAD issue 11471), so no
   flow session writes a database after extracting.
@@ -224,22 +211,36 @@ all timing rests on the typical-only SRAM models, so it is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| `core_clk` at SS, 0.63 V, 100 C, 5% OCV | 909 ps, setup slack >= 0 | engine met, +4.40 ps at SS in func (sign-off, engine-fix-1); top -53.3 ps, 77 endpoints of the result chain (signoff); flat -28.74 ps on top-route-14 with engine-route-13 before its ECO (own-checks-14; -136.08 ps in own-checks-13) | engine-fix-1, top-route-13, own-checks-14 |
-| hold at SS and FF | >= 0 | engine met, +2.34 ps at FF (sign-off, engine-fix-1); top -3.5 ps at FF on 4 scan-input endpoints, both modes (signoff); flat -82.40 ps at FF from `csr_clk` to `core_clk` at the top, `row_req_ready` met (own-checks-14; -13.72 ps at `row_req_ready` in own-checks-13) | engine-fix-1, top-route-13, own-checks-14 |
-| insertion delay | 595 ps `core_clk`, 715 ps `csr_clk` | `core_clk` missed by 0.5 ps at 595.5 ps with the clock at the middle of the south edge (770.6 ps from the southwest corner in own-checks-13), about 440 ps estimated with top-clock-15's trunk, and more from the spine's end; `csr_clk` met at 432.3 ps | own-checks-14 (`make targets`), top-clock-15 |
-| skew | 100 ps | missed: 123.8 ps on `core_clk`, 165.6 ps across both clocks, 2.4 ps on `csr_clk` (`make targets`; own-checks-13 met 87.1 ps from the southwest corner) | own-checks-14 |
+| `core_clk` at SS, 0.63 V, 100 C, 5% OCV | 909 ps, setup slack >= 0 | met: engine +4.40 ps, top +7.37 ps (sign-off, both modes); flat +7.37 ps at the top's result chain (`make flat-timing`) | engine-fix-1, top-route-18 |
+| hold at SS and FF | >= 0 | met: engine +2.34 ps at FF, top +2.38 ps at FF (sign-off); flat +2.38 ps at FF on a scan path of the top | engine-fix-1, top-route-18 |
+| insertion delay | 595 ps `core_clk`, 715 ps `csr_clk` | met at the block's pin: `core_clk` 501.5 ps, `csr_clk` 402.8 ps (`make targets`); from the spine's end the chip's route comes on top (pending row `clock_entry_latency`) | top-route-18 |
+| skew | 100 ps | `core_clk` 85.2 ps and `csr_clk` 1.7 ps met; across both clocks 100.4 ps, missed by 0.4 ps (`make targets`, pending row `targets`) | top-route-18 |
 | hop, row accepted to next row request | 12 cycles at most | 9 cycles | rtl-boundary-1, workload run |
 | throughput | 3,000 expansions per 1,000 cycles (3.3 G/s) | 3,000 in RTL (seeds 1 to 400 with the result stage change) and on the top's synthesized and final netlists (gatesim 18 of 18) | bench, top-route-9 |
-| SLVT share | 35% of cells at most | 2.31% | own-checks-14 (`make targets`) |
-| engine starting utilization | 52% | 52.00% | own-checks-14 (`make targets`) |
-| top channels | 12 um at most | 11.64 um | own-checks-14 (`make targets`) |
-| routing layers | engine M1 to M5, top to M7, M8 and M9 supply | as specified; engine-route-13 and top-route-14 routed without a violation (engine-eco-6: two M4 shorts at a regfile pin) | engine-route-13, top-route-14 |
-| static IR drop | 3% per rail (1% engine, 2% top) | engine passes sign-off's ir check; top 1.81% VDD, 1.47% VSS (passes) | engine-eco-6, top-route-13 |
+| SLVT share | 35% of cells at most | 2.46% | top-route-18 (`make targets`) |
+| engine starting utilization | 52% | 52.00% | top-route-18 (`make targets`) |
+| top channels | 12 um at most | 11.64 um | top-route-18 (`make targets`) |
+| routing layers | engine M1 to M5, top to M7, M8 and M9 supply | as specified; both final databases routed without a violation, and sign-off's routing, drc and lvs pass at both levels | engine-fix-1, top-route-18 |
+| static IR drop | 3% per rail (1% engine, 2% top) | engine 0.62%, top 1.76% (sign-off's ir passes at both levels) | engine-fix-1, top-route-18 |
 | engine size | about 25,000 cells planned; 75,000 at synthesis (1.5 x the locked 50,000), buffers and ties aside | 57,924 at synthesis, buffers and ties aside (65,074 in all); the size check passes | engine-route-10 |
 | top size | 30,000 cells at synthesis (1.5 x 20,000), buffers and ties aside | 25,223 (the size check passes) | top-route-11 |
 | SRAM macros | 96 | 96 (16 in each of six engines) | engine-route-10 |
-| withdrawn shape `fakeram7_64x256` | in no netlist | none in the synthesized netlists of either level (engine-route-10, top-route-9) | `scripts/check_withdrawn_shape.py` |
-| traces against the old 64x256 store | identical | identical at the cluster's and six engines' ports in all nine testbench runs; at the cluster's ports on the synthesized and post-CTS netlists and a routed top with the post-CTS engine, from the end of the first reset, payloads where their valid is high (not yet on the final netlists) | rtl-boundary-1 (`make rebank`), rebank-gates-2 (`make rebank-gates`) |
+| withdrawn shape `fakeram7_64x256` | in no netlist | none in the synthesized and final netlists and the hand-off views of either level (`make withdrawn-shape-final`) | top-route-18 |
+| traces against the old 64x256 store | identical | identical at the cluster's and six engines' ports in all eleven testbench runs; at the cluster's ports on the final netlists of both levels in all eleven runs, from the end of the first reset, payloads where their valid is high | rtl-boundary-1 (`make rebank`), top-route-18 (`make rebank-gates`) |
+
+Scripts outside the build
+-------------------------
+
+These stay in the tree but no default target and no CI step runs them; each
+ran last on the layout of the commit named:
+
+- `flow/gse_engine/eco2.tcl` (`make engine-eco2`): a second ECO pass routed
+  in full, on engine-eco-6 (record at `36928e7`, engine-eco2-7, not
+  adopted). The final engine now comes from `eco_fix.tcl`.
+- `flow/gse_cluster/ir_trial.tcl` (`make cluster-ir-trial`): the static IR
+  trial that chose the top's grid (`079516c`, top-pdn-2).
+- `scripts/bad_inputs/eco_fix_slew_report.tcl`: the bad-input runs of the
+  engine's last repair (`89070ac`, engine-fix-1).
 
 Layout of the repository
 ------------------------
@@ -280,8 +281,11 @@ project's own checks: `make scan-shift`, `make reset-sim`, `make rebank`,
 `make flat-timing`, `make targets` and the withdrawn-shape check on the final
 netlists. It takes hours, so a step that passed on the same sources and built
 files is not run again, and a run stopped part way resumes where it stopped
-(`SIGNOFF_RECORD=1` also renews `runs/signoff.csv`). It has not been run to
-its end. Other targets:
+(`SIGNOFF_RECORD=1` also renews `runs/signoff.csv`). It has not been run as
+one command to its end; on the final pair each of its steps was run on its
+own (top-route-18), and `make targets` fails there on one target. Other
+targets:
 `make bench`, `make engine-place`, `make engine-cts`, `make engine-route`,
-`make engine-views`, `make engine-route-views`, `make cluster-eco`, `make cluster-final`,
+`make engine-views`, `make engine-route-views`, `make engine-eco-fix`, `make cluster-eco`,
+`make cluster-eco-fix`, `make cluster-final`,
 `make rebank-gates`, `make cases`.
