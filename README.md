@@ -149,6 +149,12 @@ Known misses and weaknesses:
   instance with its own run's power, so the engine's own drop is judged in
   the engine's run only. The top's 1.76% (top-route-18) leaves 0.24% of
   margin.
+- The final pair was built with different thread counts a stage (engine:
+  global routing 12, detailed routing 10, last repair and final 8; top:
+  layout 6, ECO 8, last repair 6, final 10). OpenROAD's results repeat at
+  a fixed count, so a rebuild at another count, such as `make signoff`'s
+  default of 8, may not give these layouts exactly, and would need
+  sign-off again.
 - Extraction in OpenROAD moves routed wires (OpenROAD issue 11471), so no
   flow session writes a database after extracting.
 - `write_timing_model` leaves clock-gating checks out of the engine's
