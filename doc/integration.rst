@@ -271,44 +271,40 @@ synchronizers are on no chain.
 ================================ ====================== ================
 figure                           value                  run
 ================================ ====================== ================
-chains                           8                      own-checks-13
-length of a chain                9,773 to 9,780 flops   own-checks-13
-flip-flops on the chains         78,222                 own-checks-13
-an engine's chain                1,467 to 1,468 flops   own-checks-13
-shift simulation                 pass on both levels'   own-checks-13
+chains                           8                      top-route-18
+length of a chain                9,798 to 9,805 flops   top-route-18
+flip-flops on the chains         78,414                 top-route-18
+an engine's chain                1,471 to 1,472 flops   top-route-18
+shift simulation                 pass on both levels'   top-route-18
                                  final netlists
 ================================ ====================== ================
 
-Not signed off
---------------
+Sign-off
+--------
 
-The block is not signed off. The misses below stand in the pending list of
-the sign-off configuration with their figures.
+Both levels are signed off: the sign-off command gave SIGNOFF PASS on the
+engine (engine-fix-1) and on the cluster laid out on it (top-route-18). The
+misses below stand outside its checks; those that the project's own checks
+find are in the pending list of the sign-off configuration with their
+figures.
 
 =========================== ======================================================= =============================
 item                        figure                                                  run
 =========================== ======================================================= =============================
-top setup and hold          setup -53.3 ps at SS on 77 endpoints (result chain),    top-route-13
-                            hold -3.5 ps at FF on 4 endpoints (``scan_in[2]``)
-``core_clk`` insertion      770.6 ps against 595 ps, with the clock at the          own-checks-13, top-clock-14
-                            southwest corner; about 548 ps estimated at global
-                            routing with the clock at the middle of the south
-                            edge
+skew across both clocks     100.4 ps against 100 ps between ``csr_clk`` and         top-route-18 (``make targets``)
+                            ``core_clk`` registers; each clock alone met
 clock entry latency         about 703 to 838 ps from the spine's end against        top-clock-14
                             595 ps, with the chip's 345 um route at 0.45 to
-                            0.84 ps/um
-flat timing                 setup -136.08 ps (scan step into engine 0), -53.28 ps   own-checks-13
-                            on the result chain; hold -13.72 ps at FF at
-                            ``row_req_ready``; 20 failures
-``row_req_ready`` window    met on the views, missed by 13.72 ps in flat timing     top-route-13, own-checks-13
-targets                     7 of 8 met, ``core_clk`` insertion missed               own-checks-13
-engine slew                 6 pins over 150 ps at SS, worst 195.3 ps                engine-eco-6
-engine routing              two M4 shorts at a filter bank's ``wdata_in[34]`` pin   engine-eco-6
+                            0.84 ps/um; 501.5 ps at the block's pin
+                            (top-route-18)
+AXI4-Lite port at power-up  undefined before ``core_clk`` edge 4 (`Resets`_);       reset-mend-1
+                            ``power_up_strict`` fails with 63 of 200 random
+                            start states
 =========================== ======================================================= =============================
 
-drc, lvs, gatesim, equiv, rtl, sdc, exceptions, bench and record were not run
-on top-route-13. Whether the views have passed sign-off is stated in the
-README with the measured figures.
+Hold is thin at both levels: +2.34 ps at FF inside the engine and +2.38 ps
+at the top in sign-off, and +2.38 ps in flat timing on one scan path of the
+top (top-route-18).
 
 Hand-off views
 --------------

@@ -1060,8 +1060,10 @@ the row pins and 270 um from the strip: the position's reset and
 and at global routing of top-route-9 the top's slow-corner setup stood at
 -227 ps (``u_engine_5/core_rst_n``, the slices' port registers), repair
 needed 1,546 buffers for slew and 1,259 for hold, and global routing ended
-in congestion (GRT-0116). The hold at ``row_req_ready`` is open again
-(row ``row_req_ready_window`` of ``signoff/pending``).
+in congestion (GRT-0116). The hold at ``row_req_ready`` is met instead by
+the request port stage (commit ``7b792e8``): flat timing on the final pair
+meets hold on every path across an engine's boundary, +6.02 ps at worst (a
+``row_data`` input into engine 0, top-route-18).
 
 The latest change is in the top's result stage (commit ``adfbc43``). In
 top-route-10 the engine's ``result_valid`` left 631 ps after the engine's
