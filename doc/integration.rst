@@ -282,11 +282,12 @@ shift simulation                 pass on both levels'   top-route-18
 Sign-off
 --------
 
-Both levels are signed off: the sign-off command gave SIGNOFF PASS on the
-engine (engine-fix-1) and on the cluster laid out on it (top-route-18). The
-misses below stand outside its checks; those that the project's own checks
-find are in the pending list of the sign-off configuration with their
-figures.
+The block is not signed off. ``signoff run`` gave SIGNOFF PASS on each level's
+final database (engine-fix-1, top-route-18), but ``make signoff`` has not been
+run as one command, and ``make targets`` misses the skew across both clocks
+(100.4 ps against 100 ps). The misses below stand outside the sign-off
+command's checks; those that the project's own checks find are in the pending
+list of the sign-off configuration with their figures.
 
 =========================== ======================================================= =============================
 item                        figure                                                  run
@@ -297,9 +298,6 @@ clock entry latency         about 703 to 838 ps from the spine's end against    
                             595 ps, with the chip's 345 um route at 0.45 to
                             0.84 ps/um; 501.5 ps at the block's pin
                             (top-route-18)
-AXI4-Lite port at power-up  undefined before ``core_clk`` edge 4 (`Resets`_);       reset-mend-1
-                            ``power_up_strict`` fails with 63 of 200 random
-                            start states
 =========================== ======================================================= =============================
 
 Hold is thin at both levels: +2.34 ps at FF inside the engine and +2.38 ps

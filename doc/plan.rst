@@ -550,8 +550,8 @@ edge 5 or 6, and the port's registers take theirs at edge 7 or 8, inside the
 8-cycle minimum of the core reset, so the csr domain is in reset before the
 first ``csr_clk`` edge after the core reset. Before edge 4 the divider's
 flip-flop and the registered core reset still hold power-up values, so
-``csr_phase`` and the handshakes are undefined there (*Verification*, "Reset
-misses").
+``csr_phase`` and the handshakes are undefined there (*Verification*, "Power-up
+before edge 4").
 
 At the release of the core reset the divider's flip-flop is forced high. If
 it was toggling, ``csr_clk`` passes two consecutive ``core_clk`` pulses there

@@ -1,5 +1,5 @@
 engine-cts-2: placement and clock tree with the context banks back to back
-=========================================================================
+==========================================================================
 
 The engine was placed with the context banks back to back in one column
 (engine-route-2) and given the clock tree of engine-cts-1, with the macro

@@ -1,5 +1,5 @@
 engine-eco-1: repair on the routed engine, stopped in detailed routing
-=====================================================================
+======================================================================
 
 ``flow/gse_engine/eco.tcl`` on ``5_route.odb`` of engine-route-8, eight
 threads. Extraction with the flow's rules, read into both corners, gave the

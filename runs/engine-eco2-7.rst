@@ -1,5 +1,5 @@
 engine-eco2-7: a second ECO pass on engine-eco-6, routed in full; not adopted
-============================================================================
+=============================================================================
 
 ``make engine-eco2 ENGINE_CORES=10`` (``eco2.tcl``): the repairs of the
 first ECO again, on engine-eco-6's routed block and the parasitics that its

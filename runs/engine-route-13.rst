@@ -1,5 +1,5 @@
 engine-route-13: the engine on the boundary RTL, routed clean by the ordinary flow
-=================================================================================
+==================================================================================
 
 ``make engine-gds engine-views ENGINE_CORES=8`` in a clean clone of
 ``8c2115a`` with an empty build folder (the first step of ``make

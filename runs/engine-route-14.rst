@@ -1,5 +1,5 @@
 engine-route-14: the engine rebuilt with global-route margins and a repair session on the final routes
-=====================================================================================================
+======================================================================================================
 
 ``make engine-tree-views``, ``make engine-grt`` and ``make engine-gds
 engine-views ENGINE_CORES=8`` in the checkout, with an empty build folder,

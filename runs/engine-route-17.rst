@@ -3,7 +3,7 @@ engine-route-17: the engine rebuilt from synthesis, routed clean
 
 ``make engine-grt ENGINE_CORES=12`` and then ``make engine-gds engine-views
 ENGINE_CORES=10`` on an empty build folder, with the engine's RTL, constraints
-and flow of ``46c46ac`` (the issue-26 reset change touches only the top's RTL,
+and flow of ``46c46ac`` (the reset change touches only the top's RTL,
 which the engine's stages do not read). Log files are in the build folder
 (``build/flow_engine/logs``), not in the repository.
 

@@ -1,5 +1,5 @@
 engine-route-8: detailed routing, final report and the first full sign-off run
-============================================================================
+==============================================================================
 
 Detailed routing of engine-route-7's global route, with the filter banks moved
 onto the M4 tracks by the hook before it, eight threads: 4 h 14 min, 30.4 GB

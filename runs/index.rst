@@ -745,7 +745,7 @@ column.
      - latency-1.rst
    * - reset-mend-1
      - gse_cluster, gse_engine
-     - issue-26 reset change on the bench (14 of 14; min_reset and power_up fail on the old RTL), coverage, mutants (no new survivor), four-state reset simulation and rebank traces; power_up_strict fails at core_clk edges 1 to 3 with 63 of 200 seeds (listed miss)
+     - the reset change on the bench (14 of 14; min_reset and power_up fail on the old RTL), coverage, mutants (no new survivor), four-state reset simulation and rebank traces; power_up_strict fails at core_clk edges 1 to 3, before edge 4, with 63 of 200 seeds
      - —
      - —
      - —
@@ -785,7 +785,7 @@ column.
      - engine-fix-1.rst
    * - top-route-18
      - gse_cluster
-     - the top with the issue-26 reset change on engine-route-17's routed views, ECO and a last repair (five clock leaf-buffer copies) on engine-fix-1's final views; SIGNOFF PASS (29 checks); flat timing PASS; targets 7 of 8
+     - the top with the reset change on engine-route-17's routed views, ECO and a last repair (five clock leaf-buffer copies) on engine-fix-1's final views; SIGNOFF PASS (29 checks); flat timing PASS; targets 7 of 8
      - +7.37 (sign-off, final)
      - 0.0 (sign-off)
      - +2.38 (sign-off, FF)

@@ -19,7 +19,7 @@ the other parity).
 How it was run
 --------------
 
-RTL at ``46c46ac`` with the first version of the issue-26 reset change
+RTL at ``46c46ac`` with the first version of the reset change
 (``rtl/gse_cluster.sv``, and in ``rtl/gse_csr.sv`` a gate on the AXI4-Lite
 handshakes that was later dropped; neither touches the data path), copied to
 a build folder outside the checkout. The testbench is a copy

@@ -1,5 +1,5 @@
 own-checks-12: flat timing, targets and scan shift on engine-route-11 and top-route-12
-=====================================================================================
+======================================================================================
 
 ``make flat-timing``, ``make targets`` and ``make scan-shift`` on the final
 databases of engine-route-11 (``build/flow_engine``) and top-route-12

@@ -1,5 +1,5 @@
 own-checks-14: flat timing and targets on the boundary RTL
-=========================================================
+==========================================================
 
 ``make flat-timing`` and ``make targets`` (``scripts/flat_timing/flat_timing.py``
 and ``scripts/targets/targets.py`` with their file arguments) on

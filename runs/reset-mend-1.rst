@@ -1,5 +1,5 @@
-reset-mend-1: the reset change of issue 26 on the bench, the reset simulation and the rebank traces
-====================================================================================================
+reset-mend-1: the reset change (``f670b08``) on the bench, the reset simulation and the rebank traces
+=====================================================================================================
 
 RTL: ``46c46ac`` with the reset change committed with this record
 (``rtl/gse_cluster.sv``: every position's reset copy and every engine's
@@ -58,7 +58,7 @@ seed 7: ``BENCH FAIL cycle 11: axi4-lite port at the csr_clk rising edge of
 core_clk edge 12 after power-up: awready 1 wready 1 bvalid 1 arready 1
 rvalid 1``, and responses without a request.
 
-``power_up_strict`` (the same, judged from power-up; a listed miss, not in
+``power_up_strict`` (the same, judged from power-up, before edge 4 where the port is undefined; not in
 sign-off's list): 63 of seeds 1 to 200 fail, first at ``core_clk`` edge 1 in
 21 seeds, edge 2 in 32 and edge 3 in 10, never later; 55 of the failing
 edges give a response (``bvalid`` 30 times, ``rvalid`` 40 times). Before

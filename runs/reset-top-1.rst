@@ -1,7 +1,7 @@
 reset-top-1: the top with the reset change, laid out to detailed routing on the engine's tree views
 ===================================================================================================
 
-A trial of the issue-26 reset change at the top, not a sign-off candidate:
+A trial of the reset change at the top, not a sign-off candidate:
 ``make cluster-route CLUSTER_CORES=4
 ENGINE_VIEWS=build/flow_engine/results/asap7/gse_engine/base/cts4_views`` on
 an empty top build folder, with the RTL of the working tree that was then

@@ -1,5 +1,5 @@
 rtl-boundary-1: registers at the engine and top boundary
-=======================================================
+========================================================
 
 Flat timing on engine-eco-6 and top-route-13 (own-checks-13) missed at three
 crossings between an engine and the top, each with a cause in the RTL:

@@ -1,5 +1,5 @@
 top-early-15: the top routed on the engine's tree views, to read the trunk after routing
-=====================================================================================
+========================================================================================
 
 ``make cluster-route CLUSTER_CORES=4`` with its own work folder, on the
 views of engine-route-14's clock-tree database (``make engine-tree-views``)

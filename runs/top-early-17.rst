@@ -1,5 +1,5 @@
 top-early-17: the trunk at minimum width, padded on its extracted figures
-========================================================================
+=========================================================================
 
 The same top as top-early-15 (engine-route-14's tree views, its own work
 folder, four threads), rebuilt from the clock tree with the trunk at the

@@ -1,5 +1,5 @@
 top-route-14: the top on the boundary RTL, routed on the engine's tree views
-==========================================================================
+============================================================================
 
 ``make cluster-final CLUSTER_CORES=4`` in a clean clone of ``50ecb19`` with
 an empty build folder, on the views of engine-route-13's clock-tree database

@@ -3,7 +3,7 @@ top-route-18: the top with the reset change on the signed-off engine
 
 ``make cluster-route CLUSTER_CORES=6`` from synthesis, then ``make
 cluster-final CLUSTER_CORES=8``, in ``build/flow_top``, with the RTL of
-``f670b08`` (the issue-26 reset change) and the flow of this commit. The top
+``f670b08`` (the reset change) and the flow of this commit. The top
 was laid out to detailed routing on ``route5_views`` (engine-route-17's
 routed block before its ECO, written one corner a session on the ECO's own
 extraction), and its ECO, last repair, final report and GDS read the final

@@ -1,5 +1,5 @@
 top-route-3: the top on the routed engine's views, stopped in global-route repair
-================================================================================
+=================================================================================
 
 ``make cluster-final CLUSTER_CORES=7`` in ``build/flow_top``, the committed
 flow on the views of engine-route-8, after the assertion change (synthesis,

@@ -1,5 +1,5 @@
 top-route-4: crossings repaired one corner at a time, trunk stems with own drivers
-================================================================================
+==================================================================================
 
 The top's flow in ``build/h_top``, four threads, on the views of the engine's
 clock-tree database of this session (``cts4_views``, estimated wires), through

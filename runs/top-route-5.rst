@@ -1,5 +1,5 @@
 top-route-5: tree balanced at the slow corner and padded again on the routed wires
-================================================================================
+==================================================================================
 
 The top's flow in ``build/h2_top``, four threads, on a copy of the engine's
 clock-tree views of engine-route-9 (taken at 01:39), through global routing

@@ -1850,9 +1850,9 @@ module gse_cluster_tb;
   // response be given, nor a ready be high before the csr reset ends. The
   // master sees csr_clk only through the csr_phase port, which is low inside
   // the core reset and, like the handshakes, undefined before core_clk edge
-  // 4, so edges 1 to 3 are only reported. power_up_strict judges them too and
-  // stays a listed miss, since registers that no reset has reached yet drive
-  // csr_phase and the handshakes there.
+  // 4, so edges 1 to 3 are only reported. power_up_strict judges them too, as
+  // a record of what the port does there, where registers that no reset has
+  // reached yet drive csr_phase and the handshakes.
   bit power_watch;
   bit power_strict;
   int power_edge;

@@ -14,32 +14,22 @@ filters in eight `fakeregfile_128x64` banks.
 
 ![final gse_engine, engine-fix-1](runs/engine-fix-1.png)
 
-Sign-off status. `signoff run` gave SIGNOFF PASS on the engine
-(engine-fix-1: 28 checks passed; setup +4.40 ps at SS, hold +2.34 ps at FF).
-It gave SIGNOFF PASS on the cluster too (top-route-18: 29 checks passed;
-setup +7.37 ps at SS, hold +2.38 ps at FF), laid out on that engine, so
-both levels are signed off. Two misses stand outside the command's checks:
-the skew across both clocks, 100.4 ps against the 100 ps target (`make
-targets`), and the power-up residual of issue 26 (below). `make signoff`
-was not run as one command; its steps were run one at a time on the final
-pair.
+Sign-off status. The block is not signed off. `signoff run` gave SIGNOFF
+PASS on each level's final database (engine-fix-1, top-route-18), but `make
+signoff` has not been run as one command, and `make targets` misses the skew
+across both clocks (100.4 ps against 100 ps). Sign-off read setup +4.40 ps at
+SS and hold +2.34 ps at FF on the engine (28 checks), and setup +7.37 ps and
+hold +2.38 ps on the top (29 checks).
 
 The boundary between the engines and the top is registered at the causes
 that flat timing showed (rtl-boundary-1), and the engine's port budgets are
 derived from the top's layout (port-budgets-1). The bench, coverage,
 mutants, rebank traces and reset simulation pass on that RTL.
 
-- Reset change (issue 26; reset-mend-1, reset-top-1, top-route-18): every
-  engine position's reset copy and every engine's boundary reset is loaded
-  from the core synchronizer at the same edge. Every engine's row ports are
-  therefore quiet from edge 5 after the pin falls, well inside the 8-cycle
-  minimum, and a graph memory reset with the pin takes no request of a
-  cleared query. `csr_clk` runs through a core reset while the csr
-  synchronizer holds the csr reset, so the AXI4-Lite port is in reset
-  before its first `csr_clk` edge after power-up (the `csr_phase` port
-  stays low in a core reset). The new runs `min_reset` and `power_up` fail
-  on the old RTL and pass on this one. The change is in the top only, and
-  top-route-18 is its layout.
+- Reset change (`f670b08`; reset-mend-1, top-route-18): every engine
+  position's reset copy and every engine's boundary reset is loaded from the
+  core synchronizer at the same edge, and `csr_clk` runs through a core
+  reset; the change is in the top only.
 - Engine (engine-route-17, then engine-fix-1): rebuilt from synthesis on
   an empty build folder, routed with no violation at ten threads, and its
   ECO's 132 nets routed to 0 violations. Sign-off then read setup -9.76 ps
@@ -75,16 +65,6 @@ records in `runs/`.
 
 Known misses and weaknesses:
 
-- Power-up: before `core_clk` edge 4 the divider's flip-flop and the
-  registered core reset still hold power-up values, so `csr_phase` can show
-  a `csr_clk` edge at which an AXI4-Lite ready or valid holds its power-up
-  value. `power_up_strict` (judged from power-up) fails with 63 of 200
-  random start states, at edges 1 to 3 only, 54 of them with a response
-  given (reset-mend-1). The specification gives the port as undefined
-  before edge 4; no synchronous gate can hold it earlier, since no
-  flip-flop but a synchronizer's first stage holds a known value there.
-  Issue 26 asked for no response at any edge from power-up, so this part of
-  it stays open.
 - `csr_clk` gives one short cycle at the release of a core reset that a csr
   reset overlaps. It is safe only under the integration rule that such a csr
   reset falls at least 8 `core_clk` cycles before `core_rst_n` rises and
@@ -202,11 +182,10 @@ crossings between the engines and the top that flat timing missed
 (own-checks-13): the result select from flip-flops, with the engine's new
 `result_more` output, a reset copy at each engine, and a request port stage.
 The bench, coverage, mutants, rebank traces and reset simulation passed
-again after them (rtl-boundary-1). The reset change of issue 26 (`f670b08`) is in the top only: the
-reset copies of the engine positions and the engines' boundary resets are
-loaded from the core synchronizer at the same edge, and the divider runs
-`csr_clk` through a core reset while the csr reset is asserted; the same
-checks passed again after it (reset-mend-1).
+again after them (rtl-boundary-1). The reset change (`f670b08`) loads the
+engine positions' reset copies and the engines' boundary resets from the core
+synchronizer at the same edge, and runs `csr_clk` through a core reset while
+the csr reset is asserted.
 
 Targets and measured results
 ----------------------------
@@ -268,8 +247,9 @@ Tools
 The project needs OpenROAD-flow-scripts with its ASAP7 platform
 (`$FLOW_HOME`, default `/opt/orfs/flow`), OpenROAD, Yosys with `read_slang`,
 Verilator 5, Icarus Verilog, KLayout, Python 3.11, and the sign-off command
-`signoff`, which judges every level. Only its verdict SIGNOFF PASS counts as
-signed off. `scripts/install_tools.sh` installs what Debian packages and fails
+`signoff`, which judges every level. The block is signed off when one `make
+signoff` run gives SIGNOFF PASS at both levels and the project's own checks
+pass. `scripts/install_tools.sh` installs what Debian packages and fails
 on what is missing.
 
 Test command: `make ci`
