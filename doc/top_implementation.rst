@@ -429,7 +429,18 @@ routed again with a warning and more stop it, and ``eco_fix_route.tcl``
 routes them through ``eco_route.py``. On top-route-18 sign-off's clocks
 check had read 103.96 ps at TT (against 60) on three registers 45 um from
 their leaf buffer; five copies and 11 routed nets took it under the limit.
-The final report starts from the last repair's database, and the final GDS merges the engine's GDS (``ENGINE_GDS``). The kit's ``fakeram`` and ``fakeregfile``
+
+A skew repair (``cluster-eco-skew``, ``eco_skew.tcl``) then swaps every
+buffer of ``csr_clk``'s tree, from the divider's clock gate down to the
+registers, from SLVT to LVT. Each LVT master has the same size and pin
+shapes as the SLVT one, which the script checks before each swap, so no
+wire changes. ``make targets`` on top-route-18 before it read the skew
+across both clocks as 100.4 ps, from ``csr_clk``'s earliest register at
+401.1 ps to ``core_clk``'s latest at 501.5 ps; the nine swaps (the root
+``BUFx12f`` and eight leaf ``BUFx8``) move ``csr_clk``'s registers later
+by about 9 ps at SS in an own flat timing probe of that pair. RVT would
+add more but is kept out of the top. The final report starts from the
+skew repair's database, and the final GDS merges the engine's GDS (``ENGINE_GDS``). The kit's ``fakeram`` and ``fakeregfile``
 cells in the engine have no layout, which ``GDS_ALLOW_EMPTY`` allows.
 
 Running the flow
@@ -437,7 +448,8 @@ Running the flow
 
 The make fragment ``flow/gse_cluster/rules.mk`` has the targets
 ``cluster-synth``, ``cluster-floorplan``, ``cluster-place``, ``cluster-cts``,
-``cluster-grt``, ``cluster-route``, ``cluster-eco``, ``cluster-eco-fix`` and ``cluster-final``, each of which runs the ones before
+``cluster-grt``, ``cluster-route``, ``cluster-eco``, ``cluster-eco-fix``,
+``cluster-eco-skew`` and ``cluster-final``, each of which runs the ones before
 it, so ``make cluster-final`` builds the top from a clean checkout once the
 engine's views exist. ``cluster-final`` leaves ``6_final.odb``, ``.v``,
 ``.spef`` and ``.gds``. The work folder is ``build/flow_top`` unless

@@ -79,11 +79,11 @@ CLUSTER_GRT_INPUTS = $(CLUSTER_WORK)/cts.stamp $(CLUSTER_FLOW_DIR)/post_global_r
   $(call cluster_settings,routing global.and.detailed.route)
 CLUSTER_ROUTE_INPUTS = $(CLUSTER_WORK)/grt.stamp $(CLUSTER_LATE_TEXT) \
   $(call cluster_settings,routing global.and.detailed.route)
-CLUSTER_FINAL_INPUTS = $(CLUSTER_WORK)/fix.stamp $(CLUSTER_FLOW_DIR)/layer_rc.tcl $(ENGINE_FINAL_LIBS) \
+CLUSTER_FINAL_INPUTS = $(CLUSTER_WORK)/skew.stamp $(CLUSTER_FLOW_DIR)/layer_rc.tcl $(ENGINE_FINAL_LIBS) \
   $(CLUSTER_FLOW_DIR)/picture_routed.tcl $(ENGINE_GDS) $(CLUSTER_LATE_TEXT) \
   $(call cluster_settings,power.grid final)
 
-.PHONY: cluster-synth cluster-floorplan cluster-place cluster-cts cluster-grt cluster-route cluster-eco cluster-eco-fix cluster-final cluster-bumps cluster-ir-trial
+.PHONY: cluster-synth cluster-floorplan cluster-place cluster-cts cluster-grt cluster-route cluster-eco cluster-eco-fix cluster-eco-skew cluster-final cluster-bumps cluster-ir-trial
 
 cluster-synth:
 	@$(CLUSTER_STAMP) check $(CLUSTER_WORK)/synth.stamp $(CLUSTER_SYNTH_INPUTS) || { \
@@ -191,12 +191,22 @@ cluster-eco-fix: cluster-eco
 	  test -s $(CLUSTER_RESULTS)/5_6_fix_route.odb && \
 	  $(CLUSTER_STAMP) write $(CLUSTER_WORK)/fix.stamp $(CLUSTER_FIX_INPUTS); }
 
-# 6_final.odb, .v and .spef from the final report on the last repair's database
+# csr_clk's tree buffers from SLVT to LVT on the last repair's database
+# (eco_skew.tcl), for the skew across both clocks; no wire changes
+CLUSTER_SKEW_INPUTS = $(CLUSTER_WORK)/fix.stamp $(CLUSTER_FLOW_DIR)/eco_skew.tcl
+cluster-eco-skew: cluster-eco-fix
+	@$(CLUSTER_STAMP) check $(CLUSTER_WORK)/skew.stamp $(CLUSTER_SKEW_INPUTS) || { \
+	  rm -f $(CLUSTER_RESULTS)/5_7_skew.odb && \
+	  $(CLUSTER_CLOSE_ORFS) RUN_SCRIPT=$(CLUSTER_FLOW_DIR)/eco_skew.tcl RUN_LOG_NAME_STEM=5_7_skew run && \
+	  test -s $(CLUSTER_RESULTS)/5_7_skew.odb && \
+	  $(CLUSTER_STAMP) write $(CLUSTER_WORK)/skew.stamp $(CLUSTER_SKEW_INPUTS); }
+
+# 6_final.odb, .v and .spef from the final report on the skew repair's database
 # (the platform has no density fill), then the GDS merged with the engine's
-cluster-final: cluster-eco-fix
+cluster-final: cluster-eco-skew
 	@$(CLUSTER_STAMP) check $(CLUSTER_WORK)/final.stamp $(CLUSTER_FINAL_INPUTS) || { \
 	  $(CLUSTER_CLOSE_ORFS) clean_finish && \
-	  cp $(CLUSTER_RESULTS)/5_6_fix_route.odb $(CLUSTER_RESULTS)/6_1_fill.odb && \
+	  cp $(CLUSTER_RESULTS)/5_7_skew.odb $(CLUSTER_RESULTS)/6_1_fill.odb && \
 	  cp $(CLUSTER_RESULTS)/5_route.sdc $(CLUSTER_RESULTS)/6_1_fill.sdc && \
 	  $(CLUSTER_CLOSE_ORFS) do-6_final.sdc do-6_report elapsed && \
 	  $(CLUSTER_CLOSE_ORFS) do-gds && \

@@ -226,6 +226,10 @@ ran last on the layout of the commit named:
   trial that chose the top's grid (`079516c`, top-pdn-2).
 - `scripts/bad_inputs/eco_fix_slew_report.tcl`: the bad-input runs of the
   engine's last repair (`89070ac`, engine-fix-1).
+- `scripts/bad_inputs/eco_skew.tcl`: the bad-input runs of the top's skew
+  repair, which stop on FLW-0251 (the divider's clock gate renamed) and
+  FLW-0255 (a pin shape added to the LVT leaf buffer), on top-route-18's
+  last repair database (top-skew-1).
 
 Layout of the repository
 ------------------------
@@ -273,5 +277,5 @@ own (top-route-18), and `make targets` fails there on one target. Other
 targets:
 `make bench`, `make engine-place`, `make engine-cts`, `make engine-route`,
 `make engine-views`, `make engine-route-views`, `make engine-eco-fix`, `make cluster-eco`,
-`make cluster-eco-fix`, `make cluster-final`,
+`make cluster-eco-fix`, `make cluster-eco-skew`, `make cluster-final`,
 `make rebank-gates`, `make cases`.
