@@ -55,19 +55,17 @@ the edge the engines' clock pins came at 252.1 to 260.4 ps at global routing
 (top-clock-14, an estimate).
 
 The chip must deliver ``core_clk`` at the pin, which lies about 345 um along
-the block's south edge from the spine's end. The block's registers are
-expected about 548 ps after the pin (top-clock-14, an estimate). For them to
-be clocked with the chip's other sinks, 595 ps after the spine's end, the
-chip's route from the spine's end to the pin has a latency budget of about
-47 ps, which needs 0.14 ps/um or less over the route. The budget rests on that
-estimate, and the sum of the latest arrivals in *Plan*, "Clocking"
-(599.8 ps), would leave none. At 0.45 to 0.84 ps/um the route takes 155 to
-290 ps, and the block's registers are then clocked about 703 to 838 ps after
-the spine's end, 108 to 243 ps after the chip's other sinks. The block does
-not meet 595 ps from the spine's end. The item stays open until the top's
-trunk is made faster (it took 0.84 ps/um at global routing in top-clock-14)
-or the chip states the latest arrival at the middle of the south edge
-against the spine's end.
+the block's south edge from the spine's end. The block's latest register is
+clocked 501.5 ps after the pin (``make targets``, top-skew-1). For it to be
+clocked with the chip's other sinks, 595 ps after the spine's end, the chip's
+route from the spine's end to the pin has a latency budget of about 93 ps,
+which needs 0.27 ps/um or less over the route. At 0.45 to 0.84 ps/um the
+route takes 155 to 290 ps, and the block's registers are then clocked about
+657 to 792 ps after the spine's end, 62 to 197 ps after the chip's other
+sinks. The block does not meet 595 ps from the spine's end. The item stays
+open until the top's trunk is made faster (it took 0.84 ps/um at global
+routing in top-clock-14) or the chip states the latest arrival at the middle
+of the south edge against the spine's end.
 
 Clocks
 ------
@@ -77,21 +75,20 @@ is to be at most 595 ps and the skew at most 100 ps. The chip's registers that
 exchange data with the block are expected at the same clock arrival as the
 block's registers, since every port budget below counts from the mean clock
 arrival at the block's registers, and with the entry at the middle of the
-south edge this holds only within the route's latency budget above. For that
-entry the insertion delay and the skew are still to be measured on the final
-databases. The previous layout, with the pin at the southwest corner,
-measured them on the routed top (own-checks-13, on engine-eco-6 and
-top-route-13). top-clock-14, on the same engine, estimates the insertion
-from the arrivals at global routing.
+south edge this holds only within the route's latency budget above. ``make
+targets`` measured them on the final pair (top-skew-1 on engine-fix-1, late
+arrivals at SS); the previous layout, with the pin at the southwest corner,
+on the routed top of own-checks-13 (engine-eco-6 and top-route-13).
 
 ======================== ========== ================== ======================
-figure                   limit      previous layout    top-clock-14
-                                                       (estimate)
+figure                   limit      previous layout    final pair
+                                                       (top-skew-1)
 ======================== ========== ================== ======================
-``core_clk`` insertion   595 ps     770.6 ps           about 548 ps
-``core_clk`` skew        100 ps     87.1 ps            not measured
-``csr_clk`` insertion    715 ps     714.3 ps           about 495 ps
-``csr_clk`` skew         100 ps     5.2 ps             not measured
+``core_clk`` insertion   595 ps     770.6 ps           501.5 ps
+``core_clk`` skew        100 ps     87.1 ps            85.2 ps
+``csr_clk`` insertion    715 ps     714.3 ps           412.0 ps
+``csr_clk`` skew         100 ps     5.2 ps             1.7 ps
+skew across both clocks  100 ps     not measured       91.2 ps
 ======================== ========== ================== ======================
 
 ``csr_clk`` exists only inside the block. It is ``core_clk`` divided by two,
@@ -282,27 +279,26 @@ shift simulation                 pass on both levels'   top-route-18
 Sign-off
 --------
 
-The block is not signed off. ``signoff run`` gave SIGNOFF PASS on each level's
-final database (engine-fix-1, top-route-18), but ``make signoff`` has not been
-run as one command, and ``make targets`` misses the skew across both clocks
-(100.4 ps against 100 ps). The misses below stand outside the sign-off
-command's checks; those that the project's own checks find are in the pending
-list of the sign-off configuration with their figures.
+The block is not signed off. One ``make signoff`` run on a clean checkout of
+``d4d2488`` gave SIGNOFF PASS on the engine (engine-fix-1) and on the cluster
+laid out on it (top-skew-1), and the project's own checks in it passed
+(signoff-1), but the clock entry below is missed. That run rebuilt no layout
+stage: each stage's inputs matched the stamps in the build folder. The miss
+stands in the pending list of the sign-off configuration with its figure.
 
 =========================== ======================================================= =============================
 item                        figure                                                  run
 =========================== ======================================================= =============================
-skew across both clocks     100.4 ps against 100 ps between ``csr_clk`` and         top-route-18 (``make targets``)
-                            ``core_clk`` registers; each clock alone met
-clock entry latency         about 703 to 838 ps from the spine's end against        top-clock-14
-                            595 ps, with the chip's 345 um route at 0.45 to
-                            0.84 ps/um; 501.5 ps at the block's pin
-                            (top-route-18)
+clock entry latency         about 657 to 792 ps from the spine's end against        top-clock-14, top-skew-1
+                            595 ps: 501.5 ps at the block's pin (``make
+                            targets``) and the chip's 345 um route at 0.45 to
+                            0.84 ps/um
 =========================== ======================================================= =============================
 
 Hold is thin at both levels: +2.34 ps at FF inside the engine and +2.38 ps
 at the top in sign-off, and +2.38 ps in flat timing on one scan path of the
-top (top-route-18).
+top (signoff-1). The skew across both clocks is 91.2 ps against 100 ps
+(top-skew-1).
 
 Hand-off views
 --------------

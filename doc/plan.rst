@@ -606,13 +606,13 @@ south edge every engine tap lies within about 330 um of the pin
 The chip must therefore deliver ``core_clk`` at the pin, about 345 um along
 the block's south edge from the spine's end, and the chip's other sinks are
 clocked 595 ps after the spine's end. The block's insertion delay is measured
-from its own pin, about 548 ps by the estimate of `Clocking`_. At 0.45 to
-0.84 ps/um the chip's route takes 155 to 290 ps, which puts the cluster's
-registers about 703 to 838 ps after the spine's end, 108 to 243 ps after the
-chip's other sinks. The 595 ps is met from the spine's end only if the chip
-delivers the clock at the pin within about 47 ps of the spine's end (0.14
-ps/um or less over the route), and at the 599.8 ps sum of the latest figures
-it is not met at all. This is open (row ``clock_entry_latency`` of
+from its own pin: 501.5 ps at the latest register on the final top
+(``make targets``, top-skew-1). At 0.45 to 0.84 ps/um the chip's route takes
+155 to 290 ps, which puts the cluster's registers about 657 to 792 ps after
+the spine's end, 62 to 197 ps after the chip's other sinks. The 595 ps is met
+from the spine's end only if the chip delivers the clock at the pin within
+about 93 ps of the spine's end (0.27 ps/um or less over the route). This is
+open (row ``clock_entry_latency`` of
 ``signoff/pending``). It is limited by the top's trunk, which took 0.84 ps/um
 at global routing (top-clock-14), and the next step is a faster repeated
 trunk, whose segment delays are given in that run's record. The other way out

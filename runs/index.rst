@@ -793,3 +793,23 @@ column.
      - 0
      - 6,370 (cells)
      - top-route-18.rst
+   * - top-skew-1
+     - gse_cluster
+     - skew repair of top-route-18's last repair database (eco_skew.tcl): the nine buffers of csr_clk's tree from SLVT to LVT, no wire change; targets 8 of 8 (skew across both clocks 91.2 ps, from 100.4); rebank traces on the final netlists pass
+     - +7.37 (sign-off, final)
+     - 0.0 (sign-off)
+     - +2.38 (sign-off, FF)
+     - 0
+     - 0
+     - 6,370 (cells)
+     - top-skew-1.rst
+   * - signoff-1
+     - both
+     - make signoff as one command on a clean checkout of d4d2488 (engine-fix-1, top-skew-1 from the build folder by their stamps): 11 of 11 steps pass; SIGNOFF PASS at both levels (28 and 29 checks), flat timing, targets 8 of 8, scan shift, reset simulation, rebank traces, views and withdrawn shape; 119 min
+     - +4.40 / +7.37 (sign-off)
+     - 0.0 (sign-off)
+     - +2.34 / +2.38 (sign-off, FF)
+     - 0
+     - 0
+     - —
+     - signoff-1.rst

@@ -13,7 +13,7 @@ gse_cluster,exceptions,8
 gse_cluster,hold_slack_ns,0.002378
 gse_cluster,max_delays_ns,0.909
 gse_cluster,period_ns,0.909
-gse_cluster,power_mw,787.086
+gse_cluster,power_mw,787.079
 gse_cluster,setup_slack_ns,0.00737
 gse_cluster,synth_cells,27306
 gse_cluster,timed_endpoints,42098

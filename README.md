@@ -14,12 +14,18 @@ filters in eight `fakeregfile_128x64` banks.
 
 ![final gse_engine, engine-fix-1](runs/engine-fix-1.png)
 
-Sign-off status. The block is not signed off. `signoff run` gave SIGNOFF
-PASS on each level's final database (engine-fix-1, top-route-18), but `make
-signoff` has not been run as one command, and `make targets` misses the skew
-across both clocks (100.4 ps against 100 ps). Sign-off read setup +4.40 ps at
-SS and hold +2.34 ps at FF on the engine (28 checks), and setup +7.37 ps and
-hold +2.38 ps on the top (29 checks).
+Sign-off status. The block is not signed off. One `make signoff` run on a
+clean checkout of `d4d2488` gave SIGNOFF PASS at both levels, and every one of
+the project's own checks in it passed (signoff-1), but the requirements'
+clock entry is missed: `core_clk` enters at the middle of the south edge, not
+at the southwest corner where the chip's spine ends, and counted from there
+its insertion delay is estimated at 657 to 792 ps against 595 ps (pending row
+`clock_entry_latency`). That run rebuilt no layout stage, since every
+stage's inputs matched the stamps in the build folder (engine-fix-1,
+top-skew-1); a rebuild from an empty build folder was not run on this
+commit. Sign-off read setup +4.40 ps at SS and hold +2.34 ps at FF on the
+engine (28 checks), and setup +7.37 ps and hold +2.38 ps on the top (29
+checks).
 
 The boundary between the engines and the top is registered at the causes
 that flat timing showed (rtl-boundary-1), and the engine's port budgets are
@@ -49,19 +55,24 @@ mutants, rebank traces and reset simulation pass on that RTL.
   its buffer. A last repair of the top (`eco_fix.tcl`, stage
   `cluster-eco-fix`) gives each group of slow clock pins, no wider than
   20 um, a copy of its leaf buffer; five copies, 11 nets routed clean in 9
-  minutes. Sign-off on the result: SIGNOFF PASS.
-- Own checks on the final pair (top-route-18 with engine-fix-1): flat
-  timing passes (setup +7.37 ps, hold +2.38 ps at FF, every path across an
-  engine's boundary met); `make targets` meets 7 of 8 (skew across both
-  clocks 100.4 ps against 100, a listed miss); scan shift, hand-off views
-  and the withdrawn-shape check pass; reset simulation and the rebank
-  traces pass on the RTL, and the rebank traces also on the final
-  netlists of both levels (`make rebank-gates`).
+  minutes.
+- Skew repair (top-skew-1): the nine buffers of `csr_clk`'s tree go from
+  SLVT to LVT of the same footprint on the top's last repair database
+  (`eco_skew.tcl`, stage `cluster-eco-skew`), with no wire change, which
+  clocks `csr_clk`'s registers 9 ps later and takes the skew across both
+  clocks from 100.4 ps to 91.2 ps. Sign-off on the result: SIGNOFF PASS.
+- Own checks on the final pair (top-skew-1 with engine-fix-1), in the
+  same `make signoff` run: flat timing passes (setup +7.37 ps, hold +2.38
+  ps at FF, every path across an engine's boundary met); `make targets`
+  meets 8 of 8; scan shift, hand-off views and the withdrawn-shape check
+  pass; reset simulation and the rebank traces pass on the RTL. Outside
+  that run, the rebank traces also pass on the final netlists of both
+  levels (`make rebank-gates`, top-skew-1).
 
 The open items, each with its figure, are in `signoff/pending`, and the run
 records in `runs/`.
 
-![routed gse_cluster, top-route-18](runs/top-route-18.png)
+![routed gse_cluster, top-skew-1 (drawn as top-route-18, since a threshold voltage swap is not drawn)](runs/top-route-18.png)
 
 Known misses and weaknesses:
 
@@ -74,13 +85,17 @@ Known misses and weaknesses:
 - The engine's ECO lets up to 20 nets beside its repair lose their wires in
   the incremental global routing and routes them again (2 on
   engine-route-17); more stop it (FLW-0211).
-- Clock skew across `core_clk` and `csr_clk`: 100.4 ps against 100 on
-  top-route-18 (`make targets`); `core_clk` alone 85.2 ps. The engine's
-  own tree spreads over about 67 ps (418 to 485 ps inside engine 2), which
+- Clock skew across `core_clk` and `csr_clk`: 91.2 ps against 100 on
+  top-skew-1 (`make targets`); `core_clk` alone 85.2 ps. The engine's own
+  tree spreads over about 67 ps (418 to 485 ps inside engine 2), which
   leaves little room between the two clocks' trees.
-- Clock entry latency: the chip must deliver `core_clk` at the pin, about
-  345 um from the southwest corner, where its spine ends. The plan's clock
-  entry section gives the budget that this leaves the chip.
+- Clock entry latency, missed (pending row `clock_entry_latency`): the
+  chip must deliver `core_clk` at the pin, about 345 um from the southwest
+  corner, where its spine ends and where the requirements put the entry.
+  Counted from there the insertion delay is about 657 to 792 ps against
+  595 (501.5 ps from the pin, top-skew-1, and the chip's route at 0.45 to
+  0.84 ps/um). The plan's clock entry section gives the budget that this
+  leaves the chip.
 - Hold margins on the final pair are thin: sign-off reads +2.34 ps at FF
   inside the engine and +2.38 ps at the top (`slack` passes at both
   levels), and flat timing reads its worst hold, +2.38 ps at FF, on the
@@ -131,10 +146,11 @@ Known misses and weaknesses:
   margin.
 - The final pair was built with different thread counts a stage (engine:
   global routing 12, detailed routing 10, last repair and final 8; top:
-  layout 6, ECO 8, last repair 6, final 10). OpenROAD's results repeat at
-  a fixed count, so a rebuild at another count, such as `make signoff`'s
-  default of 8, may not give these layouts exactly, and would need
-  sign-off again.
+  layout 6, ECO 8, last repair 6, skew repair 4, final 10). OpenROAD's
+  results repeat at a fixed count, so a rebuild at another count, such as
+  `make signoff`'s default of 8, may not give these layouts exactly, and
+  would need sign-off again. The `make signoff` run signoff-1 rebuilt no
+  stage, so it did not test this.
 - Extraction in OpenROAD moves routed wires (OpenROAD issue 11471), so no
   flow session writes a database after extracting.
 - `write_timing_model` leaves clock-gating checks out of the engine's
@@ -196,22 +212,22 @@ all timing rests on the typical-only SRAM models, so it is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| `core_clk` at SS, 0.63 V, 100 C, 5% OCV | 909 ps, setup slack >= 0 | met: engine +4.40 ps, top +7.37 ps (sign-off, both modes); flat +7.37 ps at the top's result chain (`make flat-timing`) | engine-fix-1, top-route-18 |
-| hold at SS and FF | >= 0 | met: engine +2.34 ps at FF, top +2.38 ps at FF (sign-off); flat +2.38 ps at FF on a scan path of the top | engine-fix-1, top-route-18 |
-| insertion delay | 595 ps `core_clk`, 715 ps `csr_clk` | met at the block's pin: `core_clk` 501.5 ps, `csr_clk` 402.8 ps (`make targets`); from the spine's end the chip's route comes on top (pending row `clock_entry_latency`) | top-route-18 |
-| skew | 100 ps | `core_clk` 85.2 ps and `csr_clk` 1.7 ps met; across both clocks 100.4 ps, missed by 0.4 ps (`make targets`, pending row `targets`) | top-route-18 |
+| `core_clk` at SS, 0.63 V, 100 C, 5% OCV | 909 ps, setup slack >= 0 | met: engine +4.40 ps, top +7.37 ps (sign-off, both modes); flat +7.37 ps at the top's result chain (`make flat-timing`) | engine-fix-1, top-skew-1 (signoff-1) |
+| hold at SS and FF | >= 0 | met: engine +2.34 ps at FF, top +2.38 ps at FF (sign-off); flat +2.38 ps at FF on a scan path of the top | engine-fix-1, top-skew-1 (signoff-1) |
+| insertion delay | 595 ps `core_clk`, 715 ps `csr_clk` | met at the block's pin: `core_clk` 501.5 ps, `csr_clk` 412.0 ps (`make targets`); missed from the spine's end at the southwest corner, where the chip's route comes on top: 657 to 792 ps estimated (pending row `clock_entry_latency`) | top-skew-1 (signoff-1) |
+| skew | 100 ps | met: `core_clk` 85.2 ps, `csr_clk` 1.7 ps, across both clocks 91.2 ps (`make targets`) | top-skew-1 (signoff-1) |
 | hop, row accepted to next row request | 12 cycles at most | 9 cycles | rtl-boundary-1, workload run |
 | throughput | 3,000 expansions per 1,000 cycles (3.3 G/s) | 3,000 in RTL (seeds 1 to 400 with the result stage change) and on the top's synthesized and final netlists (gatesim 18 of 18) | bench, top-route-9 |
-| SLVT share | 35% of cells at most | 2.46% | top-route-18 (`make targets`) |
-| engine starting utilization | 52% | 52.00% | top-route-18 (`make targets`) |
-| top channels | 12 um at most | 11.64 um | top-route-18 (`make targets`) |
-| routing layers | engine M1 to M5, top to M7, M8 and M9 supply | as specified; both final databases routed without a violation, and sign-off's routing, drc and lvs pass at both levels | engine-fix-1, top-route-18 |
-| static IR drop | 3% per rail (1% engine, 2% top) | engine 0.62%, top 1.76% (sign-off's ir passes at both levels) | engine-fix-1, top-route-18 |
+| SLVT share | 35% of cells at most | 2.46% | top-skew-1 (`make targets`) |
+| engine starting utilization | 52% | 52.00% | top-skew-1 (`make targets`) |
+| top channels | 12 um at most | 11.64 um | top-skew-1 (`make targets`) |
+| routing layers | engine M1 to M5, top to M7, M8 and M9 supply | as specified; both final databases routed without a violation, and sign-off's routing, drc and lvs pass at both levels | engine-fix-1, top-skew-1 (signoff-1) |
+| static IR drop | 3% per rail (1% engine, 2% top) | engine 0.62%, top 1.76% (sign-off's ir passes at both levels) | engine-fix-1, top-skew-1 (signoff-1) |
 | engine size | about 25,000 cells planned; 75,000 at synthesis (1.5 x the locked 50,000), buffers and ties aside | 57,924 at synthesis, buffers and ties aside (65,074 in all); the size check passes | engine-route-10 |
 | top size | 30,000 cells at synthesis (1.5 x 20,000), buffers and ties aside | 25,223 (the size check passes) | top-route-11 |
 | SRAM macros | 96 | 96 (16 in each of six engines) | engine-route-10 |
-| withdrawn shape `fakeram7_64x256` | in no netlist | none in the synthesized and final netlists and the hand-off views of either level (`make withdrawn-shape-final`) | top-route-18 |
-| traces against the old 64x256 store | identical | identical at the cluster's and six engines' ports in all eleven testbench runs; at the cluster's ports on the final netlists of both levels in all eleven runs, from the end of the first reset, payloads where their valid is high | rtl-boundary-1 (`make rebank`), top-route-18 (`make rebank-gates`) |
+| withdrawn shape `fakeram7_64x256` | in no netlist | none in the synthesized and final netlists and the hand-off views of either level (`make withdrawn-shape-final`) | top-skew-1 (signoff-1) |
+| traces against the old 64x256 store | identical | identical at the cluster's and six engines' ports in all eleven testbench runs; at the cluster's ports on the final netlists of both levels in all eleven runs, from the end of the first reset, payloads where their valid is high | rtl-boundary-1 (`make rebank`), top-skew-1 (`make rebank-gates`) |
 
 Scripts outside the build
 -------------------------
@@ -271,10 +287,10 @@ project's own checks: `make scan-shift`, `make reset-sim`, `make rebank`,
 `make flat-timing`, `make targets` and the withdrawn-shape check on the final
 netlists. It takes hours, so a step that passed on the same sources and built
 files is not run again, and a run stopped part way resumes where it stopped
-(`SIGNOFF_RECORD=1` also renews `runs/signoff.csv`). It has not been run as
-one command to its end; on the final pair each of its steps was run on its
-own (top-route-18), and `make targets` fails there on one target. Other
-targets:
+(`SIGNOFF_RECORD=1` also renews `runs/signoff.csv`). One run on a clean
+checkout of `d4d2488` passed all 11 steps in 119 minutes with
+`SIGNOFF_CORES=10`, every layout stage taken from the build folder by its
+stamp (signoff-1). Other targets:
 `make bench`, `make engine-place`, `make engine-cts`, `make engine-route`,
 `make engine-views`, `make engine-route-views`, `make engine-eco-fix`, `make cluster-eco`,
 `make cluster-eco-fix`, `make cluster-eco-skew`, `make cluster-final`,
