@@ -13,10 +13,10 @@ step() {
     echo "$? $((SECONDS - start))" > "build/ci/$name.status"
 }
 
-# CI stops the engine at global placement without its timing-driven mode, and
-# the top is built on the views of that placement.
+# CI stops the engine at global placement without its timing-driven mode, at
+# eight threads, and the top is built on the views of that placement.
 engine_results=$PWD/build/flow_engine/results/asap7/gse_engine/base
-placed=(ENGINE_GP_TIMING_DRIVEN=0 ENGINE_PLACED_SOURCE=3_3_place_gp ENGINE_VIEWS=$engine_results/placed_views)
+placed=(ENGINE_GP_TIMING_DRIVEN=0 ENGINE_PLACE_CORES=8 ENGINE_PLACED_SOURCE=3_3_place_gp ENGINE_VIEWS=$engine_results/placed_views)
 
 # function checks of both levels beside the flow
 step engine-bench signoff run signoff/gse_engine.toml --only lock,design,bench,coverage,mutants -j 3 --out build/ci/engine-bench &

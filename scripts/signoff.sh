@@ -47,7 +47,9 @@ step() {
     return $code
 }
 
-# both levels to GDS, the engine first
+# both levels to GDS, the engine first; the layout stages run at the thread
+# counts that flow/gse_engine/rules.mk and flow/gse_cluster/rules.mk pin, and
+# $cores serves the rest
 rm -f build/signoff_steps/engine-layout.status build/signoff_steps/cluster-layout.status
 step engine-layout - make engine-gds engine-views ENGINE_CORES=$cores
 layout=$?

@@ -4,6 +4,21 @@ CLUSTER_WORK ?= $(CLUSTER_ROOT)/build/flow_top
 FLOW_HOME ?= /opt/orfs/flow
 CLUSTER_CORES ?= 4
 
+# Threads of each layout stage, as the signed-off top (top-skew-1) was built.
+# OpenROAD's results repeat at a fixed count, so make rebuilds that layout
+# only at these counts, whatever CLUSTER_CORES says.
+CLUSTER_LAYOUT_CORES ?= 6
+CLUSTER_ECO_CORES ?= 8
+CLUSTER_FIX_CORES ?= 6
+CLUSTER_SKEW_CORES ?= 4
+CLUSTER_FINAL_CORES ?= 10
+cluster-synth cluster-floorplan cluster-place cluster-cts cluster-grt cluster-route: \
+  override CLUSTER_CORES = $(CLUSTER_LAYOUT_CORES)
+cluster-eco: override CLUSTER_CORES = $(CLUSTER_ECO_CORES)
+cluster-eco-fix: override CLUSTER_CORES = $(CLUSTER_FIX_CORES)
+cluster-eco-skew: override CLUSTER_CORES = $(CLUSTER_SKEW_CORES)
+cluster-final: override CLUSTER_CORES = $(CLUSTER_FINAL_CORES)
+
 CLUSTER_RTL ?= $(filter-out %/gse_engine.sv,$(wildcard $(CLUSTER_ROOT)/rtl/*.sv $(CLUSTER_ROOT)/rtl/macros/*.sv))
 CLUSTER_SDC = $(CLUSTER_ROOT)/constraints/gse_cluster.sdc $(CLUSTER_ROOT)/constraints/gse_cluster.flow.sdc
 # The top is laid out, from synthesis to detailed routing, on the views of

@@ -7,6 +7,15 @@ ENGINE_RESULTS = $(ENGINE_WORK)/results/asap7/gse_engine/base
 ENGINE_STAMPS = $(ENGINE_WORK)/stamps
 ENGINE_CORES ?= 6
 
+# Threads of each layout stage, as the signed-off engine (engine-fix-1) was
+# built. OpenROAD's results repeat at a fixed count, so make rebuilds that
+# layout only at these counts, whatever ENGINE_CORES says; ENGINE_CORES sets
+# the views of the placed and clock-tree databases.
+ENGINE_PLACE_CORES ?= 12
+ENGINE_ROUTE_CORES ?= 10
+ENGINE_FIX_CORES ?= 8
+ENGINE_ROUTE_VIEW_CORES ?= 6
+
 # Timing-driven global placement takes about 95% of the stage's time, so CI,
 # which judges constraints, macros, supplies and the floorplan but not slack,
 # may turn it off with ENGINE_GP_TIMING_DRIVEN=0.
@@ -83,6 +92,17 @@ $(ENGINE_RESULTS)/3_place.odb: $(ENGINE_RESULTS)/3_3_place_gp.odb
 	$(ENGINE_ORFS) DONT_USE_CELLS="$(ENGINE_DONT_USE)" do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	$(ENGINE_ORFS) DONT_USE_CELLS="$(ENGINE_DONT_USE)" do-3_6_place_repair_timing
 	cp $(ENGINE_RESULTS)/3_6_place_repair_timing.odb $@
+
+# synthesis to global routing
+$(addprefix $(ENGINE_RESULTS)/,1_synth.odb 2_floorplan.odb 3_3_place_gp.odb 3_place.odb 4_cts.odb 5_1_grt.odb): \
+  override ENGINE_CORES = $(ENGINE_PLACE_CORES)
+# detailed routing, the ECO's extraction, repair and routing
+$(addprefix $(ENGINE_RESULTS)/,5_route.odb 5_4_eco_before.spef 5_4_eco_grt.odb 5_5_eco_route.odb 5_7_eco2_route.odb): \
+  override ENGINE_CORES = $(ENGINE_ROUTE_CORES)
+# the last repair and its routing, the final report, the GDS and the final views
+$(addprefix $(ENGINE_RESULTS)/,5_6_fix_grt.odb 5_6_fix_route.odb 6_final.odb 6_final.gds gse_engine.lef): \
+  override ENGINE_CORES = $(ENGINE_FIX_CORES)
+$(ENGINE_RESULTS)/route5_views/gse_engine.lef: override ENGINE_CORES = $(ENGINE_ROUTE_VIEW_CORES)
 
 engine-cts: $(ENGINE_RESULTS)/4_cts.odb
 engine-grt: $(ENGINE_RESULTS)/5_1_grt.odb

@@ -145,12 +145,15 @@ Known misses and weaknesses:
   the engine's run only. The top's 1.76% (top-route-18) leaves 0.24% of
   margin.
 - The final pair was built with different thread counts a stage (engine:
-  global routing 12, detailed routing 10, last repair and final 8; top:
-  layout 6, ECO 8, last repair 6, skew repair 4, final 10). OpenROAD's
-  results repeat at a fixed count, so a rebuild at another count, such as
-  `make signoff`'s default of 8, may not give these layouts exactly, and
-  would need sign-off again. The `make signoff` run signoff-1 rebuilt no
-  stage, so it did not test this.
+  synthesis to global routing 12, detailed routing and the ECO 10, last
+  repair, final and views 8; top: layout 6, ECO 8, last repair 6, skew
+  repair 4, final 10). OpenROAD's results repeat at a fixed count, so the
+  rules pin these counts a stage (`ENGINE_PLACE_CORES` and the rest in
+  `flow/gse_engine/rules.mk`, `CLUSTER_LAYOUT_CORES` and the rest in
+  `flow/gse_cluster/rules.mk`), whatever `ENGINE_CORES`, `CLUSTER_CORES` or
+  `SIGNOFF_CORES` say. The counts of the engine's stages are read from the
+  logs of their runs; those of the top's layout and ECO from the notes of
+  their runs, since the top's recipes do not echo their command lines.
 - Extraction in OpenROAD moves routed wires (OpenROAD issue 11471), so no
   flow session writes a database after extracting.
 - `write_timing_model` leaves clock-gating checks out of the engine's
