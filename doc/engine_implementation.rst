@@ -251,9 +251,15 @@ Each stage depends on a stamp under ``build/flow_engine/stamps`` that is
 rewritten only when the hash of the stage's inputs changes (its scripts, the
 SDC, the RTL for synthesis, and its own sections of ``config.mk``), so a build
 folder older or newer than the checkout is judged by content, never by date.
-``ENGINE_CORES`` sets the thread count (6 unless given), and
+Each layout stage runs at the thread count that the final engine
+(engine-fix-1) was built with, since OpenROAD's results repeat only at a
+fixed count: ``ENGINE_PLACE_CORES`` (12) from synthesis to global routing,
+``ENGINE_ROUTE_CORES`` (10) for detailed routing and the ECO,
+``ENGINE_FIX_CORES`` (8) for the last repair, the final report, the GDS and
+the final views, and ``ENGINE_ROUTE_VIEW_CORES`` (6) for the routed views
+before the ECO. ``ENGINE_CORES`` (6 unless given) sets the rest, and
 ``ENGINE_GP_TIMING_DRIVEN=0`` turns off the timing-driven mode of global
-placement, for CI.
+placement, for CI, which also sets ``ENGINE_PLACE_CORES=8``.
 
 Clock tree
 ----------

@@ -453,7 +453,12 @@ The make fragment ``flow/gse_cluster/rules.mk`` has the targets
 it, so ``make cluster-final`` builds the top from a clean checkout once the
 engine's views exist. ``cluster-final`` leaves ``6_final.odb``, ``.v``,
 ``.spef`` and ``.gds``. The work folder is ``build/flow_top`` unless
-``CLUSTER_WORK`` names another. Each stage keeps a stamp, the hashes of its
+``CLUSTER_WORK`` names another. Each stage runs at the thread count that the
+final top (top-skew-1) was built with, since OpenROAD's results repeat only
+at a fixed count: ``CLUSTER_LAYOUT_CORES`` (6) from synthesis to detailed
+routing, ``CLUSTER_ECO_CORES`` (8), ``CLUSTER_FIX_CORES`` (6),
+``CLUSTER_SKEW_CORES`` (4) and ``CLUSTER_FINAL_CORES`` (10);
+``CLUSTER_CORES`` does not change them. Each stage keeps a stamp, the hashes of its
 inputs made by ``flow/common/stamp.py``: its scripts, the sections of
 ``config.mk`` that set it, the stamp of the stage before and the settings on
 the command line. It runs again only when a hash changes, whatever the files'
