@@ -280,9 +280,9 @@ Sign-off
 --------
 
 The block is not signed off. One ``make signoff`` run on a clean checkout of
-``d4d2488`` gave SIGNOFF PASS on the engine (engine-fix-1) and on the cluster
+``80f2037`` gave SIGNOFF PASS on the engine (engine-fix-1) and on the cluster
 laid out on it (top-skew-1), and the project's own checks in it passed
-(signoff-1), but the clock entry below is missed. That run rebuilt no layout
+(signoff-2), but the clock entry below is missed. That run rebuilt no layout
 stage: each stage's inputs matched the stamps in the build folder. The miss
 stands in the pending list of the sign-off configuration with its figure.
 
@@ -297,7 +297,7 @@ clock entry latency         about 657 to 792 ps from the spine's end against    
 
 Hold is thin at both levels: +2.34 ps at FF inside the engine and +2.38 ps
 at the top in sign-off, and +2.38 ps in flat timing on one scan path of the
-top (signoff-1). The skew across both clocks is 91.2 ps against 100 ps
+top (signoff-2). The skew across both clocks is 91.2 ps against 100 ps
 (top-skew-1).
 
 Hand-off views

@@ -813,3 +813,13 @@ column.
      - 0
      - —
      - signoff-1.rst
+   * - signoff-2
+     - both
+     - make signoff again on a clean checkout of 80f2037 (each layout stage's thread count pinned; layout from the build folder by its stamps): 11 of 11 steps pass; SIGNOFF PASS at both levels, flat timing, targets 8 of 8; 117 min
+     - +4.40 / +7.37 (sign-off)
+     - 0.0 (sign-off)
+     - +2.34 / +2.38 (sign-off, FF)
+     - 0
+     - 0
+     - —
+     - signoff-2.rst

@@ -15,8 +15,9 @@ filters in eight `fakeregfile_128x64` banks.
 ![final gse_engine, engine-fix-1](runs/engine-fix-1.png)
 
 Sign-off status. The block is not signed off. One `make signoff` run on a
-clean checkout of `d4d2488` gave SIGNOFF PASS at both levels, and every one of
-the project's own checks in it passed (signoff-1), but the requirements'
+clean checkout of `80f2037` gave SIGNOFF PASS at both levels, and every one of
+the project's own checks in it passed (signoff-2, as signoff-1 on `d4d2488`
+before the thread counts were pinned), but the requirements'
 clock entry is missed: `core_clk` enters at the middle of the south edge, not
 at the southwest corner where the chip's spine ends, and counted from there
 its insertion delay is estimated at 657 to 792 ps against 595 ps (pending row
@@ -215,21 +216,21 @@ all timing rests on the typical-only SRAM models, so it is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| `core_clk` at SS, 0.63 V, 100 C, 5% OCV | 909 ps, setup slack >= 0 | met: engine +4.40 ps, top +7.37 ps (sign-off, both modes); flat +7.37 ps at the top's result chain (`make flat-timing`) | engine-fix-1, top-skew-1 (signoff-1) |
-| hold at SS and FF | >= 0 | met: engine +2.34 ps at FF, top +2.38 ps at FF (sign-off); flat +2.38 ps at FF on a scan path of the top | engine-fix-1, top-skew-1 (signoff-1) |
-| insertion delay | 595 ps `core_clk`, 715 ps `csr_clk` | met at the block's pin: `core_clk` 501.5 ps, `csr_clk` 412.0 ps (`make targets`); missed from the spine's end at the southwest corner, where the chip's route comes on top: 657 to 792 ps estimated (pending row `clock_entry_latency`) | top-skew-1 (signoff-1) |
-| skew | 100 ps | met: `core_clk` 85.2 ps, `csr_clk` 1.7 ps, across both clocks 91.2 ps (`make targets`) | top-skew-1 (signoff-1) |
+| `core_clk` at SS, 0.63 V, 100 C, 5% OCV | 909 ps, setup slack >= 0 | met: engine +4.40 ps, top +7.37 ps (sign-off, both modes); flat +7.37 ps at the top's result chain (`make flat-timing`) | engine-fix-1, top-skew-1 (signoff-2) |
+| hold at SS and FF | >= 0 | met: engine +2.34 ps at FF, top +2.38 ps at FF (sign-off); flat +2.38 ps at FF on a scan path of the top | engine-fix-1, top-skew-1 (signoff-2) |
+| insertion delay | 595 ps `core_clk`, 715 ps `csr_clk` | met at the block's pin: `core_clk` 501.5 ps, `csr_clk` 412.0 ps (`make targets`); missed from the spine's end at the southwest corner, where the chip's route comes on top: 657 to 792 ps estimated (pending row `clock_entry_latency`) | top-skew-1 (signoff-2) |
+| skew | 100 ps | met: `core_clk` 85.2 ps, `csr_clk` 1.7 ps, across both clocks 91.2 ps (`make targets`) | top-skew-1 (signoff-2) |
 | hop, row accepted to next row request | 12 cycles at most | 9 cycles | rtl-boundary-1, workload run |
 | throughput | 3,000 expansions per 1,000 cycles (3.3 G/s) | 3,000 in RTL (seeds 1 to 400 with the result stage change) and on the top's synthesized and final netlists (gatesim 18 of 18) | bench, top-route-9 |
 | SLVT share | 35% of cells at most | 2.46% | top-skew-1 (`make targets`) |
 | engine starting utilization | 52% | 52.00% | top-skew-1 (`make targets`) |
 | top channels | 12 um at most | 11.64 um | top-skew-1 (`make targets`) |
-| routing layers | engine M1 to M5, top to M7, M8 and M9 supply | as specified; both final databases routed without a violation, and sign-off's routing, drc and lvs pass at both levels | engine-fix-1, top-skew-1 (signoff-1) |
-| static IR drop | 3% per rail (1% engine, 2% top) | engine 0.62%, top 1.76% (sign-off's ir passes at both levels) | engine-fix-1, top-skew-1 (signoff-1) |
+| routing layers | engine M1 to M5, top to M7, M8 and M9 supply | as specified; both final databases routed without a violation, and sign-off's routing, drc and lvs pass at both levels | engine-fix-1, top-skew-1 (signoff-2) |
+| static IR drop | 3% per rail (1% engine, 2% top) | engine 0.62%, top 1.76% (sign-off's ir passes at both levels) | engine-fix-1, top-skew-1 (signoff-2) |
 | engine size | about 25,000 cells planned; 75,000 at synthesis (1.5 x the locked 50,000), buffers and ties aside | 57,924 at synthesis, buffers and ties aside (65,074 in all); the size check passes | engine-route-10 |
 | top size | 30,000 cells at synthesis (1.5 x 20,000), buffers and ties aside | 25,223 (the size check passes) | top-route-11 |
 | SRAM macros | 96 | 96 (16 in each of six engines) | engine-route-10 |
-| withdrawn shape `fakeram7_64x256` | in no netlist | none in the synthesized and final netlists and the hand-off views of either level (`make withdrawn-shape-final`) | top-skew-1 (signoff-1) |
+| withdrawn shape `fakeram7_64x256` | in no netlist | none in the synthesized and final netlists and the hand-off views of either level (`make withdrawn-shape-final`) | top-skew-1 (signoff-2) |
 | traces against the old 64x256 store | identical | identical at the cluster's and six engines' ports in all eleven testbench runs; at the cluster's ports on the final netlists of both levels in all eleven runs, from the end of the first reset, payloads where their valid is high | rtl-boundary-1 (`make rebank`), top-skew-1 (`make rebank-gates`) |
 
 Scripts outside the build
@@ -291,9 +292,9 @@ project's own checks: `make scan-shift`, `make reset-sim`, `make rebank`,
 netlists. It takes hours, so a step that passed on the same sources and built
 files is not run again, and a run stopped part way resumes where it stopped
 (`SIGNOFF_RECORD=1` also renews `runs/signoff.csv`). One run on a clean
-checkout of `d4d2488` passed all 11 steps in 119 minutes with
+checkout of `80f2037` passed all 11 steps in 117 minutes with
 `SIGNOFF_CORES=10`, every layout stage taken from the build folder by its
-stamp (signoff-1). Other targets:
+stamp (signoff-2). Other targets:
 `make bench`, `make engine-place`, `make engine-cts`, `make engine-route`,
 `make engine-views`, `make engine-route-views`, `make engine-eco-fix`, `make cluster-eco`,
 `make cluster-eco-fix`, `make cluster-eco-skew`, `make cluster-final`,
