@@ -823,3 +823,13 @@ column.
      - 0
      - —
      - signoff-2.rst
+   * - rebuild-top-1
+     - gse_cluster
+     - the top rebuilt from synthesis in an empty work folder at the pinned thread counts on 80f2037: every database from synthesis to the final one byte for byte as top-skew-1's (the SPEF and GDS but for their dates); the engine not rebuilt
+     - +7.37 (as top-skew-1)
+     - —
+     - —
+     - 0
+     - 0
+     - 6,370 (cells)
+     - rebuild-top-1.rst

@@ -154,7 +154,10 @@ Known misses and weaknesses:
   `flow/gse_cluster/rules.mk`), whatever `ENGINE_CORES`, `CLUSTER_CORES` or
   `SIGNOFF_CORES` say. The counts of the engine's stages are read from the
   logs of their runs; those of the top's layout and ECO from the notes of
-  their runs, since the top's recipes do not echo their command lines.
+  their runs, since the top's recipes do not echo their command lines. The
+  top rebuilt from synthesis in an empty work folder at these counts gave
+  every database byte for byte as before, the SPEF and GDS but for their
+  dates (rebuild-top-1); the engine has not been rebuilt so.
 - Extraction in OpenROAD moves routed wires (OpenROAD issue 11471), so no
   flow session writes a database after extracting.
 - `write_timing_model` leaves clock-gating checks out of the engine's
