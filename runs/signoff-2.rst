@@ -1,5 +1,5 @@
 signoff-2: make signoff again, with each layout stage's thread count pinned
-==========================================================================
+===========================================================================
 
 ``SIGNOFF_CORES=10 SIGNOFF_RECORD=1 make signoff`` in a clean checkout of
 ``80f2037`` (``git status`` empty), the commit that pins each layout stage's
